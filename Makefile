@@ -68,6 +68,7 @@ corr-synth-check: $(CORR)/1_synth.v
 	done
 
 include flow/pnr.mk
+include flow/backend.mk
 include checks.mk
 
 # reference model: its own tests, then the bench's cases regenerated to the same bytes
@@ -105,9 +106,11 @@ check: corr-bench top-bench
 ci:
 	@bash flow/ci.sh
 
-signoff:
-	@echo "make signoff: the Makefile has no clock tree, routing or GDS stage yet, so neither level can be signed off"
-	@for file in $(CORR)/6_final.odb $(CORR)/6_final.gds $(TOP)/6_final.odb $(TOP)/6_final.gds; do \
-	    test -e $$file || echo "  not built: $$file"; \
-	done
-	@exit 1
+# both levels from RTL to GDS and hand-off views, the signoff command at each level, then the own checks;
+# every step runs, and any failure fails the target
+signoff: $(CORR)/final.gds $(CORR_HANDOFF) $(TOP)/final.gds $(TOP_HANDOFF) $(TOP)/reports/taps.txt
+	@status=0; \
+	signoff run signoff/asi_corr.toml || status=1; \
+	signoff run signoff/asi_top.toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status

@@ -1,6 +1,6 @@
 # clock trees, routing, fill, GDS and hand-off views of both levels, after placement
 # included after flow/pnr.mk, whose stage macro and level folders it uses
-BACKEND_COMMON := flow/common/views.tcl flow/common/rc.tcl flow/common/checks.tcl
+BACKEND_COMMON := flow/common/corners.tcl flow/common/views.tcl flow/common/rc.tcl flow/common/checks.tcl
 
 # streaming from DEF, with the LEFs that the database was made with and the kit's GDS
 STDCELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -32,8 +32,12 @@ $(CORR)/7_groute.odb: $(CORR)/6_cts.odb flow/corr/route.tcl $(CORR_BACKEND_SETTI
 $(CORR)/7_route.odb: $(CORR)/6_cts.odb flow/corr/route.tcl $(CORR_BACKEND_SETTINGS)
 	$(call openroad_stage,$(CORR_BACKEND_ENV),flow/corr/route.tcl)
 
-$(CORR)/8_final.odb: $(CORR)/7_route.odb flow/corr/finish.tcl $(CORR_BACKEND_SETTINGS)
-	$(call openroad_stage,$(CORR_BACKEND_ENV),flow/corr/finish.tcl)
+# repair on the extracted layout and incremental routing, as a scripted ECO
+$(CORR)/7_eco.odb: $(CORR)/7_route.odb flow/common/eco.tcl flow/common/extract.tcl $(CORR_BACKEND_SETTINGS)
+	$(call openroad_stage,$(CORR_BACKEND_ENV) LEVEL=corr,flow/common/eco.tcl)
+
+$(CORR)/8_final.odb: $(CORR)/7_eco.odb flow/common/finish.tcl $(CORR_BACKEND_SETTINGS)
+	$(call openroad_stage,$(CORR_BACKEND_ENV) LEVEL=corr,flow/common/finish.tcl)
 
 $(CORR)/final.gds: $(CORR)/8_final.odb flow/common/gds.py
 	$(call stream,$(CORR)/8_final.def,asi_corr,$(STDCELL_LEFS) $(foreach sram,$(CORR_SRAMS),$(SRAM_KIT)/lef/$(sram).lef),\
@@ -42,13 +46,14 @@ $(CORR)/final.gds: $(CORR)/8_final.odb flow/common/gds.py
 # one session for each corner, or every view gets the slow corner's clock-to-output
 CORR_HANDOFF := $(CORR)/views/asi_corr_slow.lib $(CORR)/views/asi_corr_typ.lib $(CORR)/views/asi_corr_fast.lib
 
-$(CORR)/views/asi_corr_%.lib: $(CORR)/8_final.odb flow/corr/views.tcl $(CORR_BACKEND_SETTINGS)
+$(CORR)/views/asi_corr_%.lib: $(CORR)/8_final.odb flow/corr/views.tcl flow/common/extract.tcl $(CORR_BACKEND_SETTINGS)
 	$(call openroad_stage,$(CORR_BACKEND_ENV) CORNER=$*,flow/corr/views.tcl)
 
-.PHONY: corr-cts corr-groute corr-route corr-finish corr-views
+.PHONY: corr-cts corr-groute corr-route corr-eco corr-finish corr-views
 corr-cts: $(CORR)/6_cts.odb
 corr-groute: $(CORR)/7_groute.odb
 corr-route: $(CORR)/7_route.odb
+corr-eco: $(CORR)/7_eco.odb
 corr-finish: $(CORR)/final.gds
 corr-views: $(CORR_HANDOFF)
 
@@ -68,8 +73,11 @@ $(TOP)/7_groute.odb: $(TOP)/6_cts.odb flow/top/route.tcl $(TOP_BACKEND_SETTINGS)
 $(TOP)/7_route.odb: $(TOP)/6_cts.odb flow/top/route.tcl $(TOP_BACKEND_SETTINGS)
 	$(call openroad_stage,$(TOP_BACKEND_ENV),flow/top/route.tcl)
 
-$(TOP)/8_final.odb: $(TOP)/7_route.odb flow/top/finish.tcl $(TOP_BACKEND_SETTINGS)
-	$(call openroad_stage,$(TOP_BACKEND_ENV),flow/top/finish.tcl)
+$(TOP)/7_eco.odb: $(TOP)/7_route.odb flow/common/eco.tcl flow/common/extract.tcl $(TOP_BACKEND_SETTINGS)
+	$(call openroad_stage,$(TOP_BACKEND_ENV) LEVEL=top,flow/common/eco.tcl)
+
+$(TOP)/8_final.odb: $(TOP)/7_eco.odb flow/common/finish.tcl $(TOP_BACKEND_SETTINGS)
+	$(call openroad_stage,$(TOP_BACKEND_ENV) LEVEL=top,flow/common/finish.tcl)
 
 $(TOP)/final.gds: $(TOP)/8_final.odb $(CORR)/final.gds flow/common/gds.py
 	$(call stream,$(TOP)/8_final.def,asi_top,$(STDCELL_LEFS) $(foreach sram,$(TOP_SRAMS),$(SRAM_KIT)/lef/$(sram).lef) $(CORR)/views/asi_corr.lef,\
@@ -77,24 +85,28 @@ $(TOP)/final.gds: $(TOP)/8_final.odb $(CORR)/final.gds flow/common/gds.py
 
 TOP_HANDOFF := $(TOP)/views/asi_top_slow.spef $(TOP)/views/asi_top_typ.spef $(TOP)/views/asi_top_fast.spef
 
-$(TOP)/views/asi_top_%.spef: $(TOP)/8_final.odb flow/corr/views.tcl $(TOP_BACKEND_SETTINGS)
+$(TOP)/views/asi_top_%.spef: $(TOP)/8_final.odb flow/corr/views.tcl flow/common/extract.tcl $(TOP_BACKEND_SETTINGS)
 	$(call openroad_stage,$(TOP_BACKEND_ENV) CONFIG=flow/top/config.tcl CORNER=$*,flow/corr/views.tcl)
 
-# tap arrivals on the extracted layout, one session a corner
-$(TOP)/reports/taps.txt: $(TOP)/8_final.odb $(TOP_HANDOFF) flow/top/report_taps.tcl
+# tap arrivals, one session a corner: from the extracted layout once the top's views exist,
+# else from the tree's database with estimated wires
+TAPS_STAGE := $(if $(wildcard $(TOP)/views/asi_top_slow.spef),8_final,6_cts)
+
+$(TOP)/reports/taps.txt: $(TOP)/$(TAPS_STAGE).odb flow/top/report_taps.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@for corner in slow fast; do \
-	    $(TOP_BACKEND_ENV) CORNER=$$corner REPORT=$@ $(OPENROAD) flow/top/report_taps.tcl > $(TOP)/reports/taps_$$corner.log 2>&1 \
+	    $(TOP_BACKEND_ENV) CORNER=$$corner STAGE=$(TAPS_STAGE) REPORT=$@ $(OPENROAD) flow/top/report_taps.tcl > $(TOP)/reports/taps_$$corner.log 2>&1 \
 	        || { tail -20 $(TOP)/reports/taps_$$corner.log; exit 1; }; \
 	done
 	@cat $@
 
-.PHONY: top-htree top-cts top-taps top-groute top-route top-finish top-views
+.PHONY: top-htree top-cts top-taps top-groute top-route top-eco top-finish top-views
 top-htree: $(TOP)/6_htree.odb
 top-cts: $(TOP)/6_cts.odb
 top-taps: $(TOP)/reports/taps.txt
 top-groute: $(TOP)/7_groute.odb
 top-route: $(TOP)/7_route.odb
+top-eco: $(TOP)/7_eco.odb
 top-finish: $(TOP)/final.gds
 top-views: $(TOP_HANDOFF)

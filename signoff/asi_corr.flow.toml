@@ -1,7 +1,7 @@
 [files]
 synth = "build/asi_corr/1_synth.v"
-odb = "build/asi_corr/6_final.odb"
-gds = "build/asi_corr/6_final.gds"
+odb = "build/asi_corr/8_final.odb"
+gds = "build/asi_corr/final.gds"
 
 [[mode]]
 name = "func"

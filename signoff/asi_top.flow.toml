@@ -3,8 +3,8 @@ corr_views = "build/asi_corr"
 
 [files]
 synth = "build/asi_top/1_synth.v"
-odb = "build/asi_top/6_final.odb"
-gds = "build/asi_top/6_final.gds"
+odb = "build/asi_top/8_final.odb"
+gds = "build/asi_top/final.gds"
 
 [[mode]]
 name = "func"

@@ -14,9 +14,8 @@ set halo_free_side 20
 set central_pins {core_clk rst_n scan_en test_mode scan_in* scan_out* smp_* hyp_*}
 set central_pin_offset 350
 set corner_pins {res_in_* res_out_* ring_in_* ring_out_*}
-set corner_pin_span 450
+set corner_pin_span 250
 set pin_layer_north Metal4
-set pin_layer_east Metal3
 
 # scan
 set scan_chains 8

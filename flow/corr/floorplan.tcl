@@ -132,12 +132,14 @@ set centre [expr {$die_width - $central_pin_offset}]
 set ordered [concat [lrange $central 0 [expr {$half - 1}]] core_clk [lrange $central $half end]]
 place_pin_row $ordered N [expr {$centre - $half * $step}] $step $pin_layer_north
 
-# chain and ring at the spine corner of the channel edge
+# chain and ring on the spine edge at the channel corner, so that every hop between partitions
+# crosses the channel's mouth or the spine and none runs along a channel
 set corner [port_names $corner_pins]
-set step 1.68
-set first [expr {$die_height - 20.0 - [llength $corner] * $step}]
-if {$first < $die_height - $corner_pin_span} { fail "chain and ring pins do not fit within $corner_pin_span um of the corner" }
-place_pin_row $corner E $first $step $pin_layer_east
+set step 1.44
+set first [expr {$die_width - 20.0 - [llength $corner] * $step}]
+if {$first < $die_width - $corner_pin_span} { fail "chain and ring pins do not fit within $corner_pin_span um of the corner" }
+if {$first < $centre + $half * 1.92 + 20.0} { fail "chain and ring pins run into the central group" }
+place_pin_row $corner N $first $step $pin_layer_north
 
 set unplaced [llength [lsearch -all -inline -not -exact [lmap term [$block getBTerms] {$term getFirstPinPlacementStatus}] FIRM]]
 if {$unplaced} { fail "$unplaced ports left unplaced" }

@@ -2,16 +2,22 @@ set here [file dirname [info script]]
 source $here/config.tcl
 source $here/../common/views.tcl
 source $here/../common/checks.tcl
+source $here/../common/fanout.tcl
 
 read_db $::env(BUILD)/4_place_global.odb
 read_constraints $::env(SDC)
 source $here/../common/rc.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# buf_1 is left out of repair: on the extracted partition its fanout buffers took about 1 ns each
+# on their wires (run b5)
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 
-# port buffers and electrical repair, scan enable fanout included
+# tie nets split to the fanout limit, port buffers, electrical repair, then the scan enable and
+# test mode nets with their case analysis lifted
+split_tie_nets 8
 estimate_parasitics -placement
 buffer_ports
 repair_design
+repair_test_fanout
 
 # setup repair with cloning: the worst paths left are select lines of wide selections that cross the
 # partition, where a cloned driver beats a buffer chain (-0.47 to -0.10 ns on the partition)

@@ -1,22 +1,8 @@
 set here [file dirname [info script]]
 source $here/config.tcl
 source $here/../common/checks.tcl
-set_thread_count 4
 
-# physical views
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach sram $srams { read_lef $kit/lef/$sram.lef }
-
-# both corners, as at the tree
-define_corners slow fast
-foreach {corner cells memories} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
-    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
-    foreach sram $srams { read_liberty -corner $corner $kit/lib/${sram}_$memories.lib }
-}
+source $here/../common/corners.tcl
 
 # ROUTE_FROM=7_groute starts again from the global-route checkpoint, with detailed routing
 set start [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "6_cts"}]
@@ -24,21 +10,10 @@ read_db $::env(BUILD)/$start.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $here/../common/rc.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
-proc report_stage {stage} {
-    foreach corner {slow fast} {
-        report_checks -scenes $corner -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $::reports/${stage}_setup_$corner.rpt
-        report_checks -scenes $corner -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $::reports/${stage}_hold_$corner.rpt
-    }
-    puts "$stage:"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns -max
-    report_tns -min
-}
 
 if {$start eq "6_cts"} {
     # global route; overflow stops the stage
@@ -55,8 +30,12 @@ if {$start eq "6_cts"} {
     estimate_parasitics -global_routing
     # The pass limit bounds the stage's time while the netlist is far from its clock. A design near
     # its clock never reaches it.
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 1000 -max_utilization 72 -max_buffer_percent 10 -verbose
-    repair_timing -hold -hold_margin 0.05 -max_utilization 74 -max_buffer_percent 10 -verbose
+    # The global route read 0.1 ns more hold slack at fast and 0.4 ns more setup slack at slow than
+    # the extracted layout did, so its margins are 0.12 ns for hold and 0.2 ns for setup. Setup is
+    # repaired again after the hold buffers, which cost it 0.3 ns in that run.
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 1000 -max_utilization 72 -max_buffer_percent 10 -verbose
+    repair_timing -hold -hold_margin 0.12 -max_utilization 74 -max_buffer_percent 10 -verbose
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 1000 -max_utilization 74 -max_buffer_percent 10 -verbose
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_timing.rpt

@@ -3,20 +3,12 @@ set here [file dirname [info script]]
 source [expr {[info exists ::env(CONFIG)] ? $::env(CONFIG) : "$here/config.tcl"}]
 source $here/../common/views.tcl
 source $here/../common/checks.tcl
+source $here/../common/extract.tcl
 
 read_db $::env(BUILD)/8_final.odb
 set views $::env(BUILD)/views
 set reports $::env(BUILD)/reports
 file mkdir $views $reports
-
-# The flow's set_layer_rc left its own cut resistances in the database. Extraction takes the
-# technology LEF's, as sign-off does.
-set lef [read [open $platform/lef/sg13g2_tech.lef]]
-foreach {-> name body} [regexp -all -inline -line -- {^\s*LAYER\s+(\w+)\s*\n((?:.*\n)*?)^\s*END\s+\1\s*$} $lef] {
-    if {[regexp {TYPE\s+CUT} $body] && [regexp -line {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
-        [[ord::get_db_tech] findLayer $name] setResistance $ohms
-    }
-}
 
 # constraints without driving cells, which write_timing_model would count into every arc
 set source [open $::env(SDC)]
@@ -30,12 +22,7 @@ close $sink
 set ::clock_tree_built 1
 read_constraints $views_sdc
 
-# The kit's rules are nominal only; slow takes 12% more capacitance and fast 12% less, as sign-off does.
-set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-adjust_rc -cc_factor $scale -gndc_factor $scale
-write_spef $views/${design}_$corner.spef
+extract_corner $corner $views/${design}_$corner.spef
 read_spef $views/${design}_$corner.spef
 
 # timing at this corner from the extracted layout

@@ -159,12 +159,28 @@ place_pin_row $ports W [expr {$spine_centre - [llength $ports]}] 2.1 Metal3
 set ports [port_names {peak_t*}]
 place_pin_row $ports E [expr {$spine_centre - [llength $ports]}] 2.1 Metal3
 
-# clocks, resets and ring down the north channel, test ports up the south channel, on two layers
+# clocks, resets and ring down the north channel, scan enable and test mode up the south channel
 set channel_left [expr {$west + $partition_width}]
 set ports [port_names {core_clk core_rst_n ring_clk ring_rst_n ring_*}]
 place_pin_row $ports N [expr {$channel_left + ($channel - ([llength $ports] - 1) * 0.96) / 2}] 0.96 Metal4
-set ports [port_names {scan_en test_mode scan_in* scan_out*}]
+set ports [port_names {scan_en test_mode}]
 place_pin_row $ports S [expr {$channel_left + ($channel - ([llength $ports] - 1) * 0.48) / 2}] 0.48 {Metal2 Metal4}
+
+# Scan data ports at the spine ends, in the spine's band next to the partition whose chains they
+# carry. Run under the test ports in the south channel, the 64 partition scan nets overflowed the
+# channel at global route (run t1).
+proc scan_ports {chains} {
+    set names {}
+    foreach chain $chains { lappend names "scan_in\[$chain\]" "scan_out\[$chain\]" }
+    return $names
+}
+foreach {edge band chains} [list W lower $scan_ports_west_lower W upper $scan_ports_west_upper \
+                                 E lower $scan_ports_east_lower E upper $scan_ports_east_upper] {
+    set ports [scan_ports $chains]
+    set span [expr {([llength $ports] - 1) * 0.84}]
+    set first [expr {$band eq "lower" ? $spine_bottom + 4.0 : $spine_top - 4.0 - $span}]
+    place_pin_row $ports $edge $first 0.84 {Metal3 Metal5}
+}
 
 set unplaced [llength [lsearch -all -inline -not -exact [lmap term [$block getBTerms] {$term getFirstPinPlacementStatus}] FIRM]]
 if {$unplaced} { fail "$unplaced ports left unplaced" }

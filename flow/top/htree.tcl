@@ -112,7 +112,7 @@ connect $own X $own_net
 foreach name {sw se nw ne} {
     set tap [dict get $taps $name]
     connect $tap A [expr {$name in {sw nw} ? $stub_west : $stub_east}]
-    set net [new_net htree_tap_$name]
+    set net [new_net htree_tap_${name}_clk]
     connect $tap X $net
     connect [lindex [dict get $partitions $name] 0] core_clk $net
 }
@@ -137,7 +137,7 @@ foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 }
 create_ndr -name htree -width $widths -spacing $spacings
 foreach net [list $clock $feed $trunk $stub_west $stub_east] { assign_ndr -ndr htree -net [$net getName] }
-foreach name {sw se nw ne} { assign_ndr -ndr htree -net htree_tap_$name }
+foreach name {sw se nw ne} { assign_ndr -ndr htree -net htree_tap_${name}_clk }
 
 global_connect
 detailed_placement

@@ -1,30 +1,8 @@
 set here [file dirname [info script]]
 source $here/config.tcl
 source $here/../common/checks.tcl
-set_thread_count 4
 
-# physical views
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set partition $::env(PARTITION_VIEWS)
-set srams {
-    RM_IHPSG13_1P_256x64_c2_bm_bist
-    RM_IHPSG13_1P_64x64_c2_bm_bist
-    RM_IHPSG13_1P_256x32_c2_bm_bist
-    RM_IHPSG13_2P_256x32_c2_bm_bist
-}
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach sram $srams { read_lef $kit/lef/$sram.lef }
-read_lef $partition/asi_corr.lef
-
-# both corners, as at the tree
-define_corners slow fast
-foreach {corner cells memories} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
-    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
-    foreach sram $srams { read_liberty -corner $corner $kit/lib/${sram}_$memories.lib }
-    read_liberty -corner $corner $partition/asi_corr_$corner.lib
-}
+source $here/../common/corners.tcl
 
 # ROUTE_FROM=7_groute starts again from the global-route checkpoint, with detailed routing
 set start [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "6_cts"}]
@@ -35,23 +13,12 @@ source $here/../common/rc.tcl
 # The H-tree's feed, trunk and stubs and the top tree's inner nets are non-leaf clock nets, which
 # the global router keeps on Metal5 and TopMetal1.
 set_routing_layers -signal Metal2-$max_routing_layer -clock Metal5-$max_routing_layer
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
-proc report_stage {stage} {
-    foreach corner {slow fast} {
-        report_checks -scenes $corner -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $::reports/${stage}_setup_$corner.rpt
-        report_checks -scenes $corner -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $::reports/${stage}_hold_$corner.rpt
-    }
-    puts "$stage:"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns -max
-    report_tns -min
-}
 
 if {$start eq "6_cts"} {
     # The partition's abstract has no antenna values, so a diode goes beside each of its inputs, just
@@ -96,11 +63,10 @@ if {$start eq "6_cts"} {
     detailed_placement
     check_placement -verbose
 
-    # The channels between the west and east partitions carry the test and scan nets from the south
-    # edge to the spine (about 76) and the ring and clock feed from the north edge. The Metal2
-    # derating meant for the cells' pin access left them fewer tracks than nets, so the global router
-    # spilt over the partitions. The channels hold only port buffers, so Metal2 is derated there as
-    # the layers above it.
+    # The channels between the west and east partitions carry the ring, clock and reset feed from
+    # the north edge and the scan enable and test mode from the south. The Metal2 derating meant for
+    # the cells' pin access left them fewer tracks than nets in run t1. The channels hold only port
+    # and repair buffers, so Metal2 is derated there as the layers above it.
     foreach {left right} {sw se nw ne} {
         set west [[$block findInst u_corr_$left] getBBox]
         set east [[$block findInst u_corr_$right] getBBox]
@@ -122,8 +88,10 @@ if {$start eq "6_cts"} {
     estimate_parasitics -global_routing
     # The pass limit bounds the stage's time while the netlist is far from its clock. A design near
     # its clock never reaches it.
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 1000 -max_utilization 90 -max_buffer_percent 10 -verbose
-    repair_timing -hold -hold_margin 0.05 -max_utilization 90 -max_buffer_percent 10 -verbose
+    # margins as in the partition, whose global route read hold 0.1 ns and setup 0.4 ns better than extraction
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 1000 -max_utilization 90 -max_buffer_percent 10 -verbose
+    repair_timing -hold -hold_margin 0.12 -max_utilization 90 -max_buffer_percent 10 -verbose
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 1000 -max_utilization 90 -max_buffer_percent 10 -verbose
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_timing.rpt

@@ -1,0 +1,193 @@
+Clock trees
+===========
+
+The core clock enters ``asi_top`` at the ``core_clk`` port on the north edge, in the channel between ``u_corr_nw`` and ``u_corr_ne``. A scripted H-tree carries it to a root buffer at the die centre and from there to one tap beside the ``core_clk`` pin of each partition. The top's own core registers hang from the root on a tree built by the tree builder, which is then balanced to the partitions. Inside each partition the tree builder grows a tree from the ``core_clk`` pin. ``sample_clk`` and ``ring_clk`` get their own trees at the top, from their ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Script
+     - Checkpoint
+   * - H-tree (feed, trunk, stubs, taps)
+     - ``flow/top/htree.tcl``
+     - ``build/asi_top/6_htree.odb``
+   * - top's own trees (``core_clk``, ``sample_clk``, ``ring_clk``)
+     - ``flow/top/cts.tcl``
+     - ``build/asi_top/6_cts.odb``
+   * - partition tree
+     - ``flow/corr/cts.tcl``
+     - ``build/asi_corr/6_cts.odb``
+
+H-tree
+------
+
+The script finds the four partitions and their ``core_clk`` pins by query and places its buffers from their positions. It stops if the two west pins or the two east pins are more than 1 um off a common vertical line, or if the west and east pins are more than 1 um off mirror symmetry about the die centre, because the four branches would then differ. All H-tree buffers are fixed before legalization, so the logic moves around them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Cell
+     - Centre (um)
+     - Drives
+   * - ``htree_port``
+     - ``sg13g2_buf_16``
+     - (1,354.80, 3,434.13)
+     - ``htree_feed``
+   * - ``htree_root``
+     - ``sg13g2_buf_16``
+     - (1,364.88, 1,721.79)
+     - ``htree_trunk``
+   * - ``htree_trunk_west``, ``htree_trunk_east``
+     - ``sg13g2_buf_16``
+     - (995.28, 1,721.79), (1,734.96, 1,721.79)
+     - ``htree_stub_west``, ``htree_stub_east``
+   * - ``htree_tap_sw``, ``htree_tap_se``
+     - ``sg13g2_buf_8``
+     - (995.28, 1,355.13), (1,734.96, 1,355.13)
+     - ``htree_tap_sw_clk``, ``htree_tap_se_clk``
+   * - ``htree_tap_nw``, ``htree_tap_ne``
+     - ``sg13g2_buf_8``
+     - (995.28, 2,088.45), (1,734.96, 2,088.45)
+     - ``htree_tap_nw_clk``, ``htree_tap_ne_clk``
+   * - ``htree_own``
+     - ``sg13g2_buf_8``
+     - (1,364.88, 1,714.23)
+     - ``htree_own_clk``, the root of the top's own tree
+
+The segments below are measured between buffer centres on the current floorplan (die 2,729.76 by 3,443.58 um, partitions 1,341.12 by 1,341.90 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Net
+     - Layer
+     - Length (um)
+   * - feed, port buffer to root
+     - ``htree_feed``
+     - TopMetal1, down the north channel
+     - 1,722
+   * - trunk, root to each trunk end
+     - ``htree_trunk``
+     - Metal5, along the spine centre line
+     - 369.6
+   * - stub, trunk end to each tap
+     - ``htree_stub_west``, ``htree_stub_east``
+     - TopMetal1
+     - 366.7
+   * - tap, tap buffer to the partition pin
+     - ``htree_tap_*_clk``
+     - Metal2 to Metal4
+     - about 10
+
+The port, feed, trunk, stub and tap nets carry the non-default rule ``htree``, which doubles the width and spacing of every layer from Metal2 to TopMetal1 (0.40 um wide at 0.42 um spacing on Metal2 to Metal5, 3.28 um at 3.28 um on TopMetal1). The route stage of the top keeps non-leaf clock nets on Metal5 and TopMetal1 (``set_routing_layers -clock``), so the feed and stubs take TopMetal1 and the trunk Metal5. The tap nets end on a partition pin, count as leaf nets and route on the signal layers.
+
+Top's own trees
+---------------
+
+``htree_own`` takes every load that the ``core_clk`` port had apart from the partitions: the top's registers, its clock gate and its SRAM clock pins. The tree builder then runs with the list of roots ``htree_own_clk``, ``sample_clk``, ``ring_clk`` and the output of every clock gate, so that it builds nothing above ``htree_own`` and leaves the H-tree as placed. Settings are those of the partition below, without clock-net repair, which put a repeater into the feed.
+
+The tree builder cannot see the H-tree latency or the partitions' trees. Its tree is therefore balanced afterwards: ``sg13g2_buf_4`` buffers go in at its root, one at a time, until the mean clock arrival at the top's core registers at slow comes within 30 ps of the tap arrival plus the partitions' insertion delay. That delay is taken from the partition's timing views as the mean of their minimum and maximum clock tree path. Buffers are used rather than delay cells so that the top follows the partitions' own buffers from slow to fast. The wire estimate for clock nets at this stage is that of Metal5, because the platform's clock wire has about 400 times the resistance of the double-width TopMetal1 feed and made the taps read 5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At ``build/asi_top/6_cts.odb`` (placement estimate)
+     - Slow
+     - Fast
+   * - tap arrival, late
+     - 0.827 ns
+     - 0.421 ns
+   * - partition insertion from the views
+     - 2.393 ns
+     - 1.075 ns
+   * - mean arrival at the top's core registers, after 7 balance buffers
+     - 3.179 ns
+     - 1.431 ns
+   * - offset of the top's registers from the partitions'
+     - -0.003 ns
+     - -0.046 ns
+
+Partition tree
+--------------
+
+The kit's Liberty gives every cell a fanout limit of 8, which sign-off holds on clock nets too. The tree builder therefore clusters at most 8 sinks within 60 um and buffers every 100 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - root buffer
+     - ``sg13g2_buf_16``
+   * - tree buffers
+     - ``sg13g2_buf_4``, ``sg13g2_buf_8``
+   * - sink clusters
+     - 8 sinks, 60 um diameter
+   * - distance between buffers
+     - 100 um
+   * - clock-net repair
+     - on
+
+The tree has 8,701 registers below 105 clock gates and the root, and three SRAM clock pins. The builder puts the clock gates and SRAMs on a macro tree of its own and balances the register tree to it with a chain of seven ``sg13g2_buf_16`` at its root.
+
+Two nets of the placed partition are repaired ahead of the tree, because both break the fanout limit and the first stalled the antenna checker for more than 15 minutes. Synthesis left one tie cell for every ``RESET_B`` of the flops without a reset (8,642 pins) and one for the unused SRAM inputs (443 pins). Each run of eight neighbouring pins now gets a tie cell of its own. ``scan_en`` reached 8,806 scan enables unbuffered, because the functional constraints hold it by case analysis and repair skips such nets. It is buffered with the case analysis on ``scan_en`` and ``test_mode`` lifted for one ``repair_design``. The same repair runs at the top, ahead of its tree.
+
+After the tree the constraints are read again with ``::clock_tree_built`` set, so that the port budgets count from the built tree's mean arrival. Setup and hold are then repaired at both corners in one session: slow with the slow cell and SRAM views, fast with the fast cell views and the SRAMs' only fast view (1.32 V, -55 C).
+
+Hold margins
+~~~~~~~~~~~~
+
+A margin of 0.03 ns left no hold slack at sign-off on an earlier block, so the tree stage repairs hold to 0.05 ns. On the first routed partition the extracted layout read 0.1 ns less hold slack at fast than the global route had, and 0.4 ns less setup slack at slow, so repair on the global route uses margins of 0.12 ns for hold and 0.2 ns for setup, and repairs setup again after the hold buffers. Hold buffers take 3.0% of the partition's cell area after the tree, against the limit of 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition register clock arrival (placement estimate, ``build/asi_corr/6_cts.odb``)
+     - Slow
+     - Fast
+   * - earliest
+     - 2.424 ns
+     - 1.213 ns
+   * - mean
+     - 2.828 ns
+     - 1.355 ns
+   * - latest
+     - 3.147 ns
+     - 1.540 ns
+   * - spread
+     - 0.724 ns
+     - 0.327 ns
+
+Tap arrivals
+------------
+
+``flow/top/report_taps.tcl`` writes the early and late arrival at each partition's ``core_clk`` pin, one session for each corner, to ``build/asi_top/reports/taps.txt``, and fails when the late arrivals spread by more than 150 ps. It reads the top's extracted parasitics when its views are newer than the database and uses the placement estimate otherwise. The report gives the mean arrival at the top's own core registers beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Slow
+     - Fast
+     - Status
+   * - tap spread (late arrivals)
+     - 150 ps
+     - 1 ps
+     - 1 ps
+     - met, placement estimate
+   * - insertion, port to the latest partition register
+     - 5.1 ns
+     - 3.97 ns
+     - 1.96 ns
+     - met, placement estimate
+   * - skew over every core register of both levels
+     - 0.6 ns
+     - at least 0.72 ns
+     - at least 0.33 ns
+     - missed at slow
+
+The skew target is missed inside the partition alone. Its budget of 0.30 ns is spent more than twice at slow: about 900 registers (those behind the word gate of one lane among them) arrive 0.3 ns before the mean, and the latest registers 0.3 ns after it. The tap figures rest on the placement estimate, since the top has not been routed.

@@ -1,0 +1,98 @@
+# ECO on the routed database: timing repair on the extracted layout at both corners, then
+# incremental global and detailed routing of the nets whose pins changed or moved.
+# LEVEL names the level (corr or top). Reads 7_route.odb, writes 7_eco.odb.
+set here [file dirname [info script]]
+source $here/../$::env(LEVEL)/config.tcl
+source $here/checks.tcl
+source $here/corners.tcl
+source $here/extract.tcl
+
+read_db $::env(BUILD)/7_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+source $here/rc.tcl
+if {$::env(LEVEL) eq "top"} { set_routing_layers -signal Metal2-$max_routing_layer -clock Metal5-$max_routing_layer }
+set_dont_use $repair_dont_use
+set block [ord::get_db_block]
+set reports $::env(BUILD)/reports
+file mkdir $reports
+
+extract_both_corners $::env(BUILD)/eco
+report_stage 7_eco_before
+
+# where every instance stands and what every net joins, before the repair
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+proc instance_state {inst} {
+    list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
+}
+set before_inst [dict create]
+foreach inst [$block getInsts] { dict set before_inst [$inst getName] [instance_state $inst] }
+set before_net [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before_net [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+repair_design
+# margins as small as the extracted figures allow: 0.05 ns on setup, and on hold the 0.05 ns that
+# flat timing across the partitions needs
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 1000 -max_utilization 76 -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 0.05 -max_utilization 78 -max_buffer_percent 10 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 1000 -max_utilization 78 -max_buffer_percent 10 -verbose
+detailed_placement
+check_placement -verbose
+
+# nets whose pins changed or moved lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_inst $name] && [dict get $before_inst $name] eq [instance_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]} { dict set touched $name 1 }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "ECO: [dict size $touched] nets touched, $destroyed wires removed"
+global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+
+set drc_report $reports/7_eco_drc.rpt
+detailed_route -output_drc $drc_report -output_maze $::env(BUILD)/7_eco_maze.log -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp
+    detailed_route -output_drc $drc_report -output_maze $::env(BUILD)/7_eco_maze.log -verbose 1
+}
+global_connect
+
+# checks that stop the stage
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports/7_eco_antennas.rpt]
+puts "router violations $violations, antenna violations $antennas"
+if {$violations || $antennas} {
+    write_db $::env(BUILD)/7_eco_failed.odb
+    fail "$violations router violations and $antennas antenna violations left, see $drc_report"
+}
+check_supply_pins
+
+# the repaired layout extracted again
+extract_both_corners $::env(BUILD)/eco_after
+report_stage 7_eco
+report_design_area
+write_db $::env(BUILD)/7_eco.odb
