@@ -47,7 +47,7 @@ None of the covering runs exists yet. Each row names the bench run or flow run t
    * - R7
      - The three partition SRAMs are each 784 um long with every pin on that edge. A partition edge of about 1,250 um takes only one of them, so the store had no place with its pins facing the lanes.
      - serious
-     - Code 0 lies along the outer south edge, code 1 is rotated along the outer west edge and the store is rotated along the channel edge from the outer corner, which leaves about 480 um of that edge for the chain and ring pins. Rotated SRAMs take their supply from TopMetal1 through stacked vias.
+     - Code 0 lies along the outer south edge, code 1 is rotated along the outer west edge and the store is rotated along the channel edge from the outer corner. The chain and ring pins lie on the spine edge near the channel corner. Rotated SRAMs take their supply from TopMetal1 through stacked vias.
      - placed partition picture and the floorplan check in CI
    * - R8
      - With the central pins and clock taps at a quarter of the die width (about 635 um), those of the two west partitions lie behind the snapshot SRAM block, which reaches about 650 um or more. A strip of 24 um is left for about 100 signals, the rails and the tap buffer.

@@ -84,13 +84,15 @@ Pins
    * - chain and ring
      - ``res_in_*``, ``res_out_*``, ``ring_in_*``, ``ring_out_*``
      - 116
-     - east, Metal3
-     - 1.68 um apart, from 20 um to 215 um below the north-east corner
+     - north, Metal4
+     - 1.44 um apart, from 21.60 um to 187.20 um west of the north-east corner
    * - supply
      - ``VDD``, ``VSS``
      - 52 each
      - TopMetal1
      - the TopMetal1 straps
+
+The chain and ring pins share the spine edge with the central group, east of it. The floorplan stage stops if they do not fit within 250 um of the north-east corner (``corner_pin_span``) or come within 20 um of the central group. They were moved from the channel edge because at the top the hops between partitions ran along the 40 um channels and overflowed global route (run h1 in ``runs/backend.rst``). On the spine edge every hop crosses the mouth of a channel or the spine instead.
 
 Each signal pin sits on a track of its layer. The partition routes Metal2 to Metal5, so no signal pin lies above Metal5.
 
@@ -270,9 +272,40 @@ Each pair of snapshot SRAMs faces a 120 um column for the sample-domain logic an
    * - ``ring_*``, ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``
      - north, Metal4
      - 0.96 um apart in the north channel
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``test_mode``
      - south, Metal2 and Metal4 in turn
      - 0.48 um apart in the south channel
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - west and east, Metal3 and Metal5 in turn
+     - 0.84 um apart in the spine bands below
+
+The ports of a partition's chains lie in the band of the spine beside that partition, and the top's own chains share the lower bands and the east upper band. The lower bands start 4 um above the bottom of the spine and the upper bands end 4 um below its top. The chains of each band are listed in ``flow/top/config.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Setting
+     - Chains
+     - Pins (y, um)
+   * - west, lower
+     - ``scan_ports_west_lower``
+     - 0 to 7 (``u_corr_sw``), 35 (``sample_clk``)
+     - 1,349.78 to 1,364.26
+   * - west, upper
+     - ``scan_ports_west_upper``
+     - 24 to 31 (``u_corr_nw``)
+     - 2,081.00 to 2,093.80
+   * - east, lower
+     - ``scan_ports_east_lower``
+     - 8 to 15 (``u_corr_se``), 32 to 34 (``core_clk``)
+     - 1,349.78 to 1,367.62
+   * - east, upper
+     - ``scan_ports_east_upper``
+     - 16 to 23 (``u_corr_ne``), 36 (``ring_clk``)
+     - 2,079.32 to 2,093.80
+
+The scan ports were moved out of the south channel because the 64 partition scan nets, run up that channel to the central pins on the spine edge, overflowed global route at the top (run h1 in ``runs/backend.rst``).
 
 The top routes signals up to TopMetal1, and TopMetal2 carries power only.
 
@@ -322,7 +355,7 @@ Checks
    * - macros
      - orientation, pin side and edges as in the tables above, outline within 10% of square, channels at most 40 um
    * - pins
-     - sides and groups as in the tables above, ``core_clk`` within 25 um of its place and the central group within 150 um of it
+     - sides and groups as in the tables above, ``core_clk`` within 25 um of its place and the central group within 150 um of it. The partition's chain and ring pins lie on Metal4 within ``corner_pin_span`` of the north-east corner and outside the x range of the central group. At the top each ``scan_in[i]`` and ``scan_out[i]`` lies on the edge that its list names, inside the spine and in the half of it that the list names, and every scan port is in one list. These rules keep the chain, ring and scan nets out of the channels, which overflowed in run h1.
    * - layers
      - routing up to Metal5 in the partition and TopMetal1 at the top, no signal pin above that, supply pins only on TopMetal1 in the partition
    * - scan

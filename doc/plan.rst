@@ -245,7 +245,7 @@ In the frame of ``u_corr_sw`` (R0), north is the spine edge and east the channel
      - rotated along the channel edge from the south-east corner, x 1,210 to 1,274, y 0 to 784
      - west
 
-This leaves about 470 um of the channel edge free at the spine corner for the chain and ring pins. The lanes fill a 4x4 array inside the L with the broadcast fan-out registers at its centre. The supply pins of a rotated SRAM run parallel to Metal5, so they are reached from TopMetal1 with stacked vias.
+The lanes fill a 4x4 array inside the L with the broadcast fan-out registers at its centre. The supply pins of a rotated SRAM run parallel to Metal5, so they are reached from TopMetal1 with stacked vias.
 
 Pin groups
 ~~~~~~~~~~
@@ -264,9 +264,9 @@ Pin groups
    * - chain and ring
      - ``res_in_*``, ``res_out_*``, ``ring_in_*``, ``ring_out_*``
      - 116
-     - channel edge, at the spine corner
+     - spine edge, east of the central group, ending 20 um from the channel corner
 
-The central group is centred 350 um from the channel edge, which puts it 370 um either side of the die centre in every placement. At four Metal4 tracks (1.92 um) per pin it spans about 210 um, from 245 to 455 um from the channel edge. The west copies then keep about 110 um from the snapshot SRAM block, and the east copies about 35 um from the hypothesis table, before the table's keep-out. The top floorplan must keep the table's keep-out clear of the group's pins, or the group is packed at two tracks per pin (about 105 um). The chain and ring group spans about 195 um on Metal3 at 1.68 um per pin, within the free part of the channel edge. Every pin position is the same in all four copies, and the mirrored placements bring the chain and ring pins of all four partitions together around the die centre.
+The central group is centred 350 um from the channel edge, which puts it 370 um either side of the die centre in every placement. At four Metal4 tracks (1.92 um) per pin it spans about 210 um, from 245 to 455 um from the channel edge. The west copies then keep about 110 um from the snapshot SRAM block, and the east copies about 35 um from the hypothesis table, before the table's keep-out. The top floorplan must keep the table's keep-out clear of the group's pins, or the group is packed at two tracks per pin (about 105 um). The chain and ring group spans about 167 um on Metal4 at three tracks (1.44 um) per pin, between the central group and the channel corner. It was first planned on the channel edge, but at the top the hops then ran along the 40 um channels and overflowed global route (run h1), so it moved to the spine edge, where every hop crosses the mouth of a channel or the spine. Every pin position is the same in all four copies, and the mirrored placements bring the chain and ring pins of all four partitions together around the die centre.
 
 Spine, die and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,7 +322,7 @@ The die is 8.77 mm\ :sup:`2`. Its centre, where the H-tree root sits, is at (1,3
      - R180
      - (1,333.92, 2,043.86)
 
-The chain and the ring follow one order: ``u_corr_sw`` to ``u_corr_se`` across the south channel, to ``u_corr_ne`` straight across the spine at the centre, to ``u_corr_nw`` across the north channel, and into the top at the centre. The north channel carries the core clock feed on TopMetal1 (3.28 um wide at double spacing) and about 21 ring, clock and reset signals from the north edge. The south channel carries the 76 test signals from the south edge. On the vertical layers (Metal2 and Metal4, 0.48 um pitch) the test signals need about 18 um, so 40 um leaves room for the keep-out at each partition edge and the top's straps. Signals that cross a channel use the horizontal layers and cost no width.
+The chain and the ring follow one order: ``u_corr_sw`` to ``u_corr_se`` across the south channel, to ``u_corr_ne`` straight across the spine at the centre, to ``u_corr_nw`` across the north channel, and into the top at the centre. The north channel carries the core clock feed on TopMetal1 (3.28 um wide at double spacing) and about 21 ring, clock and reset signals from the north edge. The south channel carries ``scan_en`` and ``test_mode`` from the south edge. The scan data ports lie at the west and east ends of the spine, each partition's chains in the spine band beside it, because the 74 scan data signals did not fit the south channel beside the chain hops in run h1. Signals that cross a channel use the horizontal layers and cost no width.
 
 Clock plan
 ----------

@@ -284,6 +284,23 @@ class Check:
         if max(width, height) > 1.1 * min(width, height):
             raise Failure(f"outline {width:.0f} x {height:.0f} um is not near square")
 
+    def partitions(self):
+        found = {}
+        for name in ("u_corr_sw", "u_corr_se", "u_corr_nw", "u_corr_ne"):
+            hits = [macro for macro in self.macros() if macro == name or macro.endswith("." + name)]
+            if len(hits) != 1:
+                raise Failure(f"expected one partition {name}, found {len(hits)}")
+            found[name] = self.macros()[hits[0]]
+        return found
+
+    def spine(self):
+        boxes = {name: box for name, (_, _, box) in self.partitions().items()}
+        bottom = max(boxes["u_corr_sw"][3], boxes["u_corr_se"][3])
+        top = min(boxes["u_corr_nw"][1], boxes["u_corr_ne"][1])
+        if top <= bottom:
+            raise Failure(f"no spine between the partitions ({bottom:.2f} to {top:.2f} um)")
+        return bottom, top
+
     def check_top_macros(self):
         die = self.design["die"]
         centre_x = (die[0] + die[2]) / 2
@@ -291,18 +308,15 @@ class Check:
         plan = {"u_corr_sw": ("N", "W", "S"), "u_corr_se": ("FN", "E", "S"),
                 "u_corr_nw": ("FS", "W", "N"), "u_corr_ne": ("S", "E", "N")}
         boxes = {}
-        for name, (orientation, east_west, north_south) in plan.items():
-            hits = [macro for macro in self.macros() if macro == name or macro.endswith("." + name)]
-            if len(hits) != 1:
-                raise Failure(f"expected one partition {name}, found {len(hits)}")
-            _, location, box = self.macros()[hits[0]]
+        for name, (_, location, box) in self.partitions().items():
+            orientation, east_west, north_south = plan[name]
             if location[2] != orientation:
                 raise Failure(f"partition {name} is {location[2]}, planned {orientation}")
             if (box[2] <= centre_x) != (east_west == "W") or (box[3] <= centre_y) != (north_south == "S"):
                 raise Failure(f"partition {name} is not in its quadrant")
             boxes[name] = box
             self.note(f"partition {name} {orientation} at ({box[0]:.2f} {box[1]:.2f})")
-        spine = (boxes["u_corr_sw"][3], boxes["u_corr_nw"][1])
+        spine = self.spine()
         width = die[2] - die[0]
         # pattern, pin side, end of the spine
         plan = [("*u_snapshot0*", "E", "W"), ("*u_snapshot1*", "W", "W"), ("*u_snapshot2*", "E", "W"),
@@ -364,18 +378,25 @@ class Check:
                     raise Failure(f"central pin {name} is on edge {self.edge_of(name)}, {layer}")
                 if abs(x - clock_x) > 150.0:
                     raise Failure(f"central pin {name} is {abs(x - clock_x):.0f} um from core_clk")
+            central_x = (min(self.pin_box(name)[1] for name in central), max(self.pin_box(name)[3] for name in central))
             span = float(self.config["corner_pin_span"])
             for name in corner:
-                layer, _, y0, _, _ = self.pin_box(name)
-                if self.edge_of(name) != "E" or layer != self.config["pin_layer_east"]:
+                layer, x0, _, x1, _ = self.pin_box(name)
+                if self.edge_of(name) != "N" or layer != self.config["pin_layer_north"]:
                     raise Failure(f"chain or ring pin {name} is on edge {self.edge_of(name)}, {layer}")
-                if y0 < die[3] - span:
-                    raise Failure(f"chain or ring pin {name} is {die[3] - y0:.0f} um from the spine corner")
+                if x0 < die[2] - span:
+                    raise Failure(f"chain or ring pin {name} is {die[2] - x0:.0f} um from the north-east corner, "
+                                  f"beyond {span:g}")
+                if x0 <= central_x[1] and x1 >= central_x[0]:
+                    raise Failure(f"chain or ring pin {name} at x = {x0:.2f} um lies among the central pins "
+                                  f"({central_x[0]:.2f} to {central_x[1]:.2f} um)")
+            west = min(self.pin_box(name)[1] for name in corner)
             self.note(f"{len(central)} central pins north around x = {clock_x:.1f} um, "
-                      f"{len(corner)} chain and ring pins east within {span:g} um of the corner")
+                      f"{len(corner)} chain and ring pins north from x = {west:.2f} um, "
+                      f"{die[2] - west:.2f} um from the corner and {west - central_x[1]:.2f} um east of the central pins")
         else:
             sides = {"W": "sample_* sample_clk sample_rst_n", "E": "peak_*",
-                     "N": "ring_* core_clk core_rst_n ring_clk ring_rst_n", "S": "scan_en test_mode scan_in* scan_out*"}
+                     "N": "ring_* core_clk core_rst_n ring_clk ring_rst_n", "S": "scan_en test_mode"}
             for side, patterns in sides.items():
                 names = self.port_names(patterns)
                 if not names:
@@ -384,6 +405,43 @@ class Check:
                     if self.edge_of(name) != side:
                         raise Failure(f"port {name} is on edge {self.edge_of(name)}, planned {side}")
                 self.note(f"{len(names)} ports on the {side} edge")
+            self.check_scan_ports()
+
+    def check_scan_ports(self):
+        planned = {}
+        for side, band in (("W", "lower"), ("W", "upper"), ("E", "lower"), ("E", "upper")):
+            key = f"scan_ports_{'west' if side == 'W' else 'east'}_{band}"
+            for chain in self.config[key].split():
+                for name in (f"scan_in[{int(chain)}]", f"scan_out[{int(chain)}]"):
+                    if name in planned:
+                        raise Failure(f"{name} is listed twice in the scan port lists")
+                    planned[name] = (side, band)
+        if not planned:
+            raise Failure("the scan port lists are empty")
+        names = self.port_names("scan_in* scan_out*")
+        unlisted = sorted(set(names) - set(planned))
+        absent = sorted(set(planned) - set(names))
+        if unlisted or absent:
+            raise Failure(f"{len(unlisted)} scan ports not in the scan port lists {unlisted[:2]}, "
+                          f"{len(absent)} listed but absent {absent[:2]}")
+
+        bottom, top = self.spine()
+        middle = (bottom + top) / 2
+        counts = {}
+        for name in names:
+            side, band = planned[name]
+            _, _, y0, _, y1 = self.pin_box(name)
+            if self.edge_of(name) != side:
+                raise Failure(f"scan port {name} is on edge {self.edge_of(name)}, planned {side}")
+            if y0 < bottom or y1 > top:
+                raise Failure(f"scan port {name} at y = {y0:.2f} um is outside the spine ({bottom:.2f} to {top:.2f} um)")
+            if (y1 <= middle) != (band == "lower"):
+                raise Failure(f"scan port {name} at y = {y0:.2f} um is not in the {band} half of the spine")
+            low, high, count = counts.get((side, band), (y0, y1, 0))
+            counts[(side, band)] = (min(low, y0), max(high, y1), count + 1)
+        for (side, band), (low, high, count) in sorted(counts.items()):
+            self.note(f"{count} scan ports on the {side} edge, {band} band, y = {low:.2f} to {high:.2f} um "
+                      f"(spine {bottom:.2f} to {top:.2f} um)")
 
     def check_layers(self):
         planned = {"corr": ("Metal5", "TopMetal1"), "top": ("TopMetal1", "TopMetal2")}[self.level]

@@ -168,7 +168,7 @@ place_pin_row $ports S [expr {$channel_left + ($channel - ([llength $ports] - 1)
 
 # Scan data ports at the spine ends, in the spine's band next to the partition whose chains they
 # carry. Run under the test ports in the south channel, the 64 partition scan nets overflowed the
-# channel at global route (run t1).
+# channel at global route (run h1).
 proc scan_ports {chains} {
     set names {}
     foreach chain $chains { lappend names "scan_in\[$chain\]" "scan_out\[$chain\]" }

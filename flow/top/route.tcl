@@ -65,7 +65,7 @@ if {$start eq "6_cts"} {
 
     # The channels between the west and east partitions carry the ring, clock and reset feed from
     # the north edge and the scan enable and test mode from the south. The Metal2 derating meant for
-    # the cells' pin access left them fewer tracks than nets in run t1. The channels hold only port
+    # the cells' pin access left them fewer tracks than nets in run h1. The channels hold only port
     # and repair buffers, so Metal2 is derated there as the layers above it.
     foreach {left right} {sw se nw ne} {
         set west [[$block findInst u_corr_$left] getBBox]

@@ -101,12 +101,12 @@ PINS 21 ;
         + FIXED ( 1137040 1473700 ) N ;
     - res_in_valid + NET res_in_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
-        + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 1471180 1444200 ) N ;
+        + LAYER Metal4 ( -100 -500 ) ( 100 500 )
+        + FIXED ( 1448640 1473700 ) N ;
     - res_out_valid + NET res_out_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
-        + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 1471180 1442200 ) N ;
+        + LAYER Metal4 ( -100 -500 ) ( 100 500 )
+        + FIXED ( 1450080 1473700 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER TopMetal1 ( -1100 -733000 ) ( 1100 733000 )

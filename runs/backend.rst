@@ -1,0 +1,368 @@
+Clock tree, routing and finishing runs
+======================================
+
+Runs b1 to b5 take the partition ``asi_corr`` through its clock tree, global and detailed routing, fill, GDS and extracted views. Run h1 takes the top ``asi_top`` through its H-tree and clock tree into a global route that did not converge. The partition runs use ``flow/corr/cts.tcl`` and ``flow/corr/route.tcl`` on four threads, and both corners are loaded in one session for repair. The slow corner is 1.08 V and 125 C with the SRAMs' slow view. The fast corner is 1.32 V and -40 C with the SRAMs' only fast view, which is characterized at 1.32 V and -55 C. Setup uncertainty is 210 ps, hold uncertainty 50 ps and OCV 5%, as in the functional constraints. Every figure is taken from the tools' own reports.
+
+First RTL (b1)
+--------------
+
+The first clock tree was built on the 16-lane netlist (44,656 cells) in 7 minutes. Repair after the tree ran 900 passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+   * - after the tree
+     - -4.38
+     -
+     -
+   * - after repair
+     - -2.75
+     - -902
+     - +0.04
+
+Repair added 2,345 hold buffers. Global route had no overflow and used 42% of the routing resources. This was a development run, and it was stopped when the 12-lane netlist replaced the first one. No timing was reported for its global route, and it was not routed in detail.
+
+Unbuffered tie and scan-enable nets (b2)
+----------------------------------------
+
+The 12-lane netlist on placement p5 (27,978 instances) took 6.5 minutes through the clock tree. Repair added 1,605 hold buffers (``sg13g2_dlygate4sd3_1``), 3.5% of the cell area, and utilization rose from 60% to 68%. Hold ended on its 50 ps margin. Global route had no overflow and used 38.7% of the resources, and its repair added 554 more hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Step
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+   * - clock tree
+     - after the tree
+     - -0.52
+     -
+     - -0.49
+   * - clock tree
+     - after repair
+     - -0.32
+     - -0.96
+     - +0.05
+   * - global route
+     - before repair
+     - -0.53
+     -
+     - -0.09
+   * - global route
+     - after repair
+     - +0.004
+     -
+     - +0.050
+
+The run then sat on one thread for more than 15 minutes without writing a line to the log. A stack taken with gdb showed the antenna checker inside ``repair_antennas``::
+
+    #5  ant::wiresToPolygonSetMap(odb::dbWire*, ...)
+    #6  ant::AntennaChecker::Impl::buildLayerMaps(odb::dbNet*, ...)
+    #10 grt::RepairAntennas::checkAntennaViolations(...)
+
+Three nets of the placed partition had never been buffered. One ``sg13g2_tiehi`` drove the ``RESET_B`` pin of every flop without a reset (8,642 pins), one ``sg13g2_tielo`` drove 443 pins, and ``scan_en`` reached 8,806 scan enables. ``repair_design`` leaves constant nets alone, and the functional constraints hold ``scan_en`` and ``test_mode`` by case analysis. All three nets also break the kit's fanout limit of 8, which sign-off enforces.
+
+The fix was placed in the tree stage, ahead of the tree. Each run of eight neighbouring pins on a tie net now gets its own tie cell, which gave 1,137 tie cells in place of 2. ``repair_tie_fanout`` was not used because it ignored its ``-max_fanout`` here and made one tie cell per pin (9,084). ``repair_design`` then runs once with the case analysis on ``scan_en`` and ``test_mode`` lifted, which added 1,574 buffers in 4 nets (1.1% of area). Both repairs belong in the placement stage and are reported there. Run b2 did not reach detailed routing.
+
+Routing layers and diode supplies (b3)
+--------------------------------------
+
+Run b3 repeats b2 on the same netlist with the fanout repair. The clock tree took 7 minutes, repair added 1,606 hold buffers, and utilization came to 69%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+   * - after the tree
+     - -0.53
+     -
+     - -0.49
+   * - after repair
+     - -0.21
+     - -0.29
+     - +0.05
+
+The first detailed route stopped at once::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The routing layers now come from ``set_routing_layers`` alone, with Metal2 to Metal5 for signals and pin access on Metal1. ``route.tcl`` writes ``7_groute.odb`` before detailed routing, so ``ROUTE_FROM=7_groute`` can restart from it. The second global route had no overflow and used 40.6% of the resources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Hold TNS (ns)
+   * - before repair
+     - -0.53
+     - -5.05
+     - -0.09
+     - -1.93
+   * - after repair
+     - +0.001
+     - 0.00
+     - +0.034
+     - 0.00
+
+Antenna repair on the global route inserted 197, 14 and 6 diodes in its three rounds. The detailed route, restarted from ``7_groute.odb``, ended with no router violation and no antenna violation, and then failed its own supply check::
+
+    ERROR: 72 supply pins unconnected
+
+The pins listed were those of the new diodes (``ANTENNA_218/VDD`` and others). Diodes inserted in the antenna rounds after detailed routing had not been connected to the grid, so ``route.tcl`` now runs ``global_connect`` after them. The database was not kept because placement p8 (outline 1,341 um) had replaced p5 in the meantime. Fill, GDS and views were not run.
+
+First routed partition (b4)
+---------------------------
+
+Run b4 is the first on placement p8 (27,978 instances, outline 1,341.12 x 1,341.90 um). The clock tree took 7 minutes and left -0.33 ns of setup and -0.54 ns of hold before repair. Repair added 1,701 hold buffers (``sg13g2_dlygate4sd3_1``), 3.0% of the cell area, and utilization came to 65%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree, after repair
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+   * - slow
+     - -0.04
+     - -0.16
+     - +0.04
+   * - fast
+     - +0.63
+     - 0.00
+     - +0.05
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register clock arrival
+     - Earliest (ns)
+     - Latest (ns)
+     - Mean (ns)
+     - Spread (ns)
+   * - slow
+     - 2.424
+     - 3.147
+     - 2.828
+     - 0.724
+   * - fast
+     - 1.213
+     - 1.540
+     -
+     - 0.327
+
+Global route had no overflow and used 38.5% of the resources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Setup slow (ns)
+     - Hold slow (ns)
+     - Setup fast (ns)
+     - Hold fast (ns)
+   * - before repair
+     - -0.59
+     - -0.09
+     - +0.70
+     - -0.22
+   * - after repair
+     - -0.29
+     - +0.06
+     - +0.71
+     - +0.03
+
+Setup repair itself ended at +0.002 ns. The 245 hold buffers that followed, and their legalization, took setup back to -0.29 ns.
+
+Detailed routing reached 0 violations after 8 iterations with 8 antenna violations. One round of diodes and routing brought both counts to 0. The route stage took 46 minutes, of which global route and repair took 2 and detailed routing 44. Fill and GDS took 4 minutes.
+
+The views were extracted with the nominal rules and the kit's cut resistances, with capacitance scaled by 1.12 at slow and 0.88 at fast. Each corner was timed in a session of its own, with the views constraints, which set no driving cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted views
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Hold TNS (ns)
+   * - slow
+     - -0.73
+     - -12.70
+     - -0.03
+     - -0.03
+   * - fast
+     - +0.77
+     - 0.00
+     - -0.07
+     - -0.07
+
+The worst setup paths run from ``code_1_data[0]_reg`` to the lanes' ``shadow_start_chip_reg``. Against the extracted views the global route was 0.44 ns optimistic on setup at slow and 0.10 ns optimistic on hold at fast. The SPEF reader also dropped the parasitics of the split tie nets::
+
+    [WARNING STA-1652] build/asi_corr/views/asi_corr_slow.spef line 133823, pin _18764__tie921:46 not found.
+
+A split tie net had the same name as its tie cell, so the reader took the net's internal nodes for pins of that cell. The split nets now end in ``_net``. The H-tree's tap nets had the same fault and are now named ``htree_tap_*_clk``. Repair on the global route now works to margins of 0.2 ns on setup and 0.12 ns on hold, and repairs setup again after the hold buffers. Run b4 failed setup at slow and hold at both corners on the extracted views.
+
+Repair margins and the buf_1 paths (b5)
+---------------------------------------
+
+Run b5 repeats b4 on placement p8 with the fixes above. The clock tree gives the figures of b4, since the script differs only in the names of the tie nets. Global route had no overflow and used 38.5% of the resources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, after repair
+     - Setup slow (ns)
+     - Hold slow (ns)
+     - Setup fast (ns)
+     - Hold fast (ns)
+   * - b4
+     - -0.29
+     - +0.06
+     - +0.71
+     - +0.03
+   * - b5, new margins
+     - -0.32
+     - +0.13
+     - +0.70
+     - +0.03
+
+Setup repair ended at +0.142 ns, short of its 0.2 ns margin on 4 endpoints, of which ``ring_out_data[2]`` was the worst. Legalization, the incremental route and 326 antenna diodes then took the lane NCO path (``drift[0]`` to ``nco_frequency[19]``) to -0.32 ns. The worst hold path at fast runs from ``ring_in_data[4]`` to ``u_ring.in_data[4]_reg`` (+0.03 ns).
+
+The first pass of detailed routing left 14,460 violations, and 8 iterations brought them to 0. The 26 antenna violations that followed took a round of diodes and routing, which left 0 router violations and 1 antenna violation, and a third round cleared that one. The route stage took 49 minutes. ``7_route.odb`` has 0 router violations, 0 antenna violations and a utilization of 67%. It holds 2,798 hold buffers (``sg13g2_dlygate4sd3_1``) with 45,690 um\ :sup:`2`, 4.8% of the cell area.
+
+The views were extracted as in b4, and no SPEF warnings are left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted views
+     - Corner
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Hold TNS (ns)
+   * - b4
+     - slow
+     - -0.73
+     - -12.70
+     - -0.03
+     - -0.03
+   * - b4
+     - fast
+     - +0.77
+     - 0.00
+     - -0.07
+     - -0.07
+   * - b5
+     - slow
+     - -1.18
+     - -11.48
+     - +0.16
+     - 0.00
+   * - b5
+     - fast
+     - +0.79
+     - 0.00
+     - +0.04
+     - 0.00
+
+Hold is met at both corners, but setup at slow is worse than in b4. The worst paths start at ``u_updater.lane[3]_reg`` and pass through the ``sg13g2_buf_1`` fanout buffers of ``repair_design``, each of which takes about 1 ns on its extracted wire::
+
+    0.84  u_updater.lane[3]_reg/Q (sg13g2_sdfrbpq_1)
+    0.97  fanout10935/X (sg13g2_buf_1)
+    0.97  _24657_/Y (sg13g2_inv_1)
+    0.85  fanout10681/X (sg13g2_buf_1)
+    1.05  fanout10680/X (sg13g2_buf_1)
+    1.62  _24886_/Y (sg13g2_nand3_1)
+    1.15  _24887_/Y (sg13g2_o21ai_1)
+   -1.18  slack (VIOLATED)
+
+A repair on the extracted parasitics after detailed routing is needed, with ``repair_design`` and ``repair_timing``, legalization, and incremental global and detailed routing. It was not run on b5.
+
+Top clock tree and global route (h1)
+------------------------------------
+
+Run h1 is the top on placement t3 with the partition views of b4. The H-tree was built in 1 minute, and 2,348 pins moved to the top's own tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - H-tree
+     - Value
+   * - root
+     - (1,364.88, 1,721.79)
+   * - stub x positions
+     - 995.04 and 1,734.72 um
+   * - trunk, each side
+     - 369.84 um
+   * - stub, spine centre line to partition pin
+     - 376.61 um
+
+The first tree runs used the placement-stage abstract of the partition. Its ``core_clk`` pin carries the unbuffered clock net of the placed partition (8 pF), so the taps read 5 ns and balancing stopped at its cap of 40 buffers. With the views of the routed partition the tree balanced as follows::
+
+    slow: taps 0.788 ns, partition insertion 2.393 ns, target 3.181 ns, top registers 2.272 ns
+    7 buffers balance the top's tree
+    slow: top registers 3.177 ns, offset -0.003 ns
+    fast: top registers 1.430 ns, offset -0.046 ns
+
+The tree stage also put a repeater into the H-tree feed through ``-repair_clock_nets``, which the top's tree no longer uses. The tie nets (2,873 and 1,177 pins) and ``scan_en`` (3,398 pins) were unbuffered as in the partition and take the same repair. The tree left -0.23 ns of setup and -0.41 ns of hold before repair, and repair added 749 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree, after repair
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+   * - slow
+     - -0.01
+     - -0.08
+     - +0.06
+   * - fast
+     - +2.14
+     - 0.00
+     - +0.05
+
+On the placement estimate the tap report gives late arrivals of 0.827 ns at slow and 0.421 ns at fast on all four taps, with a spread of 0.001 ns. Three checks were seen to fail on a bad input:
+
+* ``report_taps.tcl`` on a copy with ``htree_tap_ne`` swapped to ``sg13g2_dlygate4sd3_1`` reported a spread of 1.150 ns and exited with 1.
+* ``htree.tcl`` on a copy with ``u_corr_ne`` moved by 9.6 um reported "u_corr_ne core_clk is off its stub line" and exited with 1.
+* ``gds.py`` without the GDS of the 256x64 SRAM reported "RM_IHPSG13_1P_256x64_c2_bm_bist has no layout in the GDS files" and exited with 1.
+
+Global route did not converge and was stopped after 30 minutes and 255 extra iterations. The router kept dropping the H-tree's non-default rule to make room::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: htree_feed
+
+A diagnostic run with congestion allowed left 3,468 overflowing edges. Of these, 2,400 lie over the partitions, where the abstract leaves no capacity, and the rest lie in the two channels within about 250 um of the spine. The nets that spill are the chain and ring hops that run along the channel (``u_corr_se`` to ``u_corr_ne`` across the spine, and ``u_corr_nw`` into the top) and the 64 partition scan nets. The scan nets run from the south edge up the 40 um channel to pins on the spine edge::
+
+    [('chain_data\[96\]', 84), ('chain_data\[105\]', 79), ('net10416', 73), ...]
+    net10416: hold buffer in the channel -> u_corr_se scan_out[7] at (1653.98, 1344.68)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Diagnostic global route
+     - Overflowing edges
+   * - congestion allowed
+     - 3,468
+   * - Metal2 to Metal4 derating lowered to 0.1, 0.1 and 0.0
+     - 1,255
+
+Lowering the derating did not clear the overflow, and a region adjustment can only lower capacity. Removing the TopMetal1 blanket from the abstract changed nothing either, because the global router still counted no TopMetal1 over the partitions. The overflow is a floorplan matter of channel width or of the partitions' scan and corner pins, and the top was not routed.
+
+Changes after these runs
+------------------------
+
+Runs b1 to b5 and h1 were made on an earlier pin placement. The global route of h1 overflowed in the channels, so the partition's chain and ring pins have moved from its east (channel) edge to its north (spine) edge near the north-east corner, and the top's ``scan_in`` and ``scan_out`` ports have moved from the south channel to the west and east ends of the spine. The tie-net and scan-enable fanout repair has moved from the clock-tree stage to the placement stage (``flow/common/fanout.tcl``). ``sg13g2_buf_1`` is left out of repair because of the b5 paths. An ECO stage (``flow/common/eco.tcl``) now repairs timing on the extracted layout after detailed routing.
