@@ -22,31 +22,52 @@ endef
 CORR_BACKEND_ENV := SDC=constraints/asi_corr.func.sdc BUILD=$(CORR)
 CORR_BACKEND_SETTINGS := flow/corr/config.tcl $(BACKEND_COMMON)
 
-$(CORR)/6_cts.odb: $(CORR)/5_place_detail.odb flow/corr/cts.tcl $(CORR_BACKEND_SETTINGS)
+$(CORR)/6_cts.odb.inputs: $(CORR)/5_place_detail.odb flow/corr/cts.tcl $(CORR_BACKEND_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(CORR)/6_cts.odb: $(CORR)/6_cts.odb.inputs
 	$(call openroad_stage,$(CORR_BACKEND_ENV),flow/corr/cts.tcl)
 
 # global routing and its repair alone, for judging a run before detailed routing
-$(CORR)/7_groute.odb: $(CORR)/6_cts.odb flow/corr/route.tcl $(CORR_BACKEND_SETTINGS)
+$(CORR)/7_groute.odb.inputs: $(CORR)/6_cts.odb flow/corr/route.tcl $(CORR_BACKEND_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(CORR)/7_groute.odb: $(CORR)/7_groute.odb.inputs
 	$(call openroad_stage,$(CORR_BACKEND_ENV) GLOBAL_ROUTE_ONLY=1,flow/corr/route.tcl)
 
-$(CORR)/7_route.odb: $(CORR)/6_cts.odb flow/corr/route.tcl $(CORR_BACKEND_SETTINGS)
+$(CORR)/7_route.odb.inputs: $(CORR)/6_cts.odb flow/corr/route.tcl $(CORR_BACKEND_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(CORR)/7_route.odb: $(CORR)/7_route.odb.inputs
 	$(call openroad_stage,$(CORR_BACKEND_ENV),flow/corr/route.tcl)
 
 # repair on the extracted layout and incremental routing, as a scripted ECO
-$(CORR)/7_eco.odb: $(CORR)/7_route.odb flow/common/eco.tcl flow/common/extract.tcl $(CORR_BACKEND_SETTINGS)
+$(CORR)/7_eco.odb.inputs: $(CORR)/7_route.odb flow/common/eco.tcl flow/common/extract.tcl $(CORR_BACKEND_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(CORR)/7_eco.odb: $(CORR)/7_eco.odb.inputs
 	$(call openroad_stage,$(CORR_BACKEND_ENV) LEVEL=corr,flow/common/eco.tcl)
 
-$(CORR)/8_final.odb: $(CORR)/7_eco.odb flow/common/finish.tcl $(CORR_BACKEND_SETTINGS)
+$(CORR)/8_final.odb.inputs: $(CORR)/7_eco.odb flow/common/finish.tcl $(CORR_BACKEND_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(CORR)/8_final.odb: $(CORR)/8_final.odb.inputs
 	$(call openroad_stage,$(CORR_BACKEND_ENV) LEVEL=corr,flow/common/finish.tcl)
 
-$(CORR)/final.gds: $(CORR)/8_final.odb flow/common/gds.py
+$(CORR)/final.gds.inputs: $(CORR)/8_final.odb flow/common/gds.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(CORR)/final.gds: $(CORR)/final.gds.inputs
 	$(call stream,$(CORR)/8_final.def,asi_corr,$(STDCELL_LEFS) $(foreach sram,$(CORR_SRAMS),$(SRAM_KIT)/lef/$(sram).lef),\
 	    $(STDCELL_GDS) $(foreach sram,$(CORR_SRAMS),$(SRAM_KIT)/gds/$(sram).gds),runs/asi_corr_routed.png)
 
 # one session for each corner, or every view gets the slow corner's clock-to-output
 CORR_HANDOFF := $(CORR)/views/asi_corr_slow.lib $(CORR)/views/asi_corr_typ.lib $(CORR)/views/asi_corr_fast.lib
 
-$(CORR)/views/asi_corr_%.lib: $(CORR)/8_final.odb flow/corr/views.tcl flow/common/extract.tcl $(CORR_BACKEND_SETTINGS)
+$(CORR)/views/asi_corr_%.lib.inputs: $(CORR)/8_final.odb flow/corr/views.tcl flow/common/extract.tcl $(CORR_BACKEND_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(CORR)/views/asi_corr_%.lib: $(CORR)/views/asi_corr_%.lib.inputs
 	$(call openroad_stage,$(CORR_BACKEND_ENV) CORNER=$*,flow/corr/views.tcl)
 
 .PHONY: corr-cts corr-groute corr-route corr-eco corr-finish corr-views
@@ -61,38 +82,65 @@ corr-views: $(CORR_HANDOFF)
 TOP_BACKEND_ENV := SDC=constraints/asi_top.func.sdc BUILD=$(TOP) PARTITION_VIEWS=$(CORR)/views
 TOP_BACKEND_SETTINGS := flow/top/config.tcl $(BACKEND_COMMON) $(CORR_HANDOFF)
 
-$(TOP)/6_htree.odb: $(TOP)/5_place_detail.odb flow/top/htree.tcl $(TOP_BACKEND_SETTINGS)
+$(TOP)/6_htree.odb.inputs: $(TOP)/5_place_detail.odb flow/top/htree.tcl $(TOP_BACKEND_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/6_htree.odb: $(TOP)/6_htree.odb.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV),flow/top/htree.tcl)
 
-$(TOP)/6_cts.odb: $(TOP)/6_htree.odb flow/top/cts.tcl $(TOP_BACKEND_SETTINGS)
+$(TOP)/6_cts.odb.inputs: $(TOP)/6_htree.odb flow/top/cts.tcl $(TOP_BACKEND_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/6_cts.odb: $(TOP)/6_cts.odb.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV),flow/top/cts.tcl)
 
-$(TOP)/7_groute.odb: $(TOP)/6_cts.odb flow/top/route.tcl $(TOP_BACKEND_SETTINGS)
+$(TOP)/7_groute.odb.inputs: $(TOP)/6_cts.odb flow/top/route.tcl $(TOP_BACKEND_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/7_groute.odb: $(TOP)/7_groute.odb.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV) GLOBAL_ROUTE_ONLY=1,flow/top/route.tcl)
 
-$(TOP)/7_route.odb: $(TOP)/6_cts.odb flow/top/route.tcl $(TOP_BACKEND_SETTINGS)
+$(TOP)/7_route.odb.inputs: $(TOP)/6_cts.odb flow/top/route.tcl $(TOP_BACKEND_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/7_route.odb: $(TOP)/7_route.odb.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV),flow/top/route.tcl)
 
-$(TOP)/7_eco.odb: $(TOP)/7_route.odb flow/common/eco.tcl flow/common/extract.tcl $(TOP_BACKEND_SETTINGS)
+$(TOP)/7_eco.odb.inputs: $(TOP)/7_route.odb flow/common/eco.tcl flow/common/extract.tcl $(TOP_BACKEND_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/7_eco.odb: $(TOP)/7_eco.odb.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV) LEVEL=top,flow/common/eco.tcl)
 
-$(TOP)/8_final.odb: $(TOP)/7_eco.odb flow/common/finish.tcl $(TOP_BACKEND_SETTINGS)
+$(TOP)/8_final.odb.inputs: $(TOP)/7_eco.odb flow/common/finish.tcl $(TOP_BACKEND_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/8_final.odb: $(TOP)/8_final.odb.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV) LEVEL=top,flow/common/finish.tcl)
 
-$(TOP)/final.gds: $(TOP)/8_final.odb $(CORR)/final.gds flow/common/gds.py
+$(TOP)/final.gds.inputs: $(TOP)/8_final.odb $(CORR)/final.gds flow/common/gds.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/final.gds: $(TOP)/final.gds.inputs
 	$(call stream,$(TOP)/8_final.def,asi_top,$(STDCELL_LEFS) $(foreach sram,$(TOP_SRAMS),$(SRAM_KIT)/lef/$(sram).lef) $(CORR)/views/asi_corr.lef,\
 	    $(STDCELL_GDS) $(foreach sram,$(TOP_SRAMS),$(SRAM_KIT)/gds/$(sram).gds) $(CORR)/final.gds,runs/asi_top_routed.png)
 
 TOP_HANDOFF := $(TOP)/views/asi_top_slow.spef $(TOP)/views/asi_top_typ.spef $(TOP)/views/asi_top_fast.spef
 
-$(TOP)/views/asi_top_%.spef: $(TOP)/8_final.odb flow/corr/views.tcl flow/common/extract.tcl $(TOP_BACKEND_SETTINGS)
+$(TOP)/views/asi_top_%.spef.inputs: $(TOP)/8_final.odb flow/corr/views.tcl flow/common/extract.tcl $(TOP_BACKEND_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/views/asi_top_%.spef: $(TOP)/views/asi_top_%.spef.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV) CONFIG=flow/top/config.tcl CORNER=$*,flow/corr/views.tcl)
 
 # tap arrivals, one session a corner: from the extracted layout once the top's views exist,
 # else from the tree's database with estimated wires
 TAPS_STAGE := $(if $(wildcard $(TOP)/views/asi_top_slow.spef),8_final,6_cts)
 
-$(TOP)/reports/taps.txt: $(TOP)/$(TAPS_STAGE).odb flow/top/report_taps.tcl
+$(TOP)/reports/taps.txt.inputs: $(TOP)/$(TAPS_STAGE).odb flow/top/report_taps.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/reports/taps.txt: $(TOP)/reports/taps.txt.inputs
 	@mkdir -p $(@D)
 	@rm -f $@
 	@for corner in slow fast; do \

@@ -15,22 +15,37 @@ endef
 CORR_ENV := NETLIST=$(CORR)/1_synth.v SDC=constraints/asi_corr.func.sdc BUILD=$(CORR)
 CORR_SETTINGS := flow/corr/config.tcl $(PNR_COMMON)
 
-$(CORR)/2_floorplan.odb: $(CORR)/1_synth.v constraints/asi_corr.func.sdc flow/corr/floorplan.tcl $(CORR_SETTINGS)
+$(CORR)/2_floorplan.odb.inputs: $(CORR)/1_synth.v constraints/asi_corr.func.sdc flow/corr/floorplan.tcl $(CORR_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(CORR)/2_floorplan.odb: $(CORR)/2_floorplan.odb.inputs
 	$(call openroad_stage,$(CORR_ENV),flow/corr/floorplan.tcl)
 
-$(CORR)/3_pdn.odb: $(CORR)/2_floorplan.odb flow/corr/pdn.tcl $(CORR_SETTINGS)
+$(CORR)/3_pdn.odb.inputs: $(CORR)/2_floorplan.odb flow/corr/pdn.tcl $(CORR_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(CORR)/3_pdn.odb: $(CORR)/3_pdn.odb.inputs
 	$(call openroad_stage,$(CORR_ENV),flow/corr/pdn.tcl)
 
-$(CORR)/4_place_global.odb: $(CORR)/3_pdn.odb flow/corr/place_global.tcl $(CORR_SETTINGS)
+$(CORR)/4_place_global.odb.inputs: $(CORR)/3_pdn.odb flow/corr/place_global.tcl $(CORR_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(CORR)/4_place_global.odb: $(CORR)/4_place_global.odb.inputs
 	$(call openroad_stage,$(CORR_ENV),flow/corr/place_global.tcl)
 
-$(CORR)/5_place_detail.odb: $(CORR)/4_place_global.odb flow/corr/place_detail.tcl $(CORR_SETTINGS)
+$(CORR)/5_place_detail.odb.inputs: $(CORR)/4_place_global.odb flow/corr/place_detail.tcl $(CORR_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(CORR)/5_place_detail.odb: $(CORR)/5_place_detail.odb.inputs
 	$(call openroad_stage,$(CORR_ENV),flow/corr/place_detail.tcl)
 
 # one session for each corner, or every view gets the slow corner's clock-to-output
 CORR_VIEWS := $(CORR)/asi_corr.lef $(CORR)/asi_corr_slow.lib $(CORR)/asi_corr_typ.lib $(CORR)/asi_corr_fast.lib
 
-$(CORR)/asi_corr_%.lib: $(CORR)/5_place_detail.odb flow/corr/abstract.tcl $(CORR_SETTINGS)
+$(CORR)/asi_corr_%.lib.inputs: $(CORR)/5_place_detail.odb flow/corr/abstract.tcl $(CORR_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(CORR)/asi_corr_%.lib: $(CORR)/asi_corr_%.lib.inputs
 	$(call openroad_stage,$(CORR_ENV) CORNER=$*,flow/corr/abstract.tcl)
 
 $(CORR)/asi_corr.lef: $(CORR)/asi_corr_slow.lib
@@ -66,16 +81,28 @@ floorplan-check-bad:
 TOP_ENV := NETLIST=$(TOP)/1_synth.v SDC=constraints/asi_top.func.sdc BUILD=$(TOP) PARTITION_VIEWS=$(CORR)
 TOP_SETTINGS := flow/top/config.tcl $(PNR_COMMON)
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v constraints/asi_top.func.sdc flow/top/floorplan.tcl $(TOP_SETTINGS) $(CORR_VIEWS)
+$(TOP)/2_floorplan.odb.inputs: $(TOP)/1_synth.v constraints/asi_top.func.sdc flow/top/floorplan.tcl $(TOP_SETTINGS) $(CORR_VIEWS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.odb.inputs
 	$(call openroad_stage,$(TOP_ENV),flow/top/floorplan.tcl)
 
-$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SETTINGS)
+$(TOP)/3_pdn.odb.inputs: $(TOP)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/3_pdn.odb: $(TOP)/3_pdn.odb.inputs
 	$(call openroad_stage,$(TOP_ENV),flow/top/pdn.tcl)
 
-$(TOP)/4_place_global.odb: $(TOP)/3_pdn.odb flow/top/place_global.tcl $(TOP_SETTINGS)
+$(TOP)/4_place_global.odb.inputs: $(TOP)/3_pdn.odb flow/top/place_global.tcl $(TOP_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/4_place_global.odb: $(TOP)/4_place_global.odb.inputs
 	$(call openroad_stage,$(TOP_ENV),flow/top/place_global.tcl)
 
-$(TOP)/5_place_detail.odb: $(TOP)/4_place_global.odb flow/top/place_detail.tcl $(TOP_SETTINGS)
+$(TOP)/5_place_detail.odb.inputs: $(TOP)/4_place_global.odb flow/top/place_detail.tcl $(TOP_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/5_place_detail.odb: $(TOP)/5_place_detail.odb.inputs
 	$(call openroad_stage,$(TOP_ENV),flow/top/place_detail.tcl)
 
 .PHONY: top-floorplan top-pdn top-place
