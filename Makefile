@@ -1,7 +1,7 @@
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DELETE_ON_ERROR:
-.PRECIOUS: %.inputs
+.SECONDARY:
 .SUFFIXES:
 .PHONY: FORCE
 

@@ -42,7 +42,13 @@ $(CORR)/7_route.odb: $(CORR)/7_route.odb.inputs
 	$(call openroad_stage,$(CORR_BACKEND_ENV),flow/corr/route.tcl)
 
 # repair on the extracted layout and incremental routing, as a scripted ECO
-$(CORR)/7_eco.odb.inputs: $(CORR)/7_route.odb flow/common/eco.tcl flow/common/extract.tcl $(CORR_BACKEND_SETTINGS) FORCE
+$(CORR)/eco/%.spef.inputs: $(CORR)/7_route.odb flow/common/extract_stage.tcl flow/common/extract.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(CORR)/eco/%.spef: $(CORR)/eco/%.spef.inputs
+	$(call openroad_stage,BUILD=$(CORR) CORNER=$*,flow/common/extract_stage.tcl)
+
+$(CORR)/7_eco.odb.inputs: $(CORR)/7_route.odb $(CORR)/eco/slow.spef $(CORR)/eco/fast.spef flow/common/eco.tcl $(CORR_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(CORR)/7_eco.odb: $(CORR)/7_eco.odb.inputs
@@ -106,7 +112,13 @@ $(TOP)/7_route.odb.inputs: $(TOP)/6_cts.odb flow/top/route.tcl $(TOP_BACKEND_SET
 $(TOP)/7_route.odb: $(TOP)/7_route.odb.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV),flow/top/route.tcl)
 
-$(TOP)/7_eco.odb.inputs: $(TOP)/7_route.odb flow/common/eco.tcl flow/common/extract.tcl $(TOP_BACKEND_SETTINGS) FORCE
+$(TOP)/eco/%.spef.inputs: $(TOP)/7_route.odb flow/common/extract_stage.tcl flow/common/extract.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/eco/%.spef: $(TOP)/eco/%.spef.inputs
+	$(call openroad_stage,BUILD=$(TOP) CORNER=$*,flow/common/extract_stage.tcl)
+
+$(TOP)/7_eco.odb.inputs: $(TOP)/7_route.odb $(TOP)/eco/slow.spef $(TOP)/eco/fast.spef flow/common/eco.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.odb.inputs

@@ -366,3 +366,77 @@ Changes after these runs
 ------------------------
 
 Runs b1 to b5 and h1 were made on an earlier pin placement. The global route of h1 overflowed in the channels, so the partition's chain and ring pins have moved from its east (channel) edge to its north (spine) edge near the north-east corner, and the top's ``scan_in`` and ``scan_out`` ports have moved from the south channel to the west and east ends of the spine. The tie-net and scan-enable fanout repair has moved from the clock-tree stage to the placement stage (``flow/common/fanout.tcl``). ``sg13g2_buf_1`` is left out of repair because of the b5 paths. An ECO stage (``flow/common/eco.tcl``) now repairs timing on the extracted layout after detailed routing.
+
+Partition with spine-edge pins, to GDS (b6)
+-------------------------------------------
+
+Run b6 builds the partition from synthesis with the changes above (placement p9, four threads a stage). Placement ends with a worst slack of +0.01 ns at slow and 59% utilization (1,048,863 um\ :sup:`2`). The tie nets were split into 1,135 tie cells, and the scan enable took 1,579 buffers in two nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Hold TNS (ns)
+   * - clock tree, before repair
+     - -0.24
+     -
+     - -0.67
+     -
+   * - clock tree, after repair (1,670 hold buffers)
+     - +0.04
+     - 0.00
+     - +0.05
+     - 0.00
+   * - global route, before repair
+     - -0.56
+     - -2.20
+     - -0.12
+     - -0.57
+   * - global route, after repair (28 hold buffers)
+     - +0.21
+     - 0.00
+     - +0.03
+     - 0.00
+   * - extracted route, before the ECO
+     - -0.66
+     - -5.88
+     - -0.07
+     - -0.31
+
+The figures are the worst of both corners. Global route had no overflow (38.5% of the resources). Antenna repair on the global route inserted 147 and 25 diodes. Detailed routing ended with no router violation after the antenna rounds, and the route stage took 41 minutes, 39 of them in detailed routing. Utilization after routing is 67% (1,192,571 um\ :sup:`2`).
+
+The first ECO repaired on the extracted layout to +0.05 ns of setup (its margin) and added hold buffers, but its detailed routing stopped at once on wires of the main route:
+
+::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1308, 1341.06) end=(1308.48, 1340.64), layer Metal4 on net ring_out_data[0]
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(53.075, 122.43) end=(53.28, 123.06), layer Metal2 on net _18765__tie4_net
+
+The written database holds these wires as orthogonal jogs (``write_def`` of ``7_route.odb`` shows them). The ECO had extracted the layout in its own session, and extraction rewrites the routed wires, so detailed routing then read some of them back as diagonals. Extraction now runs in a session of its own for each corner (``flow/common/extract_stage.tcl``), and the ECO reads the SPEF files. The port nets are also routed again in every ECO. The third ECO run touched 1,154 nets, removed 1,017 wires, added 104 hold buffers and routed to no violation (67%, 1,194,688 um\ :sup:`2`).
+
+Fill and GDS (``runs/asi_corr_routed.png``) and the three views followed, each view from an extraction in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, views constraints
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+   * - slow
+     - -0.03
+     - -0.03
+     - +0.18
+   * - typical
+     - +0.55
+     - 0.00
+     - +0.11
+   * - fast
+     - +0.76
+     - 0.00
+     - +0.04
+
+The one slow path left runs from ``u_fetch.visit[0]_reg`` to ``g_lane[7].u_lane.active_request_reg``. It passes an ``sg13g2_o21ai_1`` (``_19398_``) that takes 1.67 ns on its load, for which repair reported ``RSZ-0075 makeBufferedNet failed``. The ECO repaired to a 0.05 ns margin, and the incremental routing took 0.08 ns. The log of the successful ECO run was overwritten by a later run that was stopped at once, so its repair lines are not kept.

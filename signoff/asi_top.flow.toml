@@ -1,5 +1,5 @@
 [vars]
-corr_views = "build/asi_corr"
+corr_views = "build/asi_corr/views"
 
 [files]
 synth = "build/asi_top/1_synth.v"
@@ -34,7 +34,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x6
 [[macro]]
 name = "asi_corr"
 lef = "$corr_views/asi_corr.lef"
-gds = "build/asi_corr/6_final.gds"
+gds = "build/asi_corr/final.gds"
 lib = { slow = "$corr_views/asi_corr_slow.lib", typical = "$corr_views/asi_corr_typ.lib", fast = "$corr_views/asi_corr_fast.lib" }
 
 # scan ports, held to the budgets of the shift constraints in both modes

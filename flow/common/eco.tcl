@@ -5,19 +5,20 @@ set here [file dirname [info script]]
 source $here/../$::env(LEVEL)/config.tcl
 source $here/checks.tcl
 source $here/corners.tcl
-source $here/extract.tcl
 
 read_db $::env(BUILD)/7_route.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $here/rc.tcl
-if {$::env(LEVEL) eq "top"} { set_routing_layers -signal Metal2-$max_routing_layer -clock Metal5-$max_routing_layer }
+if {$::env(LEVEL) eq "top"} { set_routing_layers -signal Metal2-$max_routing_layer -clock Metal4-$max_routing_layer }
 set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
-extract_both_corners $::env(BUILD)/eco
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD)/eco/$corner.spef
+}
 report_stage 7_eco_before
 
 # where every instance stands and what every net joins, before the repair
@@ -60,6 +61,11 @@ foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]} { dict set touched $name 1 }
 }
+# Port nets are routed again too: the first ECO route stopped on a port stub of the main route,
+# read back from the database as a diagonal (DRT-1010 on ring_out_data[0]).
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getBTerms]]} { dict set touched [$net getName] 1 }
+}
 set destroyed 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -91,8 +97,5 @@ if {$violations || $antennas} {
 }
 check_supply_pins
 
-# the repaired layout extracted again
-extract_both_corners $::env(BUILD)/eco_after
-report_stage 7_eco
 report_design_area
 write_db $::env(BUILD)/7_eco.odb

@@ -25,16 +25,6 @@ proc extract_corner {corner spef} {
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     set scale [dict get $::capacitance_scale $corner]
     adjust_rc -cc_factor $scale -gndc_factor $scale
+    file mkdir [file dirname $spef]
     write_spef $spef
-}
-
-# both corners of a two-corner session, each from an extraction of its own
-proc extract_both_corners {folder} {
-    file mkdir $folder
-    foreach corner {slow fast} {
-        extract_corner $corner $folder/$corner.spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $folder/$corner.spef
-    }
 }

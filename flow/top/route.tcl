@@ -10,9 +10,11 @@ read_db $::env(BUILD)/$start.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $here/../common/rc.tcl
-# The H-tree's feed, trunk and stubs and the top tree's inner nets are non-leaf clock nets, which
-# the global router keeps on Metal5 and TopMetal1.
-set_routing_layers -signal Metal2-$max_routing_layer -clock Metal5-$max_routing_layer
+# Non-leaf clock nets (the H-tree and the top tree's inner nets) stay on Metal4 and above, so the
+# trunk runs on Metal5 and the vertical branches on TopMetal1 or Metal4. Held to Metal5 and
+# TopMetal1, whose tracks the straps take over the channels, they overflowed, and the router
+# dropped the double-width rule on every clock net (run h2).
+set_routing_layers -signal Metal2-$max_routing_layer -clock Metal4-$max_routing_layer
 set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

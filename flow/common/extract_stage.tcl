@@ -1,0 +1,9 @@
+# Extraction of the routed database for the ECO, one corner a session. It runs apart from the ECO
+# because extraction rewrites the routed wires, and detailed routing then read some of them back as
+# diagonals (DRT-1010).
+set here [file dirname [info script]]
+source $here/checks.tcl
+source $here/extract.tcl
+
+read_db $::env(BUILD)/7_route.odb
+extract_corner $::env(CORNER) $::env(BUILD)/eco/$::env(CORNER).spef
