@@ -82,3 +82,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by placement"
+
+# hypothesis row bits that the lanes do not use
+[[allow]]
+what = "unread_input"
+names = ["hyp_data[40]", "hyp_data[41]", "hyp_data[42]", "hyp_data[43]", "hyp_data[44]", "hyp_data[45]", "hyp_data[46]", "hyp_data[47]", "hyp_data[58]", "hyp_data[59]", "hyp_data[60]", "hyp_data[61]", "hyp_data[62]"]
+reason = "bits 47:40 of a hypothesis row are the satellite number, which the sorter takes from the hypothesis table itself, and bits 62:58 are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset arrives synchronized from the top and its clock gates take scan_en, so nothing inside it is bypassed in test mode; the port belongs to the scan interface of every hardened copy"

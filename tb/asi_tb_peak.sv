@@ -26,6 +26,7 @@ module asi_tb_peak (
   int          lists_checked;
   int          lists_cut;
   longint      cycle;
+  int          reset_edges;
   longint      list_cycle[64];
 
   logic        held;
@@ -44,6 +45,7 @@ module asi_tb_peak (
     lists_checked = 0;
     lists_cut = 0;
     cycle = 0;
+    reset_edges = 0;
     held = 1'b0;
     for (int i = 0; i < MAX_LISTS; i++) begin
       compare[i] = 1'b1;
@@ -57,9 +59,12 @@ module asi_tb_peak (
   // slave
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      if (peak_tvalid) begin
+      // From a random start the internal reset can be low before it has had an edge, so it acts
+      // at the first clock edge of the reset; the output is judged from the second.
+      if (reset_edges > 0 && peak_tvalid) begin
         fail("peak_tvalid high during core reset");
       end
+      reset_edges = reset_edges + 1;
       // a list cut by the reset is discarded
       if (current_count > 0) begin
         lists_cut = lists_cut + 1;
@@ -67,6 +72,7 @@ module asi_tb_peak (
       current_count = 0;
       held = 1'b0;
     end else begin
+      reset_edges = 0;
       if (held) begin
         if (!peak_tvalid) begin
           fail("peak_tvalid dropped before its word moved");

@@ -33,6 +33,7 @@ module asi_tb_ring (
   int          gap_percent;
   logic [79:0] incoming;
   int          incoming_count;
+  int          reset_edges;
   longint      bytes_received;
 
   initial begin
@@ -44,6 +45,7 @@ module asi_tb_ring (
     quiet = 0;
     idle = 0;
     grace = 0;
+    reset_edges = 0;
     gap_percent = 0;
     void'($value$plusargs("ring_gap=%d", gap_percent));
     incoming_count = 0;
@@ -78,10 +80,16 @@ module asi_tb_ring (
     end
   end
 
+  // edges of the ring clock since the ring reset fell
+  always @(posedge ring_clk) begin
+    reset_edges <= ring_rst_n ? 0 : reset_edges + 1;
+  end
+
   // responses
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      if (ring_out_valid) begin
+      // judged from the second edge of the reset, as the peak stream
+      if (reset_edges > 0 && ring_out_valid) begin
         fail("ring_out_valid during ring reset");
       end
       incoming_count = 0;

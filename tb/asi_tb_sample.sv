@@ -19,6 +19,7 @@ module asi_tb_sample (
   longint      accepted;
   longint      lasts_accepted;
   int          core_reset_edges;
+  int          sample_reset_edges;
   int          release_edges;
   bit          wait_ready_low;
   bit          watch_release;
@@ -34,6 +35,7 @@ module asi_tb_sample (
     accepted = 0;
     lasts_accepted = 0;
     core_reset_edges = 0;
+    sample_reset_edges = 0;
     release_edges = 0;
     wait_ready_low = 1'b0;
     watch_release = 1'b0;
@@ -58,8 +60,14 @@ module asi_tb_sample (
 
   // ready while in reset
   always @(posedge sample_clk) begin
-    if (!sample_rst_n && sample_tready) begin
-      fail("sample_tready high during sample reset");
+    // judged from the second edge of the reset, as the peak stream
+    if (!sample_rst_n) begin
+      sample_reset_edges <= sample_reset_edges + 1;
+      if (sample_reset_edges > 0 && sample_tready) begin
+        fail("sample_tready high during sample reset");
+      end
+    end else begin
+      sample_reset_edges <= 0;
     end
     if (!core_rst_n) begin
       core_reset_edges <= core_reset_edges + 1;
