@@ -117,3 +117,15 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by placement"
+
+# the top bit of a Gray count equals that of its binary count
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_hub.u_out_fifo.write_pointer[4]_reg"]
+reason = "synthesis keeps one register for the top bit of the write pointer and of its Gray code, which are equal; it feeds the same three-stage synchronizer as the other Gray bits"
+
+# zero bits of the peak word
+[[allow]]
+what = "constant_output"
+names = ["peak_tdata[60]", "peak_tdata[61]", "peak_tdata[62]"]
+reason = "bits 62:60 of a peak word are zero, as the specification defines the word"

@@ -36,13 +36,16 @@ foreach net [$block getNets] {
     dict set before_net [$net getName] [net_pins $net]
 }
 
+# the top counts its partitions as placed area, so its limit is that of its route stage
+set max_utilization [expr {$::env(LEVEL) eq "top" ? 92 : 78}]
+
 global_route -start_incremental
 repair_design
 # margins as small as the extracted figures allow: 0.05 ns on setup, and on hold the 0.05 ns that
 # flat timing across the partitions needs
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 1000 -max_utilization 76 -max_buffer_percent 10 -verbose
-repair_timing -hold -hold_margin 0.05 -max_utilization 78 -max_buffer_percent 10 -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 1000 -max_utilization 78 -max_buffer_percent 10 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 0.05 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
 detailed_placement
 check_placement -verbose
 
@@ -65,6 +68,12 @@ foreach net [$block getNets] {
 # read back from the database as a diagonal (DRT-1010 on ring_out_data[0]).
 foreach net [$block getNets] {
     if {![$net isSpecial] && [llength [$net getBTerms]]} { dict set touched [$net getName] 1 }
+}
+# The H-tree's nets are routed again too: kept with their double-width rule, the feed, the trunk and
+# a stub came out of the ECO's detailed routing open (run h2).
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "htree"} { dict set touched [$net getName] 1 }
 }
 set destroyed 0
 foreach name [dict keys $touched] {
