@@ -191,23 +191,29 @@ Bad cases
 
 The flat cases share ``flat_base/``, a top of three registers and four copies of a partition of three registers with hand-written parasitics. The DEF cases are turned into databases by ``checks/def_to_odb.tcl``.
 
-Results so far
---------------
+Results
+-------
 
-None of the final databases, views or signoff runs exists yet, so flat timing, the clock arrivals, the hold share and the utilization and channel check fail for their missing inputs. The scripts were run on the placed databases with a clock tree, hold repair and placement parasitics built in a scratch folder only, where they ran to their verdicts (flat timing about 4 minutes a corner at 247,000 instances). Those figures describe no real tree and are not results.
+The checks ran on the final databases and views of the partition run b6 and the top run h2 (flat timing and clock arrivals with ``FLAT_FROM=views``). ``runs/final_checks.rst`` holds the report excerpts.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Input
      - Outcome
-   * - scan shift, partition
-     - ``build/asi_corr/5_place_detail.odb`` (placed)
-     - pass: 8 chains of 1,074 and 1,072 flops, 8,590 scan flops, each out after exactly its length
-   * - scan shift, top
-     - no placed top database in ``build/asi_top``
-     - fails (missing database); on a scratch placement of the top with the placed partition, 37 chains and 37,630 scan flops passed in 9 minutes
+   * - flat timing, slow
+     - fails: the whole design misses setup by 0.029 ns on four endpoints, the partition's own path in each copy; every hop and every top-to-partition path meets setup and hold
+   * - flat timing, fast
+     - pass: worst setup +2.350 ns, worst hold +0.042 ns
+   * - clock arrivals, slow
+     - fails: skew 1.052 ns over 37,941 registers against 0.6 ns, inside the partition; taps within 5 ps, insertion 3.96 ns
+   * - clock arrivals, fast
+     - pass: skew 0.446 ns, taps within 1 ps, insertion 1.72 ns
+   * - hold share
+     - pass: partition 4.53%, top 4.58%
+   * - utilization and channels
+     - fails: partition 67.1% against 56% +/- 3; channels 39.84 um
+   * - scan shift
+     - pass at both levels: 8 chains and 8,701 scan flops in the partition, 37 chains and 38,197 scan flops at the top, each out after exactly its length
    * - reset simulation
-     - the RTL
-     - fails: Icarus does not accept the whole unpacked-array assignments at ``rtl/asi_peak_stream.sv:48`` and ``rtl/asi_replay.sv:120``; a scratch copy with those two lines written as loops passed 47,088 cycles with no unknown control output, 16 peak words and 4,415 ring bytes out
+     - pass: 47,088 cycles with no unknown control output

@@ -640,3 +640,26 @@ The first synthesis of the complete partition, at L = 16, gave 44,656 cells, and
    * - partition outline
      - 1,274 um square
      - core 1,297.44 by 1,300.32 um (the floorplan document gives its derivation)
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 4e7e674, the last commit that changed ``rtl/``. The clock trees, routing and sign-off runs of both levels (runs b6 and h2) were made on it and called for no RTL change. After the freeze an RTL change needs a reason from a report, a review or a failing test, and it is recorded with that reason.
+
+At 56% partition utilization (cells with scan flops and SRAMs over the core) the frozen RTL gives these outlines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size (um)
+     - Area (um\ :sup:`2`)
+   * - partition core
+     - 1,333.44 x 1,334.34
+     - 1,779,262
+   * - partition (die of ``asi_corr``)
+     - 1,341.12 x 1,341.90
+     - 1,799,649
+   * - die of ``asi_top``
+     - 2,729.76 x 3,443.58
+     - 9,400,147

@@ -440,3 +440,83 @@ Fill and GDS (``runs/asi_corr_routed.png``) and the three views followed, each v
      - +0.04
 
 The one slow path left runs from ``u_fetch.visit[0]_reg`` to ``g_lane[7].u_lane.active_request_reg``. It passes an ``sg13g2_o21ai_1`` (``_19398_``) that takes 1.67 ns on its load, for which repair reported ``RSZ-0075 makeBufferedNet failed``. The ECO repaired to a 0.05 ns margin, and the incremental routing took 0.08 ns. The log of the successful ECO run was overwritten by a later run that was stopped at once, so its repair lines are not kept.
+
+Top with the new pins and the routed partition (h2)
+---------------------------------------------------
+
+Run h2 places the top again with the scan data ports at the spine ends (placement t4: worst slack -0.02 ns, TNS -0.03 ns at slow) and builds its clock trees with the views of b6. The H-tree came out as in h1: root at (1,364.88, 1,721.79), stubs at x = 995.04 and 1,734.72 um, trunks of 369.84 um and stubs of 376.61 um. The top's own tree took 2,348 pins and eight root buffers for balance:
+
+::
+
+    slow: taps 0.788 ns, partition insertion 2.461 ns, target 3.249 ns, top registers 3.288 ns, offset +0.039 ns
+    fast: taps 0.401 ns, partition insertion 1.056 ns, target 1.457 ns, top registers 1.474 ns, offset +0.017 ns
+
+A trial of the H-tree, tree and global route on the placement-stage abstract showed that the hops no longer spill into the channels. Its tree was badly balanced, because that abstract carries the partition's unbuffered clock net, and a diagnostic global route with congestion allowed left 98 overflowing edges, 66 of them at the root of the top's own tree among its delay buffers and one at a snapshot SRAM pin.
+
+The first global route of h2 then ran through round after round of 50 extra iterations, each ending with a non-default rule dropped:
+
+::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: htree_feed
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: ring_clk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: htree_stub_west
+
+It was stopped after 15 minutes. Diagnostic global routes of five iterations showed the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Diagnostic global route
+     - Rules dropped
+     - Overflow at the end
+   * - clock nets on Metal5 and TopMetal1, every rule kept
+     - 18 nets, every clock net with a rule
+     - 0, once the rules were gone
+   * - as above, rules kept on the H-tree alone
+     - 4 nets
+     - 45
+   * - clock nets on Metal4 to TopMetal1, every rule kept
+     - none
+     - 0
+
+Held to Metal5 and TopMetal1, the vertical clock wires had only TopMetal1, whose tracks the straps take over the channels and the spine, and double width and spacing did not fit. The top's clock nets now route on Metal4 and above, so the trunk stays on Metal5 and the vertical branches use TopMetal1 or Metal4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+   * - clock tree, before repair
+     - -0.32
+     -
+     - -0.41
+   * - clock tree, after repair (682 hold buffers)
+     - 0.00
+     - 0.00
+     - +0.05
+   * - global route, before repair
+     - -0.46
+     - -1.79
+     - +0.01
+   * - global route, after repair (407 hold buffers)
+     - +0.25
+     - 0.00
+     - +0.12
+
+The figures are the worst of both corners. With the new layers global route had no overflow (22.0% of the resources) and kept every rule. The route stage placed 935 diodes at the partitions' pins and the gates that they drive, and the antenna rounds nine more. Detailed routing took 26 minutes and ended with no router violation and no antenna violation.
+
+The first ECO of h2 started at -0.12 ns of setup and -0.01 ns of hold on the extracted layout and stopped in hold repair:
+
+::
+
+    [ERROR RSZ-0025] max utilization reached.
+
+The top counts its partitions as placed area (87% after routing), so the ECO now takes the limit of the top's route stage, 92%, at the top. The second ECO added 39 buffers in 29 nets for slew, capacitance and fanout, resized four cells for setup and added three hold buffers, and routed to no violation. Its views read +0.11 ns of setup and +0.19 ns of hold at slow and +0.05 ns of hold at fast, but three nets of the H-tree had lost their connections:
+
+::
+
+    fail slow_1p08V_125C: 3 of 22053 loaded nets have no or partial parasitics (unrouted or open?): htree_feed, htree_trunk, htree_stub_west
+
+The trunk in ``7_route.odb`` runs unbroken from the west stub to the east stub on Metal5; after the ECO its Metal5 wire stops 1.9 um short of the root's via and 177 um short of the east trunk buffer. The ECO had kept these wires with their double-width rule and let detailed routing repair around them. The H-tree's nets are now routed again in every ECO, as the nets of changed cells are.

@@ -2,41 +2,49 @@
 
 Trestle-ASI is the adjacent-satellite interference identifier of the carrier-monitor ASIC, taken from RTL to GDS in IHP SG13G2 at 140 MHz. It correlates a snapshot of the composite against Doppler-compensated replicas of 32 carrier-ID spreading codes and reports the 16 peaks whose Doppler drift best matches a candidate satellite's ephemeris prediction. The top level `asi_top` holds the snapshot buffer, the hypothesis scheduler, the sorter and the register ring, around four mirrored copies of the hardened correlator partition `asi_corr`.
 
-![Placed correlator partition](runs/asi_corr_placed.png)
+![Routed correlator partition](runs/asi_corr_routed.png)
 
-The picture is the placed partition (run p8, `make pictures`), south-west frame: code SRAM 0 along the south edge, code SRAM 1 along the west edge, the non-coherent store along the channel edge, lanes in between.
+The picture is the routed partition (run b6), south-west frame: code SRAM 0 along the south edge, code SRAM 1 along the west edge, the non-coherent store along the channel edge, lanes in between. `runs/asi_top_routed.png` shows the assembled top.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/README.rst`, built from commit de15b8b. Placed timing uses ideal clocks and placement parasitics, so it is an estimate until the levels are routed and extracted. SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C).
+Figures come from the runs named in `runs/README.rst`, built from commit 0672398: the partition b6 and the top h2, both routed to GDS, and the whole sign-off runs of both levels. Sign-off figures are those of the `signoff` command; flat timing, clock arrivals, hold share and utilization come from the project's own scripts (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only as their Liberty views state them, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | placed WNS -0.10 ns partition, -0.09 ns top | p8, t3 |
-| hold at slow and fast, 50 ps | met | not measured: no clock tree yet | |
-| sample clock, ring clock, scan shift | 25, 40, 25 MHz | constrained in both modes; early sign-off passes at both levels | e1, e2 |
-| sample, peak, ring port budgets | 16, 3.2, 12.5 ns | in the SDC from the mean clock arrival; not yet timed with a clock tree | e2 |
-| broadcast and dispatch depth | at most 6 stations | 6 in every branch (3 at the top, 3 in the partition) | RTL |
+| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition -0.029 ns on one endpoint; top +0.11 ns with the partition views; flat -0.029 ns (the partition's path in each copy) | b6, h2 |
+| hold at slow and fast, 50 ps | met | partition +0.030 ns (fast); flat +0.166 ns (slow), +0.042 ns (fast) | b6, h2 |
+| every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +0.646 ns, worst hold +0.239 ns (fast) | b6, h2 |
+| sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | b6, h2 |
+| tap arrivals of the H-tree | within 150 ps | 5 ps at slow, 1 ps at fast | h2 |
+| clock skew over every core register, flat | at most 0.6 ns | 1.052 ns at slow (inside the partition), 0.446 ns at fast | b6, h2 |
+| insertion delay | at most 5.1 ns | 3.96 ns at slow, 1.72 ns at fast | b6, h2 |
 | core cycles per pass, sustained | at most 2,048 | 2,048 | bench run workload |
 | lanes per partition | 12 to 18, nearest 18,000 cells | 12 | first synthesis |
-| cells per partition | 18,000 planned | 27,975 at 12 lanes (8,701 flops) | synthesis s5 |
-| cells at the top | 14,000 planned | 15,739 (3,393 flops) | synthesis t1 |
-| partition utilization | 56%, cells and SRAMs over the core | 55.9% at the floorplan, 57.2% placed | p8 |
-| channel width | at most 40 um | 39.84 um | t3 floorplan |
-| static IR drop | 1.0% top, 2.0% partition | partition 0.79% (estimate at placement of p4's outline, default activity); top not estimated | placement record |
-| tap spread, skew, insertion | 150 ps, 0.6 ns, 5.1 ns | not measured: the H-tree is not yet in the flow | |
-| hold buffers | under 10% of cell area | not measured | |
-| flat hold on every hop, both corners | met | not measured | |
-| testbench at RTL | passes | 9 of 9 runs pass (36.5 s of CPU) | bench at both levels |
-| mutants | 26 of 30, 14 of 20 | top 28 of 30 and 17 of 20 (m4); partition 29 of 30 and 19 of 20 (m2) | m2, m4 |
-| coverage | 90% of lines and branches | top 99.6% and 98.9%; the partition's run passes too | c1, c2 |
-| sign-off | SIGNOFF PASS at both levels | not run whole | |
+| cells per partition | 18,000 planned | 27,975 synthesized (8,701 flops), 39,948 placed and routed | s5, b6 |
+| partition utilization | 56%, cells and SRAMs over the core | 55.9% at the floorplan, 58.9% placed, 67.1% routed | b6 |
+| channel width | at most 40 um | 39.84 um | h2 |
+| static IR drop | 1.0% top, 2.0% partition | partition 0.068% (0.82 mV); top passes sign-off's bar, fed at its TopMetal2 strap ends | b6, h2 |
+| hold buffers | under 10% of cell area | partition 4.53%, top 4.58% | b6, h2 |
+| DRC, LVS | clean, no waiver | partition clean; top LVS clean, DRC in the sign-off record | b6, h2 |
+| testbench at RTL | passes | 9 of 9 runs pass at both levels | sign-off runs |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20 | b6 sign-off run |
+| coverage | 90% of lines and branches | partition 100% and 98.3%; top 99.6% and 98.9% | b6 sign-off run, c1 |
+| sign-off | SIGNOFF PASS at both levels | not reached: see below | |
 
 ## Closed and open
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review table, the reference model and its cases, the RTL of both levels at 12 lanes, the testbench with eight runs that pass at both levels, the constraints of both modes at both levels (early sign-off passes lock, sdc, constrained and exceptions), synthesis, floorplan, power grid, scan swap and stitching, and placement of both levels, with both levels placed within 1.5% of the period. The four-state reset simulation passes on the RTL, and the scan shift simulation passes on the placed partition.
+Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes (frozen at commit 4e7e674, see `doc/plan.rst`), the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the partition's clock tree and the top's H-tree and trees, global and detailed routing of both levels, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views (`make corr-views`, `make top-views`). The whole sign-off run of the partition passes every check but slack, clocks and electrical; at the top every check passes but those listed below. The tap arrivals, flat timing on every hop, hold share, scan shift through every chain of both routed levels and the four-state reset simulation pass. Coverage runs in CI.
 
-Open: the clock trees and H-tree, routing, GDS, the hand-off views from a routed partition, the whole sign-off runs, flat timing, the clock and hold-buffer reports and RTL freeze. Five mutants of the top and two of the partition survive; `runs/mutants.rst` gives the reason for each. Every open item stands in `signoff/pending` with its figure. The design is not signed off.
+Open, each in `signoff/pending` with its figure:
+- Partition setup at slow: -0.029 ns on one endpoint (`u_fetch.visit[0]_reg` to a lane's `active_request_reg`), left by the ECO's incremental routing.
+- Partition clock tree: clock slew 277 ps at typical on 9 register clock pins (limit 150 ps), fanout 16 on the root buffers of the lanes' gated clock trees (limit 8), and a spread of 0.91 ns inside the partition, which makes the flat skew 1.052 ns at slow against 0.6 ns.
+- SRAM pin slew and load at both levels (the snapshot SRAMs' data inputs up to 1.108 ns against 0.595 ns at slow), and fanout 16 on two buffers of the ring clock tree at the top.
+- Partition utilization after routing, 67.1% against 56% +/- 3: the outline is sized at 56% from the synthesized cells, and the tree and repair add 11 points.
+- The top's sign-off waits on the partition's (check levels).
+- The H-tree's vertical branches run on Metal4 where TopMetal1 is taken by the straps; the tap nets of the H-tree keep the double-width rule up to the partition pin, where the partition's abstract marks Metal4 as obstructed.
+
+The design is not signed off.
 
 ## Build and test
 
@@ -47,6 +55,8 @@ Every stage is a make target, run from the repository root. Outputs go to `build
 | `make corr-synth`, `make top-synth` | synthesis of the partition and of the top |
 | `make corr-synth-check` | the partition's constraints against its synthesized netlist, in every mode |
 | `make corr-floorplan`, `make corr-place`, `make corr-floorplan-check` | partition floorplan, global placement and the check of both against the floorplan and scan targets |
+| `make corr-cts`, `make corr-route`, `make corr-eco`, `make corr-finish`, `make corr-views` | partition clock tree, routing, ECO on the extracted layout, fill and GDS, and the hand-off views (LEF, Liberty and SPEF for each corner, netlist, SDC) |
+| `make top-place`, `make top-htree`, `make top-cts`, `make top-route`, `make top-eco`, `make top-finish`, `make top-views`, `make top-taps` | the same for the top, with the H-tree, the assembled GDS and the tap arrival report |
 | `make corr-bench`, `make top-bench` | the testbench through the sign-off command at each level |
 | `make corr-early`, `make top-early` | the sign-off command's early checks on the placed partition and the synthesized top |
 | `make model-check` | the reference model's tests, and the cases regenerated to the same bytes |
