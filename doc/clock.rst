@@ -67,7 +67,7 @@ The segments below are measured between buffer centres on the current floorplan 
      - Length (um)
    * - feed, port buffer to root
      - ``htree_feed``
-     - TopMetal1, down the north channel
+     - Metal4 down the north channel, with jogs on Metal5
      - 1,722
    * - trunk, root to each trunk end
      - ``htree_trunk``
@@ -75,14 +75,14 @@ The segments below are measured between buffer centres on the current floorplan 
      - 369.6
    * - stub, trunk end to each tap
      - ``htree_stub_west``, ``htree_stub_east``
-     - TopMetal1
+     - Metal4
      - 366.7
    * - tap, tap buffer to the partition pin
      - ``htree_tap_*_clk``
      - Metal2 to Metal4
      - about 10
 
-The port, feed, trunk, stub and tap nets carry the non-default rule ``htree``, which doubles the width and spacing of every layer from Metal2 to TopMetal1 (0.40 um wide at 0.42 um spacing on Metal2 to Metal5, 3.28 um at 3.28 um on TopMetal1). The route stage of the top keeps non-leaf clock nets on Metal5 and TopMetal1 (``set_routing_layers -clock``), so the feed and stubs take TopMetal1 and the trunk Metal5. The tap nets end on a partition pin, count as leaf nets and route on the signal layers.
+The port, feed, trunk, stub and tap nets carry the non-default rule ``htree``, which doubles the width and spacing of every layer from Metal2 to TopMetal1 (0.40 um wide at 0.42 um spacing on Metal2 to Metal5, 3.28 um at 3.28 um on TopMetal1). The route stage of the top keeps non-leaf clock nets on Metal4 and above (``set_routing_layers -clock``). Held to Metal5 and TopMetal1, they overflowed global route, because the straps take most TopMetal1 tracks over the channels and the spine, and the router then dropped the rule from every clock net (run h2). With Metal4 allowed the trunk takes Metal5 and the feed and stubs Metal4, and every rule is kept. The tap nets end on a partition pin, count as leaf nets and route on the signal layers. The ECO stage routes every net with the ``htree`` rule again, since kept through its incremental routing the trunk, feed and west stub came out open.
 
 Top's own trees
 ---------------
@@ -94,21 +94,21 @@ The tree builder cannot see the H-tree latency or the partitions' trees. Its tre
 .. list-table::
    :header-rows: 1
 
-   * - At ``build/asi_top/6_cts.odb`` (placement estimate)
+   * - At ``build/asi_top/6_cts.odb`` of run h2 (placement estimate)
      - Slow
      - Fast
    * - tap arrival, late
-     - 0.827 ns
-     - 0.421 ns
+     - 0.788 ns
+     - 0.401 ns
    * - partition insertion from the views
-     - 2.393 ns
-     - 1.075 ns
-   * - mean arrival at the top's core registers, after 7 balance buffers
-     - 3.179 ns
-     - 1.431 ns
+     - 2.461 ns
+     - 1.056 ns
+   * - mean arrival at the top's core registers, after 8 balance buffers
+     - 3.288 ns
+     - 1.474 ns
    * - offset of the top's registers from the partitions'
-     - -0.003 ns
-     - -0.046 ns
+     - +0.039 ns
+     - +0.017 ns
 
 Partition tree
 --------------
@@ -133,7 +133,7 @@ The kit's Liberty gives every cell a fanout limit of 8, which sign-off holds on 
 
 The tree has 8,701 registers below 105 clock gates and the root, and three SRAM clock pins. The builder puts the clock gates and SRAMs on a macro tree of its own and balances the register tree to it with a chain of seven ``sg13g2_buf_16`` at its root.
 
-Two nets of the placed partition are repaired ahead of the tree, because both break the fanout limit and the first stalled the antenna checker for more than 15 minutes. Synthesis left one tie cell for every ``RESET_B`` of the flops without a reset (8,642 pins) and one for the unused SRAM inputs (443 pins). Each run of eight neighbouring pins now gets a tie cell of its own. ``scan_en`` reached 8,806 scan enables unbuffered, because the functional constraints hold it by case analysis and repair skips such nets. It is buffered with the case analysis on ``scan_en`` and ``test_mode`` lifted for one ``repair_design``. The same repair runs at the top, ahead of its tree.
+Two nets of the placed partition are repaired in the placement stage (``flow/common/fanout.tcl``), ahead of the tree, because both break the fanout limit and the first stalled the antenna checker for more than 15 minutes. Synthesis left one tie cell for every ``RESET_B`` of the flops without a reset (8,642 pins) and one for the unused SRAM inputs (443 pins). Each run of eight neighbouring pins now gets a tie cell of its own. ``scan_en`` reached 8,806 scan enables unbuffered, because the functional constraints hold it by case analysis and repair skips such nets. It is buffered with the case analysis on ``scan_en`` and ``test_mode`` lifted for one ``repair_design``. The same repair runs at the top.
 
 After the tree the constraints are read again with ``::clock_tree_built`` set, so that the port budgets count from the built tree's mean arrival. Setup and hold are then repaired at both corners in one session: slow with the slow cell and SRAM views, fast with the fast cell views and the SRAMs' only fast view (1.32 V, -55 C).
 
@@ -142,29 +142,12 @@ Hold margins
 
 A margin of 0.03 ns left no hold slack at sign-off on an earlier block, so the tree stage repairs hold to 0.05 ns. On the first routed partition the extracted layout read 0.1 ns less hold slack at fast than the global route had, and 0.4 ns less setup slack at slow, so repair on the global route uses margins of 0.12 ns for hold and 0.2 ns for setup, and repairs setup again after the hold buffers. Hold buffers take 3.0% of the partition's cell area after the tree, against the limit of 10%.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Partition register clock arrival (placement estimate, ``build/asi_corr/6_cts.odb``)
-     - Slow
-     - Fast
-   * - earliest
-     - 2.424 ns
-     - 1.213 ns
-   * - mean
-     - 2.828 ns
-     - 1.355 ns
-   * - latest
-     - 3.147 ns
-     - 1.540 ns
-   * - spread
-     - 0.724 ns
-     - 0.327 ns
+The figures of the routed design (partition run b6, top run h2) are in the tap report and the clock arrival reports of ``runs/final_checks.rst``.
 
 Tap arrivals
 ------------
 
-``flow/top/report_taps.tcl`` writes the early and late arrival at each partition's ``core_clk`` pin, one session for each corner, to ``build/asi_top/reports/taps.txt``, and fails when the late arrivals spread by more than 150 ps. It reads the top's extracted parasitics when its views are newer than the database and uses the placement estimate otherwise. The report gives the mean arrival at the top's own core registers beside them.
+``flow/top/report_taps.tcl`` writes the early and late arrival at each partition's ``core_clk`` pin, one session for each corner, to ``build/asi_top/reports/taps.txt``, and fails when the late arrivals spread by more than 150 ps. It reads the top's extracted parasitics when its views are newer than the database and uses the placement estimate otherwise. The report gives the mean arrival at the top's own core registers beside them. ``checks/clock_report.tcl`` measures skew and insertion over every core register of both levels in flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -174,20 +157,20 @@ Tap arrivals
      - Slow
      - Fast
      - Status
-   * - tap spread (late arrivals)
+   * - tap spread (late arrivals), extracted
      - 150 ps
+     - 5 ps
      - 1 ps
-     - 1 ps
-     - met, placement estimate
-   * - insertion, port to the latest partition register
+     - met
+   * - insertion, port to the latest register, flat
      - 5.1 ns
-     - 3.97 ns
-     - 1.96 ns
-     - met, placement estimate
-   * - skew over every core register of both levels
+     - 3.96 ns
+     - 1.72 ns
+     - met
+   * - skew over every core register of both levels, flat
      - 0.6 ns
-     - at least 0.72 ns
-     - at least 0.33 ns
+     - 1.052 ns
+     - 0.446 ns
      - missed at slow
 
-The skew target is missed inside the partition alone. Its budget of 0.30 ns is spent more than twice at slow: about 900 registers (those behind the word gate of one lane among them) arrive 0.3 ns before the mean, and the latest registers 0.3 ns after it. The tap figures rest on the placement estimate, since the top has not been routed.
+The skew target is missed inside the partition alone: its registers arrive between 2.91 and 3.82 ns at slow, and the latest sit behind the lanes' word clock gates. The extracted taps arrive at 0.91 ns at slow, 0.12 ns later than the placement estimate that the top's tree was balanced to, which leaves the top's registers within the partitions' spread.

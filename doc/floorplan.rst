@@ -30,7 +30,7 @@ The floorplan stage counts the cells, swaps each flop's area for that of its sca
    * - cell density outside the SRAMs and keep-outs
      - 52.7%
    * - utilization after detailed placement
-     - 57.2%
+     - 58.9% (run p9)
 
 The margin between die and core keeps the rails off the die edge, so that the partition's supply pins are its TopMetal1 straps alone. The netlist holds about 1.55 times the planned 18,000 cells at 12 lanes, so the outline comes out at 1.33 mm square against the estimated 1.27 mm.
 
@@ -63,7 +63,7 @@ In the frame of ``u_corr_sw`` (R0) north is the spine edge and east the channel 
      - (1,272.92, 3.78)
      - west
 
-Code 1 starts 40 um above code 0, so that the keep-out of code 0 is also the routing channel to the pins that lie under the foot of code 1. Each macro has a hard placement blockage of 40 um on its pin side and 20 um on its free sides, and none along the core edge. The store and its keep-out end at y = 808.26 um, which leaves 496 um of the channel edge free at the spine corner. The kit has no tap or end-cap cells, so the tap step only cuts the rows under the macros.
+Code 1 starts 40 um above code 0, so that the keep-out of code 0 is also the routing channel to the pins that lie under the foot of code 1. Each macro has a hard placement blockage of 40 um on its pin side and 20 um on its free sides, and none along the core edge. The store and its keep-out end at y = 808.26 um. The kit has no tap or end-cap cells, so the tap step only cuts the rows under the macros.
 
 Pins
 ----
@@ -80,7 +80,7 @@ Pins
      - ``core_clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``smp_*``, ``hyp_*``
      - 109
      - north, Metal4
-     - 1.92 um apart, centred on ``core_clk`` at x = 955.20 um, 350 um from the channel edge
+     - 1.92 um apart, centred on ``core_clk`` at x = 991.20 um, 350 um from the channel edge
    * - chain and ring
      - ``res_in_*``, ``res_out_*``, ``ring_in_*``, ``ring_out_*``
      - 116
@@ -166,22 +166,22 @@ A stage fails on an illegal or overlapping macro, a supply pin off its net, an u
      - WNS (ns)
      - TNS (ns)
    * - ``asi_corr``
-     - 27,547
-     - 57.3%
-     - -0.45
-     - -2.53
+     - 33,561 components, three SRAMs among them
+     - 58.9%
+     - +0.01
+     - 0.00
    * - ``asi_top``
-     - 18,483 and four partitions
+     - 19,520 components, four partitions and six SRAMs among them
      - (not a target)
-     - -0.29
-     - -0.70
+     - -0.02
+     - -0.03
 
-These are estimates before the clock tree and routing, with ideal clocks. The partition's worst path runs from a lane's code position register through its buffered fanout and the code-chip select muxes into ``tap_1_chip``, and the reset reaches the lane registers with 0.02 ns to spare. On an earlier netlist of 44,656 cells the two passes of ``repair_timing`` took the worst slack from -8.99 ns to -4.06 ns. The top figures are taken with the partition views below, and they needed three input delays on the reset ports that the top's functional constraints do not yet carry (the stage stops on four unconstrained reset-synchronizer inputs without them).
+These are the placements of runs p9 and t4, estimates before the clock tree and routing, with ideal clocks. The cell counts include the tie cells that split the tie nets and the scan-enable buffers. On an earlier netlist of 44,656 cells the two passes of ``repair_timing`` took the worst slack from -8.99 ns to -4.06 ns. The top figures are taken with the partition views below, and they needed three input delays on the reset ports that the top's functional constraints do not yet carry (the stage stops on four unconstrained reset-synchronizer inputs without them).
 
 Partition views
 ---------------
 
-``write_abstract_lef -bloat_occupied_layers`` writes ``asi_corr.lef`` from the placed partition: the outline, the signal pins, the TopMetal1 supply pins and obstructions on Metal1 to TopMetal1. ``write_timing_model`` writes ``asi_corr_slow.lib``, ``asi_corr_typ.lib`` and ``asi_corr_fast.lib``, each in a session with only that corner's Liberty loaded, because with several corners loaded every view gets the slow clock-to-output. The constraints for the views are the functional ones without ``set_driving_cell``, which ``write_timing_model`` would otherwise count into every arc. The views come from placement with ideal clocks, so their arcs are estimates until they are written again from the routed partition.
+``write_abstract_lef -bloat_occupied_layers`` writes ``asi_corr.lef`` from the placed partition: the outline, the signal pins, the TopMetal1 supply pins and obstructions on Metal1 to TopMetal1. ``write_timing_model`` writes ``asi_corr_slow.lib``, ``asi_corr_typ.lib`` and ``asi_corr_fast.lib``, each in a session with only that corner's Liberty loaded, because with several corners loaded every view gets the slow clock-to-output. The constraints for the views are the functional ones without ``set_driving_cell``, which ``write_timing_model`` would otherwise count into every arc. These placement views serve the top's floorplan and placement. The clock tree and routing of the top use the views of the routed partition (``make corr-views``), written the same way from its extracted layout.
 
 Top floorplan
 -------------

@@ -1,5 +1,5 @@
 Own checks on the routed design
-==============================
+===============================
 
 These are the project's own checks on the routed design. The flat timing and clock reports of the routed design: the top of run h2 with four copies of the partition of run b6, each level's netlist and extracted SPEF from its views (``make FLAT_FROM=views flat-timing clock-report``), 5% OCV and CRPR. The tap report is ``make top-taps`` on the top's final database. Excerpts follow as the scripts printed them; the full reports are rebuilt by those targets.
 

@@ -12,8 +12,8 @@ Figures come from the runs named in `runs/README.rst`, built from commit 0672398
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition -0.029 ns on one endpoint; top +0.11 ns with the partition views; flat -0.029 ns (the partition's path in each copy) | b6, h2 |
-| hold at slow and fast, 50 ps | met | partition +0.030 ns (fast); flat +0.166 ns (slow), +0.042 ns (fast) | b6, h2 |
+| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition -0.029 ns on one endpoint; top +0.109 ns with the partition views; flat -0.029 ns (the partition's path in each copy) | b6, h2 |
+| hold at slow and fast, 50 ps | met | partition +0.030 ns, top +0.055 ns (fast); flat +0.166 ns (slow), +0.042 ns (fast) | b6, h2 |
 | every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +0.646 ns, worst hold +0.239 ns (fast) | b6, h2 |
 | sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | b6, h2 |
 | tap arrivals of the H-tree | within 150 ps | 5 ps at slow, 1 ps at fast | h2 |
@@ -24,25 +24,26 @@ Figures come from the runs named in `runs/README.rst`, built from commit 0672398
 | cells per partition | 18,000 planned | 27,975 synthesized (8,701 flops), 39,948 placed and routed | s5, b6 |
 | partition utilization | 56%, cells and SRAMs over the core | 55.9% at the floorplan, 58.9% placed, 67.1% routed | b6 |
 | channel width | at most 40 um | 39.84 um | h2 |
-| static IR drop | 1.0% top, 2.0% partition | partition 0.068% (0.82 mV); top passes sign-off's bar, fed at its TopMetal2 strap ends | b6, h2 |
+| static IR drop | 1.0% top, 2.0% partition | partition 0.068% (0.82 mV); top 0.18% (2.2 mV, an estimate with the partitions' power from their views), fed at its TopMetal2 strap ends | b6, h2 |
 | hold buffers | under 10% of cell area | partition 4.53%, top 4.58% | b6, h2 |
-| DRC, LVS | clean, no waiver | partition clean; top LVS clean, DRC in the sign-off record | b6, h2 |
+| DRC, LVS | clean, no waiver | clean at both levels (the top with the partition signed off for DRC and LVS by its own run) | b6, h2 |
 | testbench at RTL | passes | 9 of 9 runs pass at both levels | sign-off runs |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20 | b6 sign-off run |
-| coverage | 90% of lines and branches | partition 100% and 98.3%; top 99.6% and 98.9% | b6 sign-off run, c1 |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20; top 28 of 30 and 17 of 20 | sign-off runs of b6 and h2 |
+| coverage | 90% of lines and branches | partition 100% and 98.3%; top 99.6% and 98.9% | sign-off runs of b6 and h2 |
 | sign-off | SIGNOFF PASS at both levels | not reached: see below | |
 
 ## Closed and open
 
-Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes (frozen at commit 4e7e674, see `doc/plan.rst`), the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the partition's clock tree and the top's H-tree and trees, global and detailed routing of both levels, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views (`make corr-views`, `make top-views`). The whole sign-off run of the partition passes every check but slack, clocks and electrical; at the top every check passes but those listed below. The tap arrivals, flat timing on every hop, hold share, scan shift through every chain of both routed levels and the four-state reset simulation pass. Coverage runs in CI.
+Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes (frozen at commit 4e7e674, see `doc/plan.rst`), the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the partition's clock tree and the top's H-tree and trees, global and detailed routing of both levels, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views (`make corr-views`, `make top-views`). The whole sign-off run of the partition passes every check but slack, clocks and electrical, DRC and LVS included; at the top every check passes but electrical and levels (the partition is not signed off). The tap arrivals, flat timing on every hop, hold share, scan shift through every chain of both routed levels and the four-state reset simulation pass. Coverage runs in CI.
 
 Open, each in `signoff/pending` with its figure:
-- Partition setup at slow: -0.029 ns on one endpoint (`u_fetch.visit[0]_reg` to a lane's `active_request_reg`), left by the ECO's incremental routing.
+- Partition setup at slow: -0.029 ns on one endpoint (`u_fetch.visit[0]_reg` to a lane's `active_request_reg`), left by the ECO's incremental routing; flat timing of the whole design at slow fails on it in each copy.
 - Partition clock tree: clock slew 277 ps at typical on 9 register clock pins (limit 150 ps), fanout 16 on the root buffers of the lanes' gated clock trees (limit 8), and a spread of 0.91 ns inside the partition, which makes the flat skew 1.052 ns at slow against 0.6 ns.
 - SRAM pin slew and load at both levels (the snapshot SRAMs' data inputs up to 1.108 ns against 0.595 ns at slow), and fanout 16 on two buffers of the ring clock tree at the top.
 - Partition utilization after routing, 67.1% against 56% +/- 3: the outline is sized at 56% from the synthesized cells, and the tree and repair add 11 points.
 - The top's sign-off waits on the partition's (check levels).
-- The H-tree's vertical branches run on Metal4 where TopMetal1 is taken by the straps; the tap nets of the H-tree keep the double-width rule up to the partition pin, where the partition's abstract marks Metal4 as obstructed.
+- The top's power (220 mW) and IR drop count the partitions only as their Liberty views state them.
+- The H-tree's vertical branches (feed and stubs) run on Metal4 and the trunk on Metal5, where the plan put the vertical branches on TopMetal1: between the straps TopMetal1 had too few tracks for the double-width rule (run h2).
 
 The design is not signed off.
 
