@@ -145,18 +145,15 @@ $(TOP)/views/asi_top_%.spef.inputs: $(TOP)/8_final.odb flow/corr/views.tcl flow/
 $(TOP)/views/asi_top_%.spef: $(TOP)/views/asi_top_%.spef.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV) CONFIG=flow/top/config.tcl CORNER=$*,flow/corr/views.tcl)
 
-# tap arrivals, one session a corner: from the extracted layout once the top's views exist,
-# else from the tree's database with estimated wires
-TAPS_STAGE := $(if $(wildcard $(TOP)/views/asi_top_slow.spef),8_final,6_cts)
-
-$(TOP)/reports/taps.txt.inputs: $(TOP)/$(TAPS_STAGE).odb flow/top/report_taps.tcl FORCE
+# tap arrivals on the extracted final layout, one session a corner
+$(TOP)/reports/taps.txt.inputs: $(TOP)/8_final.odb $(TOP_HANDOFF) flow/top/report_taps.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/reports/taps.txt: $(TOP)/reports/taps.txt.inputs
 	@mkdir -p $(@D)
 	@rm -f $@
 	@for corner in slow fast; do \
-	    $(TOP_BACKEND_ENV) CORNER=$$corner STAGE=$(TAPS_STAGE) REPORT=$@ $(OPENROAD) flow/top/report_taps.tcl > $(TOP)/reports/taps_$$corner.log 2>&1 \
+	    $(TOP_BACKEND_ENV) CORNER=$$corner STAGE=8_final REPORT=$@ $(OPENROAD) flow/top/report_taps.tcl > $(TOP)/reports/taps_$$corner.log 2>&1 \
 	        || { tail -20 $(TOP)/reports/taps_$$corner.log; exit 1; }; \
 	done
 	@cat $@

@@ -439,7 +439,7 @@ Fill and GDS (``runs/asi_corr_routed.png``) and the three views followed, each v
      - 0.00
      - +0.04
 
-The one slow path left runs from ``u_fetch.visit[0]_reg`` to ``g_lane[7].u_lane.active_request_reg``. It passes an ``sg13g2_o21ai_1`` (``_19398_``) that takes 1.67 ns on its load, for which repair reported ``RSZ-0075 makeBufferedNet failed``. The ECO repaired to a 0.05 ns margin, and the incremental routing took 0.08 ns. The log of the successful ECO run was overwritten by a later run that was stopped at once, so its repair lines are not kept.
+The one slow path left runs from ``u_fetch.visit[0]_reg`` to ``g_lane[7].u_lane.active_request_reg``. It passes an ``sg13g2_o21ai_1`` (``_19398_``) that takes 1.67 ns on its load, for which repair reported ``RSZ-0075 makeBufferedNet failed``. The ECO repaired to a 0.05 ns margin, and the incremental routing took 0.08 ns. The log of the successful ECO run was overwritten by a later run that was stopped at once, so its repair lines are not kept. The partition's ECO ran before the ECO script took its top-only changes (the top's utilization limit and the H-tree's nets). A rebuild from the commit runs the current script, whose partition branch differs only in the utilization limit of the first setup pass (78% in place of 76%, with the partition at 67%).
 
 Top with the new pins and the routed partition (h2)
 ---------------------------------------------------
@@ -520,3 +520,27 @@ The top counts its partitions as placed area (87% after routing), so the ECO now
     fail slow_1p08V_125C: 3 of 22053 loaded nets have no or partial parasitics (unrouted or open?): htree_feed, htree_trunk, htree_stub_west
 
 The trunk in ``7_route.odb`` runs unbroken from the west stub to the east stub on Metal5; after the ECO its Metal5 wire stops 1.9 um short of the root's via and 177 um short of the east trunk buffer. The ECO had kept these wires with their double-width rule and let detailed routing repair around them. The H-tree's nets are now routed again in every ECO, as the nets of changed cells are.
+
+The third ECO touched 350 nets, removed 308 wires, added three hold buffers and routed to no violation and no antenna. The H-tree's nets are whole again, and the views of the final top read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, with the partition views
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+   * - slow
+     - +0.11
+     - 0.00
+     - +0.19
+   * - typical
+     - +1.69
+     - 0.00
+     - +0.11
+   * - fast
+     - +2.40
+     - 0.00
+     - +0.05
+
+The top's sign-off run on this layout found no open, short or router violation, and passed DRC and LVS with the partition taken from its own run. The tap arrivals and the flat timing of the assembled design are in ``runs/final_checks.rst``, and the sign-off verdicts in ``runs/signoff.rst``.
