@@ -6,13 +6,13 @@ Both levels were run whole through ``signoff run signoff/NAME.toml --record`` on
 Partition (b6)
 --------------
 
-The second whole run of the partition gave:
+The third whole run of the partition, with the pending list of its second, gave:
 
 ::
 
-    SIGNOFF FAIL asi_corr (not signed off): 25 passed; failed: record; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF OPEN asi_corr (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-Check record failed only because ``signoff/pending`` still held a row for it, which has since been removed, so the verdict stands at open. Lock, design, size, structure, crossings, antenna, grid, placement, LVS, power, parasitics, corners, routing, bench, equivalence, exceptions, constrained, SDC, IR drop, coverage, gate simulation, macros, RTL, DRC and mutants passed. The open items:
+The second run had given the same results but for check record, which failed only because ``signoff/pending`` still held a row for it. Lock, design, size, structure, crossings, antenna, grid, placement, LVS, power, parasitics, corners, routing, bench, equivalence, exceptions, constrained, SDC, IR drop, coverage, gate simulation, macros, RTL, DRC and mutants passed. The open items:
 
 .. list-table::
    :header-rows: 1
@@ -39,3 +39,29 @@ Check record failed only because ``signoff/pending`` still held a row for it, wh
 Figures of the run: 39,948 cells placed, utilization 67.1%, power 48.4 mW in the workload, static IR drop 0.068% (0.82 mV), hold +0.030 ns at fast, clock skew 0.915 ns and clock latency 2.82 ns as the command measures them over the partition's own registers, coverage 100% of lines and 98.3% of branches, mutants 96.7% and 95.0% caught, no DRC violation.
 
 The first whole run, before the bench change and the list of unread inputs, failed gate simulation from random starts (``peak_tvalid high during core reset (at 9000)`` in all 16 runs from seed 1) and the unread-input item of structure. The bench now judges outputs during a reset from its second clock edge, since the command fills every register at random and the reset acts only at an edge, and a run of gate simulation alone then passed 16 of 16. The unread inputs (bits 47:40 and 62:58 of ``hyp_data`` and ``test_mode``) are listed under ``[[allow]]`` with their reasons.
+
+Top (h2)
+--------
+
+The second whole run of the top, on the layout whose H-tree nets the ECO routed again, found every check but electrical and levels passing once the pending rows of the checks that had nothing left to fail were removed: DRC and LVS clean (the partition taken from its own run, which passed both on the same GDS), no open, short or router violation, setup +0.109 ns and hold +0.055 ns at the top with the partition's views, IR drop 0.18% (2.2 mV, fed at the TopMetal2 strap ends; the partitions' power only as their views state it), coverage 99.6% of lines and 98.9% of branches, and mutants 28 of 30 and 17 of 20. The open items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Item
+     - Figure
+   * - electrical
+     - slew
+     - data inputs of the snapshot SRAMs, worst ``u_snapshot0`` ``B_DIN[26]`` 1.108 ns against 0.595 ns at slow; 32 pins at slow, 47 at typical, 51 at fast
+   * - electrical
+     - capacitance
+     - ``B_DOUT`` of the snapshot SRAMs, worst ``u_snapshot3`` ``B_DOUT[28]`` 80 fF against 64 fF at slow
+   * - electrical
+     - fanout
+     - 16 against 8 on ``clkbuf_1_0_0_ring_clk`` and ``clkbuf_1_1_0_ring_clk``
+   * - levels
+     - ``asi_corr``
+     - the partition's run is not a pass
+
+The first whole run of the top, on the layout of the first successful ECO, found the H-tree's trunk, feed and west stub open (parasitics, routing and LVS), five minimum-area and nine short markers on those nets and on the north-east tap net, one unlisted crossing (the write pointer's top bit, which synthesis shares with its Gray code) and three unlisted constant outputs (bits 62:60 of the peak word, zero by the specification). The crossing and the constant bits are now listed with their reasons; the ECO fix is in ``runs/backend.rst``.
