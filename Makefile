@@ -28,8 +28,8 @@ endif
 define stamp
 @test -n "$(strip $(1))" || { echo "$@: no input files"; exit 1; }
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new && \
+    if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # synthesis

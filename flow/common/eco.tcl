@@ -40,12 +40,14 @@ foreach net [$block getNets] {
 set max_utilization [expr {$::env(LEVEL) eq "top" ? 92 : 78}]
 
 global_route -start_incremental
-repair_design
-# margins as small as the extracted figures allow: 0.05 ns on setup, and on hold the 0.05 ns that
-# flat timing across the partitions needs
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
+# 20% margins on slew and capacitance: the SRAM pins' limits at typical are 80% of those at slow,
+# and only slow and fast are loaded here; without them the pins missed by up to 12% (runs b6, h2)
+repair_design -slew_margin 20 -cap_margin 20
+# Setup gets 0.1 ns of margin: with 0.05 ns the partition came out at -0.029 ns in sign-off's own
+# extraction (run b6). Hold keeps the 0.05 ns that flat timing across the partitions needs.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
 repair_timing -hold -hold_margin 0.05 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
 detailed_placement
 check_placement -verbose
 

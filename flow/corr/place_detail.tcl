@@ -14,6 +14,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # tie nets split to the fanout limit, port buffers, electrical repair, then the scan enable and
 # test mode nets with their case analysis lifted
 split_tie_nets 8
+place_sram_output_loads $halo_pin_side
 estimate_parasitics -placement
 buffer_ports
 repair_design

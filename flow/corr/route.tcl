@@ -21,8 +21,9 @@ if {$start eq "6_cts"} {
     estimate_parasitics -global_routing
     report_stage 7_groute_before_repair
 
-    # repair on global-route parasitics
-    repair_design
+    # repair on global-route parasitics, with 20% margins: the extracted slews at typical came out
+    # up to 12% over the SRAM pins' limits, which are 80% of those at slow (runs b6 and h2)
+    repair_design -slew_margin 20 -cap_margin 20
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_design.rpt

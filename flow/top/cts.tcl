@@ -1,6 +1,7 @@
 set here [file dirname [info script]]
 source $here/config.tcl
 source $here/../common/checks.tcl
+source $here/../common/clock_fanout.tcl
 
 source $here/../common/corners.tcl
 
@@ -29,7 +30,12 @@ puts "clock tree roots: [llength $roots]"
 clock_tree_synthesis -clk_nets $roots -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100
+split_clock_fanout 8
 set_propagated_clock [all_clocks]
+# leaf buffers to their registers and clock slew repair, as in the partition
+move_clock_leaves
+detailed_placement
+repair_clock_slew 0.15
 estimate_parasitics -placement
 report_cts -out_file $reports/6_cts_tree.rpt
 
