@@ -131,9 +131,39 @@ The kit's Liberty gives every cell a fanout limit of 8, which sign-off holds on 
    * - clock-net repair
      - on
 
-The tree has 8,701 registers below 105 clock gates and the root, and three SRAM clock pins. The builder puts the clock gates and SRAMs on a macro tree of its own and balances the register tree to it with a chain of seven ``sg13g2_buf_16`` at its root.
+The tree has 8,701 registers below 105 clock gates and the root, and three SRAM clock pins. The builder puts the clock gates and SRAMs on a macro tree of its own and balances the register tree to it with delay buffers of its own.
 
-Two nets of the placed partition are repaired in the placement stage (``flow/common/fanout.tcl``), ahead of the tree, because both break the fanout limit and the first stalled the antenna checker for more than 15 minutes. Synthesis left one tie cell for every ``RESET_B`` of the flops without a reset (8,642 pins) and one for the unused SRAM inputs (443 pins). Each run of eight neighbouring pins now gets a tie cell of its own. ``scan_en`` reached 8,806 scan enables unbuffered, because the functional constraints hold it by case analysis and repair skips such nets. It is buffered with the case analysis on ``scan_en`` and ``test_mode`` lifted for one ``repair_design``. The same repair runs at the top.
+Repairs after the tree builder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three faults of the builder's tree stood in the sign-off run of b6, and a fourth in flat timing. Four scripted steps follow the builder in ``flow/corr/cts.tcl`` (the first two also in ``flow/top/cts.tcl``):
+
+1. Fanout (``split_clock_fanout`` in ``flow/common/clock_fanout.tcl``). The builder stops its H-tree once a region holds no more sinks than the fanout limit, and a gated branch of a few clusters then gets one buffer that drives every cluster: 41 root buffers of the lanes' gated trees drove 16 loads (b6), and two buffers of the top's ring clock tree (h2). Each such buffer is cloned at the centre of the second half of its loads, cut along the longer side of their box, and fed from the same net, so that the branch keeps its number of levels.
+2. Leaf positions and slew (``move_clock_leaves``, ``repair_clock_slew``). A leaf buffer sits at its H-tree branch point, and where a gated branch's registers lie far apart that point was up to 500 um from them: 277 ps of clock slew at typical on nine registers in sign-off (b6), 0.33 ns at slow on placement parasitics. Each buffer that drives registers moves to the median of its loads, so that the long wire is the one into it from a larger buffer with one load, and drivers of register clock pins over 0.15 ns at slow are then sized up, to ``sg13g2_buf_16`` at most.
+3. Balance (``balance_clock_tree`` in ``flow/common/clock_balance.tcl``). The builder balances the gated branches against the free ones only coarsely: each gated group arrived within 30 ps, but the groups spread from 2.38 to 3.27 ns at slow, and the free registers alone over 0.61 ns. Each pass times the tree at slow, finds the earliest and latest register below every pin of a clock net, and walks down from the root: a pin whose whole subtree is early by more than 50 ps gets a chain of ``sg13g2_buf_2`` ahead of it, as many as fit in the gap by the upper quartile of one buffer's delay in the pass before; a pin whose subtree straddles the target is entered. Chains are cut short rather than run past the latest register, so the insertion delay stays where it was. A subtree with an SRAM clock pin is entered, never delayed.
+
+The clones and balance buffers name their output nets after themselves. SPEF writes a net's inner nodes as ``net:index``, and the reader takes such a node for a pin of the instance of that name and drops it, so the extraction and ECO stages rename every net that shares its name with an instance (adding ``_net``) before any SPEF is written or read, and extraction stops if one is left. The first ECO of run b7 reached the reader's limit of 1,000 such warnings on 767 clock nets before the rename, and was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition tree at ``build/asi_corr/6_cts.odb`` of run b7 (placement estimate, slow)
+     - Before the repairs
+     - After
+   * - clock nets over fanout 8
+     - 41
+     - 0 (41 clones)
+   * - register clock pins over 0.15 ns of slew
+     - 13, after 1,222 leaf buffers moved more than 20 um
+     - 0
+   * - register arrivals
+     - 2.418 to 3.263 ns
+     - 3.147 to 3.302 ns (726 balance buffers in 8 passes)
+   * - hold buffers added after the tree
+     - 1,696 (b6)
+     - 1,477
+
+Two nets of the placed partition are repaired in the placement stage (``flow/common/fanout.tcl``), ahead of the tree, because both break the fanout limit and the first stalled the antenna checker for more than 15 minutes. Synthesis left one tie cell for every ``RESET_B`` of the flops without a reset (8,642 pins) and one for the unused SRAM inputs (443 pins). The loads are binned in squares of 40 um, each bin is cut into runs of at most eight, and each run gets a tie cell of its own at its centre (1,582 in the partition). Runs cut from 20 um bands across the whole core had put an SRAM's tied pins on one net with pins a millimetre away and the tie cell at the far side, 2.7 ns of slew after placement and 0.48 ns against the SRAM's 0.38 ns at fast in sign-off (b6). ``scan_en`` reached 8,806 scan enables unbuffered, because the functional constraints hold it by case analysis and repair skips such nets. It is buffered with the case analysis on ``scan_en`` and ``test_mode`` lifted for one ``repair_design``. The same repair runs at the top.
 
 After the tree the constraints are read again with ``::clock_tree_built`` set, so that the port budgets count from the built tree's mean arrival. Setup and hold are then repaired at both corners in one session: slow with the slow cell and SRAM views, fast with the fast cell views and the SRAMs' only fast view (1.32 V, -55 C).
 

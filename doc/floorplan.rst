@@ -153,7 +153,7 @@ Chains 0 to 31 of the top are those of the four partitions.
 Placement
 ---------
 
-Global placement runs timing-driven with a target density of the target utilization plus 0.08 (0.64 at the partition, 0.6 at the top) and one site of padding on each side of a cell. Its resizer only weights the nets (``-keep_resize_below_overflow 0``), because the buffers it kept from an early, crowded iteration added 17% of cell area on the first tries. The detailed stage buffers the ports, runs ``repair_design`` (which also buffers ``scan_en`` and the reset), makes two passes of ``repair_timing`` by sizing and buffering, then legalizes, mirrors and runs ``check_placement``. Timing is reported at the slow corner with the functional constraints (5% derate, 0.21 ns setup uncertainty) and placement parasitics from the platform's RC values.
+Global placement runs timing-driven with a target density of the target utilization plus 0.08 (0.64 at the partition, 0.6 at the top) and one site of padding on each side of a cell. Its resizer only weights the nets (``-keep_resize_below_overflow 0``), because the buffers it kept from an early, crowded iteration added 17% of cell area on the first tries. The detailed stage buffers the ports, runs ``repair_design`` (which also buffers ``scan_en`` and the reset), makes two passes of ``repair_timing`` by sizing and buffering, then legalizes, mirrors and runs ``check_placement``. Ahead of that, two kinds of net that repair leaves alone are placed by script (``flow/common/fanout.tcl``): tie nets are split into runs of at most eight loads within 40 um squares, each with its own tie cell at its centre, and each SRAM data output whose loads lie more than 100 um off gets its lone register moved to the pin, just past the keep-out (any other load would get a buffer there). The plan has every snapshot output register within about 100 um of its pin, and the placer had pulled them up to 500 um off, 90 fF on ``B_DOUT`` against 64 fF (t4); 128 registers move at the top and 113 in the partition. Timing is reported at the slow corner with the functional constraints (5% derate, 0.21 ns setup uncertainty) and placement parasitics from the platform's RC values.
 
 A stage fails on an illegal or overlapping macro, a supply pin off its net, an unconstrained endpoint or unclocked register, and any warning while the constraints are read, such as an object that matches nothing.
 
@@ -166,17 +166,17 @@ A stage fails on an illegal or overlapping macro, a supply pin off its net, an u
      - WNS (ns)
      - TNS (ns)
    * - ``asi_corr``
-     - 33,561 components, three SRAMs among them
-     - 58.9%
-     - +0.01
-     - 0.00
+     - 33,857 components, three SRAMs among them
+     - 59%
+     - -0.08
+     - -0.08
    * - ``asi_top``
-     - 19,520 components, four partitions and six SRAMs among them
+     - 19,724 components, four partitions and six SRAMs among them
      - (not a target)
      - -0.02
      - -0.03
 
-These are the placements of runs p9 and t4, estimates before the clock tree and routing, with ideal clocks. The cell counts include the tie cells that split the tie nets and the scan-enable buffers. On an earlier netlist of 44,656 cells the two passes of ``repair_timing`` took the worst slack from -8.99 ns to -4.06 ns. The top figures are taken with the partition views below, and they needed three input delays on the reset ports that the top's functional constraints do not yet carry (the stage stops on four unconstrained reset-synchronizer inputs without them).
+These are the placements of runs p10 and t5 (p9 and t4 before the tie and SRAM-output placement: +0.01 ns and 58.9% at the partition, the same figures at the top), estimates before the clock tree and routing, with ideal clocks. The cell counts include the tie cells that split the tie nets and the scan-enable buffers. On an earlier netlist of 44,656 cells the two passes of ``repair_timing`` took the worst slack from -8.99 ns to -4.06 ns. The top figures are taken with the partition views below, and they needed three input delays on the reset ports that the top's functional constraints do not yet carry (the stage stops on four unconstrained reset-synchronizer inputs without them).
 
 Partition views
 ---------------

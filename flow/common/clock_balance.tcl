@@ -166,15 +166,16 @@ proc clock_balance::spread {} {
 }
 
 # root_net: the net at the clock source; the target is the latest register's arrival less the
-# margin, in ns, as are the tolerance and the first guess of one buffer's delay
-proc balance_clock_tree {clock root_net scene tolerance margin master step} {
+# margin, or the fixed target where one is given, in ns, as are the tolerance and the first guess of
+# one buffer's delay
+proc balance_clock_tree {clock root_net scene tolerance margin master step {fixed_target ""}} {
     set block [ord::get_db_block]
     set root [$block findNet $root_net]
     if {$root eq "NULL"} { fail "clock balance: no net $root_net" }
     clock_balance::time_registers $clock $scene
     lassign [clock_balance::spread] lo hi count
     if {$count == 0} { fail "clock balance: no register on $clock" }
-    set target [expr {$hi - $margin}]
+    set target [expr {$fixed_target eq "" ? $hi - $margin : $fixed_target}]
     puts [format "clock balance: %d registers from %.3f to %.3f ns at %s, target %.3f ns" $count $lo $hi $scene $target]
     set chains 0
     for {set pass 1} {$pass <= 8} {incr pass} {

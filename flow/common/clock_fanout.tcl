@@ -189,7 +189,8 @@ proc move_clock_leaves {} {
 }
 
 # Drivers of register clock pins whose slew at the slow corner passes the limit (in ns) are sized
-# up, buffers only, up to sg13g2_buf_16. Returns the number of pins still over the limit.
+# up, buffers only, up to sg13g2_buf_16. Macro clock pins are left out. Returns the number of pins
+# still over the limit.
 proc repair_clock_slew {limit} {
     set ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     set db [ord::get_db]
@@ -199,9 +200,11 @@ proc repair_clock_slew {limit} {
         set drivers [dict create]
         set over 0
         foreach pin [all_registers -clock_pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            # macros (SRAMs, and the partitions at the top, fed by the H-tree's taps) are left out
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
             if {[get_property $pin slew_max] <= $limit} continue
             incr over
-            set iterm [sta::sta_to_db_pin $pin]
             set driver [clock_fanout_driver [$iterm getNet]]
             if {$driver ne ""} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
         }

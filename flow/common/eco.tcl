@@ -5,8 +5,10 @@ set here [file dirname [info script]]
 source $here/../$::env(LEVEL)/config.tcl
 source $here/checks.tcl
 source $here/corners.tcl
+source $here/extract.tcl
 
 read_db $::env(BUILD)/7_route.odb
+rename_instance_named_nets
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $here/rc.tcl

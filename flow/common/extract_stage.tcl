@@ -6,4 +6,5 @@ source $here/checks.tcl
 source $here/extract.tcl
 
 read_db $::env(BUILD)/7_route.odb
+rename_instance_named_nets
 extract_corner $::env(CORNER) $::env(BUILD)/eco/$::env(CORNER).spef

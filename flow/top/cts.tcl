@@ -2,6 +2,7 @@ set here [file dirname [info script]]
 source $here/config.tcl
 source $here/../common/checks.tcl
 source $here/../common/clock_fanout.tcl
+source $here/../common/clock_balance.tcl
 
 source $here/../common/corners.tcl
 
@@ -77,6 +78,15 @@ proc balance_report {} {
 
 foreach corner {slow fast} { set insertion($corner) [view_insertion $::env(PARTITION_VIEWS)/asi_corr_$corner.lib] }
 puts [join [balance_report] "\n"]
+
+# The top's own core registers spread over 0.74 ns at slow in flat timing (run h2): registers that
+# arrive before the partitions' registers get buffer chains (flow/common/clock_balance.tcl), with
+# the partitions' arrival from the taps and views as the target. Later ones stay as they are.
+set partition_arrival [expr {[tap_arrival slow] + $insertion(slow)}]
+balance_clock_tree core_clk htree_own_clk slow 0.05 0.0 sg13g2_buf_2 0.15 $partition_arrival
+detailed_placement
+repair_clock_slew 0.15
+estimate_parasitics -placement
 
 # The tree builder cannot see the H-tree or the partitions' trees, so the top's tree is balanced to
 # them afterwards: buffers go in at its root, one at a time, until its mean arrival at slow reaches
