@@ -544,3 +544,87 @@ The third ECO touched 350 nets, removed 308 wires, added three hold buffers and 
      - +0.05
 
 The top's sign-off run on this layout found no open, short or router violation, and passed DRC and LVS with the partition taken from its own run. The tap arrivals and the flat timing of the assembled design are in ``runs/final_checks.rst``, and the sign-off verdicts in ``runs/signoff.rst``.
+
+Partition with the tree repairs (b7)
+------------------------------------
+
+Run b7 builds the partition from the netlist of b6 with the clock tree repairs, the tie nets binned in 40 um squares and the SRAM output registers placed at their pins (placement p10: worst slack -0.08 ns at slow, 59% utilization, 1,582 tie cells, 113 registers moved). Setup and hold repair on the global route work to margins of 0.2 ns and 0.12 ns, with 20% slew and capacitance margins in ``repair_design``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Hold TNS (ns)
+   * - clock tree, before repair
+     - -0.20
+     -
+     - -0.43
+     -
+   * - clock tree, after repair (1,477 hold buffers)
+     - -0.04
+     - -0.05
+     - +0.04
+     - 0.00
+   * - global route, before repair
+     - -0.53
+     - -2.72
+     - -0.07
+     - -1.65
+   * - global route, after repair (1,227 hold buffers)
+     - +0.18
+     - 0.00
+     - +0.04
+     - 0.00
+   * - extracted route, before the ECO
+     - -0.38
+     - -1.09
+     - -0.11
+     - -0.51
+
+The figures are the worst of both corners. The hold buffer counts are taken from the databases (``sg13g2_dlygate4sd3_1`` cells named ``hold*``), because the closing line of ``repair_timing -hold`` counts only the buffers after its last thousand (it printed 50 on the global route). The counts given for b6 came from that line and were not checked against its databases, so they may be low by the same fault. Global route had no overflow (36.0% of the resources). Detailed routing left 13,175 violations after its first pass and none after the eighth, in 51 minutes, and two antenna rounds of 31 and 8 diodes took 15 minutes each. ``7_route.odb`` has no router or antenna violation and a utilization of 68% (1,203,982 um\ :sup:`2`).
+
+The first ECO was stopped at its first repair, because its extracted parasitics were incomplete on 767 clock nets:
+
+::
+
+    [WARNING STA-1652] build/asi_corr/eco/slow.spef line 655520, pin clkbuf_0_g_lane\[0\].u_lane.g_word_gate\[1\].u_gate.gated_clk_split1:60 not found.
+    [WARNING STA-1652] build/asi_corr/eco/slow.spef line 656798, pin clkbal_150:8 not found.
+
+The fanout clones and balance buffers of the tree stage give their output nets their own names, which is the fault that b4's tie nets had. The SPEF reader takes ``clkbal_150:8``, an inner node of net ``clkbal_150``, for pin 8 of instance ``clkbal_150`` and drops it. The extraction and ECO stages now rename every net that shares its name with an instance before any SPEF is written or read, and extraction fails if one is left (seen to fail on ``7_route.odb`` of b7: ``767 nets share a name with an instance``).
+
+The second ECO read the extracted layout without a warning. ``repair_design`` added 28 buffers in 24 nets, setup repair resized 14 cells and swapped pins on four to +0.111 ns against its 0.1 ns margin, and hold repair added 188 buffers. The incremental routing touched 1,646 nets and removed 1,416 wires, and two antenna rounds placed 47 diodes. ``7_eco.odb`` has no router or antenna violation (68%, 1,207,801 um\ :sup:`2`), and the stage took 52 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, views constraints
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+   * - slow
+     - -0.004
+     - -0.004
+     - +0.15
+   * - typical
+     - +0.65
+     - 0.00
+     - +0.11
+   * - fast
+     - +0.81
+     - 0.00
+     - +0.06
+
+The one path left is that of b6, ``u_fetch.visit[0]_reg`` to ``g_lane[7].u_lane.active_request_reg``. Its ``sg13g2_o21ai_1`` (``_19398_``, for which the kit has no larger size) sits at (762, 268) um and drives two fanout buffers at (755, 631) and (879, 643) um, 116 fF with 1.74 ns of slew and 1.40 ns of delay at slow:
+
+::
+
+         2  115.9996    1.7437    1.4039    8.5276 ^ _19398_/Y (sg13g2_o21ai_1)
+         8   56.4637    0.1657    0.6881    9.2157 ^ fanout9960/X (sg13g2_buf_4)
+                                                    -0.0041   slack (VIOLATED)
+
+Repair reported ``RSZ-0075 makeBufferedNet failed`` for that driver in every setup pass of the ECO, so the net was never buffered, and sizing elsewhere on the path fell 0.004 ns short after the hold buffers and the routing. A buffer at the driver, or the gate moved towards its loads, would take about 1 ns off the path. That needs another ECO round and was not run, because the top's tree and routing were built on the views of this layout.
+
+The tree repairs cleared the two items of b6's sign-off run that came from the builder's tree: no clock net drives more than eight loads, and clock slew meets 150 ps on every register (``runs/signoff.rst``).

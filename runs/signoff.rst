@@ -1,7 +1,30 @@
 Sign-off runs
 =============
 
-Both levels were run whole through ``signoff run signoff/NAME.toml --record`` on the final databases and GDS of runs b6 and h2, built from commit 0672398. ``runs/signoff.csv`` is the command's own record of each run's figures.
+Both levels were run whole through ``signoff run signoff/NAME.toml --record`` on the final databases and GDS of runs b7 and h3, built from commit 5352811, and before them on those of runs b6 and h2, built from commit 0672398. ``runs/signoff.csv`` is the command's own record of each run's figures.
+
+Partition (b7)
+--------------
+
+The second whole run on the layout of b7, with the pending rows of the clock and electrical items removed, gave:
+
+::
+
+    SIGNOFF OPEN asi_corr (not signed off): 27 passed; open: slack; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The first run on this layout gave the same results, except that clocks and electrical failed because their pending rows had nothing left to fail. The one open item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Item
+     - Figure
+   * - slack
+     - setup, functional mode, slow
+     - -0.004 ns on one of 17,708 endpoints, ``u_fetch.visit[0]_reg`` to ``g_lane[7].u_lane.active_request_reg``, through the ``sg13g2_o21ai_1`` that the ECO could not buffer (``runs/backend.rst``)
+
+Figures of the run: 41,312 cells placed, utilization 67.9%, power 49.3 mW in the workload, static IR drop 0.072% (0.86 mV), hold +0.047 ns at fast, clock skew 0.444 ns, clock latency 3.18 ns and clock slew 88 ps as the command measures them over the partition's own registers (0.915 ns, 2.82 ns and 277 ps in b6), coverage 100% of lines and 98.3% of branches, mutants 96.7% and 95.0% caught, no DRC violation. The run took 38 minutes, most of it in DRC. The two survivors of the mutant draw are those that ``runs/mutants.rst`` explains: ``chip_late`` inverted in lane 2 and the store's ``segment_last`` stuck at 1.
 
 Partition (b6)
 --------------
