@@ -194,7 +194,7 @@ The flat cases share ``flat_base/``, a top of three registers and four copies of
 Results
 -------
 
-The checks ran on the final databases and views of the partition run b6 and the top run h2 (flat timing and clock arrivals with ``FLAT_FROM=views``). ``runs/final_checks.rst`` holds the report excerpts.
+The checks ran on the final databases and views of the partition run b7 and the top run h3 (flat timing and clock arrivals with ``FLAT_FROM=views``). ``runs/final_checks.rst`` holds the report excerpts.
 
 .. list-table::
    :header-rows: 1
@@ -202,17 +202,17 @@ The checks ran on the final databases and views of the partition run b6 and the 
    * - Check
      - Outcome
    * - flat timing, slow
-     - fails: the whole design misses setup by 0.029 ns on four endpoints, the partition's own path in each copy; every hop and every top-to-partition path meets setup and hold
+     - fails: the whole design misses setup by 0.004 ns on four endpoints, the partition's own path in each copy; every hop and every top-to-partition path meets setup and hold
    * - flat timing, fast
-     - pass: worst setup +2.350 ns, worst hold +0.042 ns
+     - pass: worst setup +2.295 ns, worst hold +0.057 ns
    * - clock arrivals, slow
-     - fails: skew 1.052 ns over 37,941 registers against 0.6 ns, inside the partition; taps within 5 ps, insertion 3.96 ns
+     - pass: skew 0.449 ns over 37,941 registers, taps within 5 ps, insertion 4.03 ns
    * - clock arrivals, fast
-     - pass: skew 0.446 ns, taps within 1 ps, insertion 1.72 ns
+     - pass: skew 0.201 ns, taps within 3 ps, insertion 1.74 ns
    * - hold share
-     - pass: partition 4.53%, top 4.58%
+     - pass: partition 4.86%, top 4.15%
    * - utilization and channels
-     - fails: partition 67.1% against 56% +/- 3; channels 39.84 um
+     - fails: partition 67.9% against 56% +/- 3; channels 39.84 um
    * - scan shift
      - pass at both levels: 8 chains and 8,701 scan flops in the partition, 37 chains and 38,197 scan flops at the top, each out after exactly its length
    * - reset simulation

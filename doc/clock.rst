@@ -89,26 +89,31 @@ Top's own trees
 
 ``htree_own`` takes every load that the ``core_clk`` port had apart from the partitions: the top's registers, its clock gate and its SRAM clock pins. The tree builder then runs with the list of roots ``htree_own_clk``, ``sample_clk``, ``ring_clk`` and the output of every clock gate, so that it builds nothing above ``htree_own`` and leaves the H-tree as placed. Settings are those of the partition below, without clock-net repair, which put a repeater into the feed.
 
-The tree builder cannot see the H-tree latency or the partitions' trees. Its tree is therefore balanced afterwards: ``sg13g2_buf_4`` buffers go in at its root, one at a time, until the mean clock arrival at the top's core registers at slow comes within 30 ps of the tap arrival plus the partitions' insertion delay. That delay is taken from the partition's timing views as the mean of their minimum and maximum clock tree path. Buffers are used rather than delay cells so that the top follows the partitions' own buffers from slow to fast. The wire estimate for clock nets at this stage is that of Metal5, because the platform's clock wire has about 400 times the resistance of the double-width TopMetal1 feed and made the taps read 5 ns.
+The tree builder cannot see the H-tree latency or the partitions' trees. Its tree is therefore balanced afterwards, to a target that is the tap arrival plus the partitions' insertion delay at slow. That delay is taken from the partition's timing views as the mean of their minimum and maximum clock tree path. The branch balancing of the partition (``balance_clock_tree``, below) runs first with this fixed target and puts chains of ``sg13g2_buf_2`` ahead of every early subtree. ``sg13g2_buf_4`` buffers then go in at the root, one at a time, until the mean arrival at the top's core registers comes within 30 ps of the target. Buffers are used rather than delay cells so that the top follows the partitions' own buffers from slow to fast. The wire estimate for clock nets at this stage is that of Metal5, because the platform's clock wire has about 400 times the resistance of the double-width TopMetal1 feed and made the taps read 5 ns.
 
 .. list-table::
    :header-rows: 1
 
-   * - At ``build/asi_top/6_cts.odb`` of run h2 (placement estimate)
+   * - At ``build/asi_top/6_cts.odb`` of run h3 (placement estimate)
      - Slow
      - Fast
-   * - tap arrival, late
-     - 0.788 ns
-     - 0.401 ns
+   * - tap arrival
+     - 0.785 ns
+     - 0.400 ns
    * - partition insertion from the views
-     - 2.461 ns
-     - 1.056 ns
-   * - mean arrival at the top's core registers, after 8 balance buffers
-     - 3.288 ns
-     - 1.474 ns
-   * - offset of the top's registers from the partitions'
-     - +0.039 ns
-     - +0.017 ns
+     - 2.692 ns
+     - 1.160 ns
+   * - top's core registers before balancing
+     - 2.065 to 2.786 ns
+     -
+   * - after 98 balance buffers (none at the root)
+     - 3.359 to 3.562 ns, mean 3.482 ns
+     - mean 1.565 ns
+   * - offset of the mean from the target
+     - +0.005 ns
+     - +0.005 ns
+
+In run h2 the root buffers alone met the mean (+0.039 ns) but left the top's registers spread from 3.22 to 3.96 ns in flat timing.
 
 Partition tree
 --------------
@@ -194,13 +199,13 @@ Tap arrivals
      - met
    * - insertion, port to the latest register, flat
      - 5.1 ns
-     - 3.96 ns
-     - 1.72 ns
+     - 4.03 ns
+     - 1.74 ns
      - met
    * - skew over every core register of both levels, flat
      - 0.6 ns
-     - 1.052 ns
-     - 0.446 ns
-     - missed at slow
+     - 0.449 ns
+     - 0.201 ns
+     - met
 
-The skew target is missed inside the partition alone: its registers arrive between 2.91 and 3.82 ns at slow, and the latest sit behind the lanes' word clock gates. The extracted taps arrive at 0.91 ns at slow, 0.12 ns later than the placement estimate that the top's tree was balanced to, which leaves the top's registers within the partitions' spread.
+These are the figures of runs b7 and h3 (``runs/final_checks.rst``). The partition's registers arrive between 3.58 and 4.03 ns at slow in flat timing and the top's between 3.63 and 3.87 ns. In runs b6 and h2 the skew was 1.052 ns at slow, from the partition's gated branches, which the builder had balanced only coarsely (2.91 to 3.82 ns), and the top's registers, which only root buffers balanced. The extracted taps arrive at 0.89 ns at slow, 0.11 ns later than the placement estimate that the top's tree was balanced to.

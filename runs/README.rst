@@ -208,6 +208,16 @@ The back-end rows (b1 to b7, and the top runs h1 to h3) give WNS, TNS and hold a
      - none
      - 0
      - 1,207,801
+   * - h3
+     - ``asi_top``
+     - placement t5 (tie nets binned, snapshot output registers at their pins) with the views of b7, balanced own tree, ECO
+     - GDS, views, whole sign-off run
+     - +0.22
+     - 0.00
+     - +0.07 (fast)
+     - none
+     - 0
+     - 8,133,406
 
 Synthesis s5 is the partition netlist of p5 (27,975 cells, 8,701 flops, 632,038 um\ :sup:`2` of cells). The early sign-off runs e1 (``asi_corr`` on the globally placed database of p5: 36,058 timed endpoints) and e2 (``asi_top`` on its synthesized netlist: 10,197 timed endpoints) passed lock, sdc, constrained and exceptions. Mutant run m1 (``asi_top``, 13 minutes on four threads) caught 23 of 30 mutants of the general draw and 15 of 20 in control logic, against 26 and 14. After a ninth bench run (``allrows``: carriers on rows of every partition, the whole store read back, the sweep wait before the first dispatch), mutant run m3 (``asi_top``) caught 27 of 30 and 16 of 20. Its survivors are the FIFO pointer synchronizer stage stuck at 1, a lane's ``active_request`` stuck at 1, the sweep's ``hyp_flight[1]`` stuck at 1, ``end_last`` stuck at 1 (masked by ``segment_complete``), and ``run_armed`` and ``insert_valid`` without reset (cleared in the first cycles after every core reset by the run bit and the flush that the core reset raises). A later case change (a row of ``allrows`` starting on a word's last chip) brought the top to 28 of 30 and 17 of 20 in mutant run m4; the survivors that remain are explained in the mutant record. Mutant run m2 (``asi_corr``, 4 minutes) caught 29 of 30 and 19 of 20; its survivors, ``chip_late`` inverted in lane 2 and the store's ``segment_last`` stuck at 1, still need tests. Coverage runs c1 (``asi_top``) and c2 (``asi_corr``) passed: 99.6% of lines and 98.9% of branches at the top. The top's worst placed paths in t1 run from the sorter's insertion flag through about 4 ns of buffers to the 768 list bits::
 

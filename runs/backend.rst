@@ -628,3 +628,75 @@ The one path left is that of b6, ``u_fetch.visit[0]_reg`` to ``g_lane[7].u_lane.
 Repair reported ``RSZ-0075 makeBufferedNet failed`` for that driver in every setup pass of the ECO, so the net was never buffered, and sizing elsewhere on the path fell 0.004 ns short after the hold buffers and the routing. A buffer at the driver, or the gate moved towards its loads, would take about 1 ns off the path. That needs another ECO round and was not run, because the top's tree and routing were built on the views of this layout.
 
 The tree repairs cleared the two items of b6's sign-off run that came from the builder's tree: no clock net drives more than eight loads, and clock slew meets 150 ps on every register (``runs/signoff.rst``).
+
+Top with the balanced own tree (h3)
+-----------------------------------
+
+Run h3 places the top again with the tie and SRAM-output placement of the partition (placement t5: worst slack -0.02 ns, TNS -0.03 ns at slow, 818 tie cells, 128 snapshot output registers moved to their SRAM pins) and builds its clock trees with the views of b7. The H-tree came out as in h2: root at (1,364.88, 1,721.79), stubs at x = 995.04 and 1,734.72 um, trunks of 369.84 um and stubs of 376.61 um.
+
+In h2 the top's own tree was balanced only by eight buffers at its root, so its mean arrival met the partitions' but its registers spread over 0.74 ns at slow in flat timing. The tree stage now runs the partition's balance script on the top's own tree first, with the taps' arrival and the partitions' insertion from their views as the target, and then the root loop, which added nothing:
+
+::
+
+    clock balance: 3137 registers from 2.065 to 2.786 ns at slow, target 3.477 ns
+    clock balance: pass 1, 2 chains of 12 buffers, registers from 2.855 to 3.167 ns, next step 0.086 ns
+    clock balance: pass 6, 3 chains of 3 buffers, registers from 3.382 to 3.562 ns, next step 0.110 ns
+    clock balance: 98 buffers added
+    slow: taps 0.785 ns, partition insertion 2.692 ns, target 3.477 ns, top registers 3.482 ns, offset +0.005 ns
+    fast: taps 0.400 ns, partition insertion 1.160 ns, target 1.560 ns, top registers 1.565 ns, offset +0.005 ns
+
+Four chains ran past the target by up to 70 ps, each on a register whose neighbours had set the chain's length. The fanout split cloned the two ring-clock buffers that drove 16 loads in h2. A trial of the H-tree and tree on the placement-stage abstract, made only to try the script, gave nothing to judge, as in h2, because that abstract carries the partition's unbuffered clock net (taps at 4.98 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+   * - clock tree, before repair
+     - -0.79
+     -
+     - -0.42
+   * - clock tree, after repair (258 hold buffers)
+     - +0.01
+     - 0.00
+     - +0.05
+   * - global route, before repair
+     - -0.32
+     - -0.78
+     - +0.01
+   * - global route, after repair (773 hold buffers)
+     - +0.21
+     - 0.00
+     - +0.12
+   * - extracted route, before the ECO
+     - +0.08
+     - 0.00
+     - +0.04
+
+The figures are the worst of both corners, and the hold buffer counts are those of the databases. Global route had no overflow (20.8% of the resources) and kept every non-default rule. The route stage placed 935 diodes at the partitions' pins and the gates that they drive and 24 on the global route, and three antenna rounds after detailed routing placed 38 more. It ended with no router or antenna violation and took 57 minutes.
+
+The ECO read the extracted layout after renaming 100 nets of the clone and balance buffers. ``repair_design`` added 54 buffers in 31 nets, mostly for capacitance, setup repair resized two cells to +0.186 ns, and hold repair added three buffers. The incremental routing touched 414 nets and removed 357 wires, two antenna rounds placed four diodes, and ``7_eco.odb`` has no router or antenna violation (87%, 8,133,406 um\ :sup:`2`). The stage took 24 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, with the partition views
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+   * - slow
+     - +0.22
+     - 0.00
+     - +0.22
+   * - typical
+     - +1.73
+     - 0.00
+     - +0.09
+   * - fast
+     - +2.30
+     - 0.00
+     - +0.07
+
+The taps of the final top arrive within 5 ps of each other at slow (0.891 to 0.896 ns late) and 1 ps at fast, and the top's own registers at a mean of 3.708 ns at slow, 0.23 ns later than the placement estimate of the tree stage (3.482 ns). The tap report, the flat timing and the clock report of the assembled design are in ``runs/final_checks.rst``, and the sign-off verdicts in ``runs/signoff.rst``.

@@ -1,7 +1,7 @@
 Own checks on the routed design
 ===============================
 
-These are the project's own checks on the routed design. The flat timing and clock reports of the routed design: the top of run h2 with four copies of the partition of run b6, each level's netlist and extracted SPEF from its views (``make FLAT_FROM=views flat-timing clock-report``), 5% OCV and CRPR. The tap report is ``make top-taps`` on the top's final database. Excerpts follow as the scripts printed them; the full reports are rebuilt by those targets.
+These are the project's own checks on the routed design of runs b7 and h3, built from commit 5352811. The flat timing and clock reports take the top of h3 with four copies of the partition of b7, each level's netlist and extracted SPEF from its views (``make FLAT_FROM=views flat-timing clock-report``), 5% OCV and CRPR. The tap report is ``make top-taps`` on the top's final database. Excerpts follow as the scripts printed them, and the full reports are rebuilt by those targets. The figures of b6 and h2 that these replace are in the history of this file.
 
 Taps
 ----
@@ -10,21 +10,21 @@ Taps
 
     slow corner (8_final, extracted, asi_top_slow.spef)
     tap            early ns    late ns
-    u_corr_sw         0.820      0.907
-    u_corr_se         0.825      0.912
-    u_corr_nw         0.821      0.907
-    u_corr_ne         0.825      0.912
+    u_corr_sw         0.806      0.891
+    u_corr_se         0.811      0.896
+    u_corr_nw         0.807      0.892
+    u_corr_ne         0.811      0.896
     spread of the late arrivals 0.005 ns, limit 0.150 ns: met
-    mean arrival at the top's own core_clk registers 3.519 ns
+    mean arrival at the top's own core_clk registers 3.708 ns
 
     fast corner (8_final, extracted, asi_top_fast.spef)
     tap            early ns    late ns
-    u_corr_sw         0.385      0.425
-    u_corr_se         0.385      0.426
-    u_corr_nw         0.385      0.425
-    u_corr_ne         0.385      0.426
+    u_corr_sw         0.375      0.415
+    u_corr_se         0.375      0.415
+    u_corr_nw         0.376      0.416
+    u_corr_ne         0.375      0.415
     spread of the late arrivals 0.001 ns, limit 0.150 ns: met
-    mean arrival at the top's own core_clk registers 1.526 ns
+    mean arrival at the top's own core_clk registers 1.605 ns
 
 The four taps arrive within 5 ps of each other at slow and 1 ps at fast, against 150 ps.
 
@@ -39,23 +39,23 @@ Flat timing, slow
     partition build/asi_corr/views/asi_corr.v, build/asi_corr/views/asi_corr_slow.spef
 
     group                        setup ns  failing    hold ns  failing
-    u_corr_sw -> u_corr_se res      2.482        0      2.423        0
-    u_corr_sw -> u_corr_se ring      2.663        0      2.297        0
-    u_corr_se -> u_corr_ne res      2.172        0      2.713        0
-    u_corr_se -> u_corr_ne ring      2.093        0      2.633        0
-    u_corr_ne -> u_corr_nw res      2.451        0      2.449        0
-    u_corr_ne -> u_corr_nw ring      2.695        0      2.329        0
-    top -> u_corr_sw                0.739        0      0.967        0
-    u_corr_sw -> top                3.048        0      1.235        0
-    top -> u_corr_se                0.646        0      1.004        0
-    u_corr_se -> top                3.337        0      1.422        0
-    top -> u_corr_ne                0.975        0      0.923        0
-    u_corr_ne -> top                3.074        0      1.302        0
-    top -> u_corr_nw                0.903        0      1.205        0
-    u_corr_nw -> top                3.167        0      0.651        0
-    whole design                   -0.029        4      0.166        0
+    u_corr_sw -> u_corr_se res      2.000        0      2.751        0
+    u_corr_sw -> u_corr_se ring      2.551        0      2.507        0
+    u_corr_se -> u_corr_ne res      1.744        0      2.976        0
+    u_corr_se -> u_corr_ne ring      2.005        0      2.738        0
+    u_corr_ne -> u_corr_nw res      1.927        0      2.759        0
+    u_corr_ne -> u_corr_nw ring      2.599        0      2.515        0
+    top -> u_corr_sw                0.266        0      1.149        0
+    u_corr_sw -> top                3.516        0      1.218        0
+    top -> u_corr_se                0.217        0      1.174        0
+    u_corr_se -> top                3.610        0      1.455        0
+    top -> u_corr_ne                0.788        0      1.233        0
+    u_corr_ne -> top                3.593        0      1.248        0
+    top -> u_corr_nw                1.030        0      1.266        0
+    u_corr_nw -> top                3.096        0      0.638        0
+    whole design                   -0.004        4      0.153        0
 
-Every hop between partitions and every path between the top and a partition meets setup and hold. The four failing endpoints of the whole design are the partition's own path from ``u_fetch.visit[0]_reg`` to ``g_lane[7].u_lane.active_request_reg``, one in each copy, at -0.029 ns as in the partition's sign-off run.
+Every hop between partitions and every path between the top and a partition meets setup and hold. The four failing endpoints of the whole design are the partition's own path from ``u_fetch.visit[0]_reg`` to ``g_lane[7].u_lane.active_request_reg``, one in each copy, at -0.004 ns as in the partition's sign-off run. The check fails on them.
 
 Flat timing, fast
 -----------------
@@ -68,21 +68,21 @@ Flat timing, fast
     partition build/asi_corr/views/asi_corr.v, build/asi_corr/views/asi_corr_fast.spef
 
     group                        setup ns  failing    hold ns  failing
-    u_corr_sw -> u_corr_se res      5.191        0      0.864        0
-    u_corr_sw -> u_corr_se ring      5.278        0      0.887        0
-    u_corr_se -> u_corr_ne res      5.092        0      0.960        0
-    u_corr_se -> u_corr_ne ring      5.094        0      0.998        0
-    u_corr_ne -> u_corr_nw res      5.183        0      0.870        0
-    u_corr_ne -> u_corr_nw ring      5.290        0      0.889        0
-    top -> u_corr_sw                2.826        0      0.287        0
-    u_corr_sw -> top                5.111        0      0.416        0
-    top -> u_corr_se                2.965        0      0.305        0
-    u_corr_se -> top                5.211        0      0.478        0
-    top -> u_corr_ne                2.927        0      0.270        0
-    u_corr_ne -> top                5.112        0      0.442        0
-    top -> u_corr_nw                2.883        0      0.361        0
-    u_corr_nw -> top                5.208        0      0.239        0
-    whole design                    2.350        0      0.042        0
+    u_corr_sw -> u_corr_se res      4.962        0      1.033        0
+    u_corr_sw -> u_corr_se ring      5.212        0      0.968        0
+    u_corr_se -> u_corr_ne res      4.878        0      1.119        0
+    u_corr_se -> u_corr_ne ring      5.056        0      1.049        0
+    u_corr_ne -> u_corr_nw res      4.945        0      1.046        0
+    u_corr_ne -> u_corr_nw ring      5.221        0      0.951        0
+    top -> u_corr_sw                2.978        0      0.404        0
+    u_corr_sw -> top                5.264        0      0.423        0
+    top -> u_corr_se                2.982        0      0.389        0
+    u_corr_se -> top                5.291        0      0.501        0
+    top -> u_corr_ne                2.880        0      0.391        0
+    u_corr_ne -> top                5.294        0      0.432        0
+    top -> u_corr_nw                2.969        0      0.414        0
+    u_corr_nw -> top                5.271        0      0.227        0
+    whole design                    2.295        0      0.057        0
 
 Clock arrivals, slow
 --------------------
@@ -93,27 +93,26 @@ Clock arrivals, slow
     cells slow_1p08V_125C, SRAMs slow_1p08V_125C, max RC, latency as the mean of early and late arrival
 
     tap                  ns
-    u_corr_sw         0.869
-    u_corr_se         0.874
-    u_corr_ne         0.874
-    u_corr_nw         0.869
+    u_corr_sw         0.853
+    u_corr_se         0.859
+    u_corr_ne         0.858
+    u_corr_nw         0.854
     spread            0.005   limit 0.150
 
     level        registers   earliest     latest   latest register
-    top              3137      3.223      3.961   u_peak_stream.entry_data[0][5]_reg/CLK
-    u_corr_sw        8701      2.909      3.823   u_corr_sw/g_lane[0].u_lane.word_0_odd[22]_reg/CLK
-    u_corr_se        8701      2.914      3.828   u_corr_se/g_lane[0].u_lane.word_0_odd[22]_reg/CLK
-    u_corr_ne        8701      2.916      3.831   u_corr_ne/g_lane[0].u_lane.word_0_odd[22]_reg/CLK
-    u_corr_nw        8701      2.912      3.827   u_corr_nw/g_lane[0].u_lane.word_0_odd[22]_reg/CLK
-    u_corr_ne           3      3.305      3.550   SRAM clock pins, not counted
-    u_corr_nw           3      3.300      3.546   SRAM clock pins, not counted
-    u_corr_se           3      3.302      3.548   SRAM clock pins, not counted
-    u_corr_sw           3      3.297      3.543   SRAM clock pins, not counted
-    top                10      0.857      2.400   SRAM clock pins, not counted
+    top              3137      3.625      3.872   u_peak_stream.number[0]_reg/CLK
+    u_corr_sw        8701      3.582      4.026   u_corr_sw/g_lane[2].u_lane.info[1]_reg/CLK
+    u_corr_se        8701      3.587      4.031   u_corr_se/g_lane[2].u_lane.info[1]_reg/CLK
+    u_corr_ne        8701      3.587      4.031   u_corr_ne/g_lane[2].u_lane.info[1]_reg/CLK
+    u_corr_nw        8701      3.586      4.030   u_corr_nw/g_lane[2].u_lane.info[1]_reg/CLK
+    u_corr_ne           3      3.142      3.454   SRAM clock pins, not counted
+    u_corr_nw           3      3.140      3.453   SRAM clock pins, not counted
+    u_corr_se           3      3.142      3.454   SRAM clock pins, not counted
+    u_corr_sw           3      3.137      3.449   SRAM clock pins, not counted
+    top                10      0.999      1.348   SRAM clock pins, not counted
 
-    skew 1.052 ns over 37941 registers (limit 0.600), earliest u_corr_sw/g_lane[3].u_lane.word_0_even[17]_reg/CLK
-    insertion 3.961 ns (limit 5.100), at u_peak_stream.entry_data[0][5]_reg/CLK
-
+    skew 0.449 ns over 37941 registers (limit 0.600), earliest u_corr_sw/g_lane[7].u_lane.word_1_odd[1]_reg/CLK
+    insertion 4.031 ns (limit 5.100), at u_corr_se/g_lane[2].u_lane.info[1]_reg/CLK
 
 Clock arrivals, fast
 --------------------
@@ -124,29 +123,28 @@ Clock arrivals, fast
     cells fast_1p32V_m40C, SRAMs fast_1p32V_m55C, min RC, latency as the mean of early and late arrival
 
     tap                  ns
-    u_corr_sw         0.415
-    u_corr_se         0.416
-    u_corr_ne         0.418
-    u_corr_nw         0.418
+    u_corr_sw         0.405
+    u_corr_se         0.405
+    u_corr_ne         0.405
+    u_corr_nw         0.408
     spread            0.003   limit 0.150
 
     level        registers   earliest     latest   latest register
-    top              3137      1.411      1.715   u_peak_stream.entry_data[0][5]_reg/CLK
-    u_corr_sw        8701      1.269      1.673   u_corr_sw/g_lane[0].u_lane.word_0_odd[22]_reg/CLK
-    u_corr_se        8701      1.270      1.673   u_corr_se/g_lane[0].u_lane.word_0_odd[22]_reg/CLK
-    u_corr_ne        8701      1.274      1.677   u_corr_ne/g_lane[0].u_lane.word_0_odd[22]_reg/CLK
-    u_corr_nw        8701      1.274      1.677   u_corr_nw/g_lane[0].u_lane.word_0_odd[22]_reg/CLK
-    u_corr_ne           3      1.469      1.581   SRAM clock pins, not counted
-    u_corr_nw           3      1.469      1.581   SRAM clock pins, not counted
-    u_corr_se           3      1.465      1.577   SRAM clock pins, not counted
-    u_corr_sw           3      1.465      1.576   SRAM clock pins, not counted
-    top                10      0.362      1.059   SRAM clock pins, not counted
+    top              3137      1.550      1.675   u_peak_stream.number[0]_reg/CLK
+    u_corr_sw        8701      1.539      1.735   u_corr_sw/g_lane[4].u_lane.outcome[18]_reg/CLK
+    u_corr_se        8701      1.539      1.735   u_corr_se/g_lane[4].u_lane.outcome[18]_reg/CLK
+    u_corr_ne        8701      1.539      1.735   u_corr_ne/g_lane[4].u_lane.outcome[18]_reg/CLK
+    u_corr_nw        8701      1.544      1.740   u_corr_nw/g_lane[4].u_lane.outcome[18]_reg/CLK
+    u_corr_ne           3      1.395      1.539   SRAM clock pins, not counted
+    u_corr_nw           3      1.400      1.544   SRAM clock pins, not counted
+    u_corr_se           3      1.395      1.539   SRAM clock pins, not counted
+    u_corr_sw           3      1.395      1.539   SRAM clock pins, not counted
+    top                10      0.423      0.597   SRAM clock pins, not counted
 
-    skew 0.446 ns over 37941 registers (limit 0.600), earliest u_corr_sw/g_lane[4].u_lane.word_1_even[26]_reg/CLK
-    insertion 1.715 ns (limit 5.100), at u_peak_stream.entry_data[0][5]_reg/CLK
+    skew 0.201 ns over 37941 registers (limit 0.600), earliest u_corr_sw/g_lane[7].u_lane.word_1_odd[1]_reg/CLK
+    insertion 1.740 ns (limit 5.100), at u_corr_nw/g_lane[4].u_lane.outcome[18]_reg/CLK
 
-
-Insertion is 3.96 ns at slow and 1.72 ns at fast against 5.1 ns. Skew over all 37,941 core registers is 0.446 ns at fast but 1.052 ns at slow, against 0.6 ns. The spread lies inside the partition: its registers arrive between 2.91 and 3.82 ns, and the latest are those behind the lanes' word clock gates. The partition's tree also carries seven ``sg13g2_buf_16`` delay buffers at its root (0.8 ns), which the tree builder added to balance the gated branches. Balancing the gated branches inside the partition is open.
+Skew over all 37,941 core registers is 0.449 ns at slow and 0.201 ns at fast, against 0.6 ns, and insertion is 4.03 ns and 1.74 ns against 5.1 ns. In h2 the slow skew was 1.052 ns, from the partition's gated branches (2.91 to 3.82 ns) and the top's own registers (3.22 to 3.96 ns). The partition's branch balancing brought its registers to 3.58 to 4.03 ns, and the balance chains of the top's own tree brought the top's to 3.63 to 3.87 ns, inside the partitions' range.
 
 Utilization and channels
 ------------------------
@@ -157,8 +155,8 @@ Utilization and channels
 
     asi_corr in build/asi_corr/8_final.odb
       core 1333.44 x 1334.34 um, 1779262 um2
-      cells 957838 um2, macros 236850 um2
-      utilization 67.1% (target 56 +/- 3)
+      cells 970951 um2, macros 236850 um2
+      utilization 67.9% (target 56 +/- 3)
     asi_top in build/asi_top/8_final.odb
       u_corr_sw (3.84 3.78) (1344.96 1345.68)
       u_corr_se (1384.80 3.78) (2725.92 1345.68)
@@ -167,7 +165,7 @@ Utilization and channels
       channel u_corr_sw to u_corr_se: 39.84 um wide, 1341.90 um long (limit 40)
       channel u_corr_nw to u_corr_ne: 39.84 um wide, 1341.90 um long (limit 40)
 
-The channels meet their 40 um. The partition reads 67.1% against 56% +/- 3: its outline was sized at 56% from the synthesized cells with scan flops (55.9% at the floorplan, 58.9% placed), and the clock tree, hold buffers, tie cells and repair buffers added 11 points. This check is failed.
+The channels meet their 40 um. The partition reads 67.9% against 56% +/- 3: its outline was sized at 56% from the synthesized cells with scan flops (55.9% at the floorplan, 59% placed), and the clock tree with its balance buffers, the hold buffers, tie cells and repair buffers added 12 points. This check is failed.
 
 Hold buffers
 ------------
@@ -179,20 +177,20 @@ Hold buffers
     hold buffers of asi_corr in build/asi_corr/8_final.odb
     names hold*, masters sg13g2_dlygate*
     master                     count     area um2
-    sg13g2_dlygate4sd3_1        2657      43387.7
-    hold buffers                2657      43387.7
-    cells                      39948     957838.1
-    share 4.53% (limit 10.0%)
+    sg13g2_dlygate4sd3_1        2892      47225.2
+    hold buffers                2892      47225.2
+    cells                      41312     970950.8
+    share 4.86% (limit 10.0%)
 
     hold buffers of asi_top in build/asi_top/8_final.odb
     names hold*, masters sg13g2_dlygate*
     master                     count     area um2
-    sg13g2_dlygate4sd3_1        1141      18632.1
-    hold buffers                1141      18632.1
-    cells                      22630     406917.3
-    share 4.58% (limit 10.0%)
+    sg13g2_dlygate4sd3_1        1034      16884.8
+    hold buffers                1034      16884.8
+    cells                      22877     407075.2
+    share 4.15% (limit 10.0%)
 
 Scan shift and reset
 --------------------
 
-``make scan-shift`` shifted every chain of the routed netlists: the partition's eight chains (8,701 scan flops, 1,088 on chains 0 to 6 and 1,085 on chain 7) and the top's 37 chains (38,197 scan flops, the partitions' 32 chains brought to the top's ports unchanged), each out after exactly its length. ``make xreset`` passed on the RTL (47,088 cycles of four-state simulation with no control output unknown after reset). The scan shift ran on the final databases of b6 and h2.
+``make scan-shift`` shifted every chain of the routed netlists of b7 and h3: the partition's eight chains (8,701 scan flops, 1,088 on chains 0 to 6 and 1,085 on chain 7) and the top's 37 chains (38,197 scan flops, the partitions' 32 chains brought to the top's ports unchanged), each out after exactly its length. ``make xreset`` passed on the RTL (47,088 cycles of four-state simulation with no control output unknown after reset).
