@@ -181,7 +181,7 @@ These are the placements of runs p10 and t5 (p9 and t4 before the tie and SRAM-o
 Partition views
 ---------------
 
-``write_abstract_lef -bloat_occupied_layers`` writes ``asi_corr.lef`` from the placed partition: the outline, the signal pins, the TopMetal1 supply pins and obstructions on Metal1 to TopMetal1. ``write_timing_model`` writes ``asi_corr_slow.lib``, ``asi_corr_typ.lib`` and ``asi_corr_fast.lib``, each in a session with only that corner's Liberty loaded, because with several corners loaded every view gets the slow clock-to-output. The constraints for the views are the functional ones without ``set_driving_cell``, which ``write_timing_model`` would otherwise count into every arc. These placement views serve the top's floorplan and placement. The clock tree and routing of the top use the views of the routed partition (``make corr-views``), written the same way from its extracted layout.
+``write_abstract_lef -bloat_occupied_layers`` writes ``asi_corr.lef`` from the placed partition: the outline, the signal pins, the TopMetal1 supply pins and obstructions on Metal1 to TopMetal1. ``write_timing_model`` writes ``asi_corr_slow.lib``, ``asi_corr_typ.lib`` and ``asi_corr_fast.lib``, each in a session with only that corner's Liberty loaded, because with several corners loaded every view gets the slow clock-to-output. The constraints for the views are the functional ones without ``set_driving_cell``, which ``write_timing_model`` would otherwise count into every arc. The views of the routed partition (``make corr-views``) are written the same way from its extracted layout, and the top is built on them from its floorplan on. The top's database keeps the abstract that its floorplan read, and the later stages cannot replace it. Run h3 was floorplanned on the placement views, whose obstructions end 1.1 um short of the routed partition's at its east edge, and sign-off failed the abstract against the views LEF for that reason. The placement views serve the partition's own early checks and trial runs of the top.
 
 Top floorplan
 -------------

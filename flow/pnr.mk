@@ -78,10 +78,14 @@ floorplan-check-bad:
 	done
 
 # top
-TOP_ENV := NETLIST=$(TOP)/1_synth.v SDC=constraints/asi_top.func.sdc BUILD=$(TOP) PARTITION_VIEWS=$(CORR)
+# The top's database keeps the partition abstract that its floorplan read, so the top is floorplanned
+# on the views of the routed partition. The placement-stage abstract ended its obstructions 1.1 um
+# short of the routed one (run h3).
+CORR_FINAL_VIEWS := $(CORR)/views/asi_corr_slow.lib $(CORR)/views/asi_corr_typ.lib $(CORR)/views/asi_corr_fast.lib
+TOP_ENV := NETLIST=$(TOP)/1_synth.v SDC=constraints/asi_top.func.sdc BUILD=$(TOP) PARTITION_VIEWS=$(CORR)/views
 TOP_SETTINGS := flow/top/config.tcl $(PNR_COMMON)
 
-$(TOP)/2_floorplan.odb.inputs: $(TOP)/1_synth.v constraints/asi_top.func.sdc flow/top/floorplan.tcl $(TOP_SETTINGS) $(CORR_VIEWS) FORCE
+$(TOP)/2_floorplan.odb.inputs: $(TOP)/1_synth.v constraints/asi_top.func.sdc flow/top/floorplan.tcl $(TOP_SETTINGS) $(CORR_FINAL_VIEWS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.odb.inputs
@@ -112,7 +116,7 @@ top-place: $(TOP)/5_place_detail.odb
 
 .PHONY: top-floorplan-check
 top-floorplan-check: $(TOP)/5_place_detail.odb
-	python3 tests/check_floorplan.py --level top --def $(TOP)/5_place_detail.def --lef $(CORR)/asi_corr.lef \
+	python3 tests/check_floorplan.py --level top --def $(TOP)/5_place_detail.def --lef $(CORR)/views/asi_corr.lef \
 	    --report $(TOP)/reports/check_floorplan.txt
 
 # placed pictures for runs/
@@ -124,7 +128,7 @@ runs/asi_corr_placed.png: $(CORR)/5_place_detail.odb flow/common/picture.py
 	klayout -zz -rd def=$(CORR)/5_place_detail.def -rd lefs="$(PICTURE_LEFS)" -rd png=$@ -r flow/common/picture.py
 
 runs/asi_top_placed.png: $(TOP)/5_place_detail.odb flow/common/picture.py
-	klayout -zz -rd def=$(TOP)/5_place_detail.def -rd lefs="$(PICTURE_LEFS) $(CORR)/asi_corr.lef" -rd png=$@ -r flow/common/picture.py
+	klayout -zz -rd def=$(TOP)/5_place_detail.def -rd lefs="$(PICTURE_LEFS) $(CORR)/views/asi_corr.lef" -rd png=$@ -r flow/common/picture.py
 
 .PHONY: pictures
 pictures: runs/asi_corr_placed.png runs/asi_top_placed.png
