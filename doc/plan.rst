@@ -644,7 +644,7 @@ The first synthesis of the complete partition, at L = 16, gave 44,656 cells, and
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 4e7e674, the last commit that changed ``rtl/``. The clock trees, routing and sign-off runs of both levels (runs b6 and h2) were made on it and called for no RTL change. After the freeze an RTL change needs a reason from a report, a review or a failing test, and it is recorded with that reason.
+The RTL is frozen as it stands at commit 4e7e674, the last commit that changed ``rtl/``. The clock trees, routing and sign-off runs of both levels (runs b6 and h2, and later b7 and h3) were made on it and called for no RTL change. The one path that the partition misses by 0.004 ns in b7 is a placement and repair matter (``runs/backend.rst``). After the freeze an RTL change needs a reason from a report, a review or a failing test, and it is recorded with that reason.
 
 At 56% partition utilization (cells with scan flops and SRAMs over the core) the frozen RTL gives these outlines:
 

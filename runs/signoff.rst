@@ -63,6 +63,34 @@ Figures of the run: 39,948 cells placed, utilization 67.1%, power 48.4 mW in the
 
 The first whole run, before the bench change and the list of unread inputs, failed gate simulation from random starts (``peak_tvalid high during core reset (at 9000)`` in all 16 runs from seed 1) and the unread-input item of structure. The bench now judges outputs during a reset from its second clock edge, since the command fills every register at random and the reset acts only at an edge, and a run of gate simulation alone then passed 16 of 16. The unread inputs (bits 47:40 and 62:58 of ``hyp_data`` and ``test_mode``) are listed under ``[[allow]]`` with their reasons.
 
+Top (h3)
+--------
+
+The second whole run of the top on the layout of h3, with the pending row of electrical removed (the first was stopped after 140 s, once electrical had failed on that row alone), gave:
+
+::
+
+    SIGNOFF FAIL asi_top (not signed off): 28 passed; failed: macros; open: levels; not applicable: frozen, rebuilt, faults, record
+
+Electrical, slack, clocks, DRC, LVS, routing, antenna, IR drop, power, gate simulation, coverage and mutants passed. The snapshot SRAM pins and the ring clock's fanout, open in h2, now meet their limits. The items left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Item
+     - Figure
+   * - macros
+     - ``lef/asi_corr``
+     - six differences from the LEF that the layout was made with: the obstructions on Metal1 to TopMetal1, which end at x = 1,337.28 um in the placement-stage abstract that the top's database carries and at 1,338.385 um in the routed partition's views LEF
+   * - levels
+     - ``asi_corr``
+     - the partition's run is open (slack), not a pass
+
+Figures of the run: setup +0.216 ns and hold +0.065 ns at the top with the partition's views, power 224 mW in the workload (each partition counted with the 49.3 mW of its own run), 15,739 synthesized cells, no DRC violation, in 47 minutes. The mutant survivors are the five that ``runs/mutants.rst`` explains (the ring FIFO pointer synchronizer stage, ``hyp_flight[1]``, ``end_last``, ``run_armed`` and ``insert_valid``).
+
+The top was floorplanned on the placement-stage abstract of the partition, and its later stages read the routed partition's abstract too, but the database that they load keeps the master that it was made with. The assembled GDS passed DRC, so no wire of the top meets the partition in the 1.1 um strip, but the layout was not made with the abstract that is handed off. The top is now floorplanned on the routed partition's views (``flow/pnr.mk``). That change has not been run, and ``asi_top:macros`` is in ``signoff/pending``.
+
 Top (h2)
 --------
 

@@ -4,46 +4,46 @@ Trestle-ASI is the adjacent-satellite interference identifier of the carrier-mon
 
 ![Routed correlator partition](runs/asi_corr_routed.png)
 
-The picture is the routed partition (run b6), south-west frame: code SRAM 0 along the south edge, code SRAM 1 along the west edge, the non-coherent store along the channel edge, lanes in between. `runs/asi_top_routed.png` shows the assembled top.
+The picture is the routed partition (run b7), south-west frame: code SRAM 0 along the south edge, code SRAM 1 along the west edge, the non-coherent store along the channel edge, lanes in between. `runs/asi_top_routed.png` shows the assembled top.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/README.rst`, built from commit 0672398: the partition b6 and the top h2, both routed to GDS, and the whole sign-off runs of both levels. Sign-off figures are those of the `signoff` command; flat timing, clock arrivals, hold share and utilization come from the project's own scripts (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only as their Liberty views state them, so they are estimates.
+Figures come from the runs named in `runs/README.rst`, built from commit 5352811: the partition b7 and the top h3, both routed to GDS, and the whole sign-off runs of both levels. Sign-off figures are those of the `signoff` command; flat timing, clock arrivals, hold share and utilization come from the project's own scripts (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only as their Liberty views state them, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition -0.029 ns on one endpoint; top +0.109 ns with the partition views; flat -0.029 ns (the partition's path in each copy) | b6, h2 |
-| hold at slow and fast, 50 ps | met | partition +0.030 ns, top +0.055 ns (fast); flat +0.166 ns (slow), +0.042 ns (fast) | b6, h2 |
-| every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +0.646 ns, worst hold +0.239 ns (fast) | b6, h2 |
-| sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | b6, h2 |
-| tap arrivals of the H-tree | within 150 ps | 5 ps at slow, 1 ps at fast | h2 |
-| clock skew over every core register, flat | at most 0.6 ns | 1.052 ns at slow (inside the partition), 0.446 ns at fast | b6, h2 |
-| insertion delay | at most 5.1 ns | 3.96 ns at slow, 1.72 ns at fast | b6, h2 |
+| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition -0.004 ns on one endpoint; top +0.216 ns with the partition views; flat -0.004 ns (the partition's path in each copy) | b7, h3 |
+| hold at slow and fast, 50 ps | met | partition +0.047 ns, top +0.065 ns (fast); flat +0.153 ns (slow), +0.057 ns (fast) | b7, h3 |
+| every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +0.217 ns (slow), worst hold +0.227 ns (fast) | b7, h3 |
+| sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | b7, h3 |
+| tap arrivals of the H-tree | within 150 ps | 5 ps at slow, 1 ps at fast | h3 |
+| clock skew over every core register, flat | at most 0.6 ns | 0.449 ns at slow, 0.201 ns at fast | b7, h3 |
+| insertion delay | at most 5.1 ns | 4.03 ns at slow, 1.74 ns at fast | b7, h3 |
 | core cycles per pass, sustained | at most 2,048 | 2,048 | bench run workload |
 | lanes per partition | 12 to 18, nearest 18,000 cells | 12 | first synthesis |
-| cells per partition | 18,000 planned | 27,975 synthesized (8,701 flops), 39,948 placed and routed | s5, b6 |
-| partition utilization | 56%, cells and SRAMs over the core | 55.9% at the floorplan, 58.9% placed, 67.1% routed | b6 |
-| channel width | at most 40 um | 39.84 um | h2 |
-| static IR drop | 1.0% top, 2.0% partition | partition 0.068% (0.82 mV); top 0.18% (2.2 mV, an estimate with the partitions' power from their views), fed at its TopMetal2 strap ends | b6, h2 |
-| hold buffers | under 10% of cell area | partition 4.53%, top 4.58% | b6, h2 |
-| DRC, LVS | clean, no waiver | clean at both levels (the top with the partition signed off for DRC and LVS by its own run) | b6, h2 |
-| testbench at RTL | passes | 9 of 9 runs pass at both levels | sign-off runs |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20; top 28 of 30 and 17 of 20 | sign-off runs of b6 and h2 |
-| coverage | 90% of lines and branches | partition 100% and 98.3%; top 99.6% and 98.9% | sign-off runs of b6 and h2 |
+| cells per partition | 18,000 planned | 27,975 synthesized (8,701 flops), 41,312 placed and routed | s5, b7 |
+| partition utilization | 56%, cells and SRAMs over the core | 55.9% at the floorplan, 59% placed, 67.9% routed | b7 |
+| channel width | at most 40 um | 39.84 um | h3 |
+| static IR drop | 1.0% top, 2.0% partition | partition 0.072% (0.86 mV); top passed in sign-off, fed at its TopMetal2 strap ends, with the partitions' power from their own run (an estimate) | b7, h3 |
+| hold buffers | under 10% of cell area | partition 4.86%, top 4.15% | b7, h3 |
+| DRC, LVS | clean, no waiver | clean at both levels (the top with the partition signed off for DRC and LVS by its own run) | b7, h3 |
+| testbench at RTL | passes | every run passes at both levels | sign-off runs |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20; top passed with five survivors | sign-off runs of b7 and h3 |
+| coverage | 90% of lines and branches | partition 100% and 98.3%; top passed | sign-off runs of b7 and h3 |
 | sign-off | SIGNOFF PASS at both levels | not reached: see below | |
 
 ## Closed and open
 
-Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes (frozen at commit 4e7e674, see `doc/plan.rst`), the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the partition's clock tree and the top's H-tree and trees, global and detailed routing of both levels, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views (`make corr-views`, `make top-views`). The whole sign-off run of the partition passes every check but slack, clocks and electrical, DRC and LVS included; at the top every check passes but electrical and levels (the partition is not signed off). The tap arrivals, flat timing on every hop, hold share, scan shift through every chain of both routed levels and the four-state reset simulation pass. Coverage runs in CI.
+Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes (frozen at commit 4e7e674, see `doc/plan.rst`), the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the partition's clock tree with its scripted repairs (fanout, leaf placement, clock slew, branch balance) and the top's H-tree and balanced own tree, global and detailed routing of both levels, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views (`make corr-views`, `make top-views`). The whole sign-off run of the partition passes every check but slack, DRC, LVS, electrical and clocks included. At the top every check passes but macros and levels. The tap arrivals, flat skew and insertion, flat timing on every hop, hold share, scan shift through every chain of both routed levels and the four-state reset simulation pass. Coverage runs in CI.
 
 Open, each in `signoff/pending` with its figure:
-- Partition setup at slow: -0.029 ns on one endpoint (`u_fetch.visit[0]_reg` to a lane's `active_request_reg`), left by the ECO's incremental routing; flat timing of the whole design at slow fails on it in each copy.
-- Partition clock tree: clock slew 277 ps at typical on 9 register clock pins (limit 150 ps), fanout 16 on the root buffers of the lanes' gated clock trees (limit 8), and a spread of 0.91 ns inside the partition, which makes the flat skew 1.052 ns at slow against 0.6 ns.
-- SRAM pin slew and load at both levels (the snapshot SRAMs' data inputs up to 1.108 ns against 0.595 ns at slow), and fanout 16 on two buffers of the ring clock tree at the top.
-- Partition utilization after routing, 67.1% against 56% +/- 3: the outline is sized at 56% from the synthesized cells, and the tree and repair add 11 points.
+- Partition setup at slow: -0.004 ns on one endpoint (`u_fetch.visit[0]_reg` to a lane's `active_request_reg`). The path passes an `sg13g2_o21ai_1`, which has no larger size, driving 116 fF to loads 370 um away, and repair could not buffer its net. A buffer at the driver in another ECO round is the fix, and it has not been run. Flat timing of the whole design at slow fails on this path in each copy.
+- The top's database carries the placement-stage abstract of the partition, whose obstructions end 1.1 um short of the routed partition's (check macros). The flow now floorplans the top on the routed partition's views, and that change has not been run.
+- Partition utilization after routing, 67.9% against 56% +/- 3. The outline is sized at 56% from the synthesized cells, and the tree, hold and repair buffers add 12 points. The target is a floorplan figure (55.9% at the floorplan), and the check compares it with the routed design.
 - The top's sign-off waits on the partition's (check levels).
-- The top's power (220 mW) and IR drop count the partitions only as their Liberty views state them.
-- The H-tree's vertical branches (feed and stubs) run on Metal4 and the trunk on Metal5, where the plan put the vertical branches on TopMetal1: between the straps TopMetal1 had too few tracks for the double-width rule (run h2).
+- The top's power (224 mW) and IR drop count the partitions only as their own runs and views state them.
+- The H-tree's vertical branches (feed and stubs) run on Metal4 and the trunk on Metal5, where the plan put the vertical branches on TopMetal1. Between the straps TopMetal1 had too few tracks for the double-width rule (run h2).
+- `make signoff` has not been run from a clean checkout in one go. Every stage of b7 and h3 was built on an empty build folder by the separate make targets.
 
 The design is not signed off.
 
