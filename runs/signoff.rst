@@ -89,7 +89,7 @@ Electrical, slack, clocks, DRC, LVS, routing, antenna, IR drop, power, gate simu
 
 Figures of the run: setup +0.216 ns and hold +0.065 ns at the top with the partition's views, power 224 mW in the workload (each partition counted with the 49.3 mW of its own run), 15,739 synthesized cells, no DRC violation, in 47 minutes. The mutant survivors are the five that ``runs/mutants.rst`` explains (the ring FIFO pointer synchronizer stage, ``hyp_flight[1]``, ``end_last``, ``run_armed`` and ``insert_valid``).
 
-The top was floorplanned on the placement-stage abstract of the partition, and its later stages read the routed partition's abstract too, but the database that they load keeps the master that it was made with. The assembled GDS passed DRC, so no wire of the top meets the partition in the 1.1 um strip, but the layout was not made with the abstract that is handed off. The top is now floorplanned on the routed partition's views (``flow/pnr.mk``). That change has not been run, and ``asi_top:macros`` is in ``signoff/pending``.
+The top was floorplanned on the placement-stage abstract of the partition, and its later stages read the routed partition's abstract too, but the database that they load keeps the master that it was made with. The assembled GDS passed DRC, so no wire of the top meets the partition in the 1.1 um strip, but the layout was not made with the abstract that is handed off. The top is now floorplanned on the routed partition's views (``flow/pnr.mk``). That change has not been run, and ``asi_top:macros`` is in ``signoff/pending``. A third whole run with that pending row was started and stopped unfinished after its LVS, so no run of the top has yet been made with the row in place.
 
 Top (h2)
 --------
