@@ -5,7 +5,7 @@ SHELL := bash
 .SUFFIXES:
 .PHONY: FORCE
 
-THREADS ?= 4
+THREADS ?= 8
 export THREADS
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
@@ -108,10 +108,31 @@ ci:
 	@bash flow/ci.sh
 
 # both levels from RTL to GDS and hand-off views, the signoff command at each level, then the own checks;
-# every step runs, and any failure fails the target
-signoff: $(CORR)/final.gds $(CORR_HANDOFF) $(TOP)/final.gds $(TOP_HANDOFF) $(TOP)/reports/taps.txt
+# every step runs, and any failure fails the target. The partition's signoff run goes on while the top
+# is built; the top's run reads the partition's verdict (levels), so it starts after it.
+SIGNOFF_RC := build/signoff-rc
+
+.PHONY: signoff-runs corr-signoff-run top-signoff-run
+signoff:
+	@rm -rf $(SIGNOFF_RC) && mkdir -p $(SIGNOFF_RC)
 	@status=0; \
-	signoff run signoff/asi_corr.toml || status=1; \
-	signoff run signoff/asi_top.toml || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -j2 -k signoff-runs || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	for level in asi_corr asi_top; do \
+	    rc=$$(cat $(SIGNOFF_RC)/$$level 2>/dev/null || echo "not run"); \
+	    echo "signoff run $$level: exit status $$rc"; \
+	    [[ $$rc == 0 ]] || status=1; \
+	done; \
 	exit $$status
+
+signoff-runs: corr-signoff-run top-signoff-run
+
+corr-signoff-run: $(CORR)/final.gds $(CORR_HANDOFF)
+	@mkdir -p $(SIGNOFF_RC)
+	@date -u +"%F %T signoff run asi_corr"
+	@rc=0; signoff run signoff/asi_corr.toml || rc=$$?; echo $$rc > $(SIGNOFF_RC)/asi_corr
+
+top-signoff-run: $(TOP)/final.gds $(TOP_HANDOFF) $(TOP)/reports/taps.txt | corr-signoff-run
+	@mkdir -p $(SIGNOFF_RC)
+	@date -u +"%F %T signoff run asi_top"
+	@rc=0; signoff run signoff/asi_top.toml || rc=$$?; echo $$rc > $(SIGNOFF_RC)/asi_top

@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.21]
+
+# outline at RTL freeze: cells at scan size and SRAMs at 56% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 1800000

@@ -79,3 +79,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass_cycles"
 max = 2048
+
+# outline at RTL freeze: four partition outlines at 56%, the spine and the channel
+[[goal]]
+figure = "die_area_um2"
+max = 9401000

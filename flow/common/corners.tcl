@@ -2,7 +2,7 @@
 # session (clock tree, routing, ECO). Liberty is read by corner here, not by the one-corner views
 # script. The SRAMs' only fast view is at 1.32 V, -55 C. A level with partitions in it sets
 # PARTITION_VIEWS to the folder of the partition's abstract and timing views.
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams [dict get {

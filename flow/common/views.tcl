@@ -1,4 +1,4 @@
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
