@@ -24,6 +24,8 @@ H-tree
 
 The script finds the four partitions and their ``core_clk`` pins by query and places its buffers from their positions. It stops if the two west pins or the two east pins are more than 1 um off a common vertical line, or if the west and east pins are more than 1 um off mirror symmetry about the die centre, because the four branches would then differ. All H-tree buffers are fixed before legalization, so the logic moves around them.
 
+The feed and the stubs run on TopMetal1 in the gaps between the top's strap pairs. The power grid places those pairs mirror-symmetric about the die centre with a gap on the centre line (``flow/top/pdn.tcl``), and the H-tree script takes, for the feed and for each stub, the centre of the gap nearest the root or the partition pins that is at least 9.84 um wide, the width of the double-width wire and twice its double spacing. The gap nearest the partition pins lies 6.3 um outward of them, so the stub buffers and the taps stand on the gap's centre line and the tap nets make the 6.3 um jog to the pins. The script stops if the two stub columns are more than 0.5 um off mirror symmetry about the feed.
+
 .. list-table::
    :header-rows: 1
 
@@ -33,7 +35,7 @@ The script finds the four partitions and their ``core_clk`` pins by query and pl
      - Drives
    * - ``htree_port``
      - ``sg13g2_buf_16``
-     - (1,354.80, 3,434.13)
+     - (1,364.88, 3,434.13)
      - ``htree_feed``
    * - ``htree_root``
      - ``sg13g2_buf_16``
@@ -41,15 +43,15 @@ The script finds the four partitions and their ``core_clk`` pins by query and pl
      - ``htree_trunk``
    * - ``htree_trunk_west``, ``htree_trunk_east``
      - ``sg13g2_buf_16``
-     - (995.28, 1,721.79), (1,734.96, 1,721.79)
+     - (988.56, 1,721.79), (1,741.20, 1,721.79)
      - ``htree_stub_west``, ``htree_stub_east``
    * - ``htree_tap_sw``, ``htree_tap_se``
      - ``sg13g2_buf_8``
-     - (995.28, 1,355.13), (1,734.96, 1,355.13)
+     - (988.56, 1,355.13), (1,741.20, 1,355.13)
      - ``htree_tap_sw_clk``, ``htree_tap_se_clk``
    * - ``htree_tap_nw``, ``htree_tap_ne``
      - ``sg13g2_buf_8``
-     - (995.28, 2,088.45), (1,734.96, 2,088.45)
+     - (988.56, 2,088.45), (1,741.20, 2,088.45)
      - ``htree_tap_nw_clk``, ``htree_tap_ne_clk``
    * - ``htree_own``
      - ``sg13g2_buf_8``
@@ -67,22 +69,22 @@ The segments below are measured between buffer centres on the current floorplan 
      - Length (um)
    * - feed, port buffer to root
      - ``htree_feed``
-     - Metal4 down the north channel, with jogs on Metal5
-     - 1,722
+     - TopMetal1 down the north channel
+     - 1,712.3
    * - trunk, root to each trunk end
      - ``htree_trunk``
      - Metal5, along the spine centre line
-     - 369.6
+     - 376.3
    * - stub, trunk end to each tap
      - ``htree_stub_west``, ``htree_stub_east``
-     - Metal4
+     - TopMetal1
      - 366.7
    * - tap, tap buffer to the partition pin
      - ``htree_tap_*_clk``
-     - Metal2 to Metal4
-     - about 10
+     - Metal2 to Metal5
+     - about 15
 
-The port, feed, trunk, stub and tap nets carry the non-default rule ``htree``, which doubles the width and spacing of every layer from Metal2 to TopMetal1 (0.40 um wide at 0.42 um spacing on Metal2 to Metal5, 3.28 um at 3.28 um on TopMetal1). The route stage of the top keeps non-leaf clock nets on Metal4 and above (``set_routing_layers -clock``). Held to Metal5 and TopMetal1, they overflowed global route, because the straps take most TopMetal1 tracks over the channels and the spine, and the router then dropped the rule from every clock net (run h2). With Metal4 allowed the trunk takes Metal5 and the feed and stubs Metal4, and every rule is kept. The tap nets end on a partition pin, count as leaf nets and route on the signal layers. The ECO stage routes every net with the ``htree`` rule again, since kept through its incremental routing the trunk, feed and west stub came out open.
+The port, feed, trunk, stub and tap nets carry the non-default rule ``htree``, which doubles the width and spacing of every layer from Metal2 to TopMetal1 (0.40 um wide at 0.42 um spacing on Metal2 to Metal5, 3.28 um at 3.28 um on TopMetal1). The route stage of the top keeps non-leaf clock nets on Metal4 and above (``set_routing_layers -clock``). Held to Metal5 and TopMetal1 as a whole, they overflowed global route and the router dropped the rule from every clock net (run h2). Allowed Metal4, the global router put the feed and the stubs on Metal4 (run h3), because its 7.2 um cells over a strap gap hold three TopMetal1 tracks and the rule takes three. Before detailed routing the route stage therefore replaces the global router's guides of the feed, the trunk and both stubs with guides of their own (``htree_guides`` in ``flow/top/htree_plan.tcl``): the planned layer along the branch, three cells wide, and a stack of every layer from Metal1 to the planned layer at each pin. Every other net keeps the global router's guides. The ECO stage does the same after its incremental global route. The tap nets end on a partition pin, count as leaf nets and route on the signal layers. The tap report reads each branch's wires from the routed database and fails if a wire longer than 10 um lies off the branch's planned layer or is narrower than the rule. The ECO stage routes every net with the ``htree`` rule again, since kept through its incremental routing the trunk, feed and west stub came out open.
 
 Top's own trees
 ---------------

@@ -257,6 +257,8 @@ The die is the partition outline mirrored into a 2x2 around a horizontal spine. 
 
 Each pair of snapshot SRAMs faces a 120 um column for the sample-domain logic and the output registers, and the pairs are 40 um apart. The snapshot block ends at x = 831.72 um. The tables lie flush with the east edge of the east partitions, 24 um inside the spine, with the sorter between them. The central pin groups of the west partitions lie east of the snapshot block's keep-out, and those of the east partitions west of the hypothesis table's keep-out (from x = 1,926.4 um), with the distances that ``make top-floorplan-check`` reports. Every SRAM has a keep-out of 30 um on its pin side and 15 um on its free sides, and each partition a 2 um ring.
 
+The two channels between the west and east partitions are plain. The ports in the north channel, the H-tree's port buffer and feed, and the nets that cross a channel between neighbouring partitions are all that belongs there. A soft placement blockage over each channel keeps the top's own logic out during global placement. Because only global placement honours it, buffers that later stages insert on the ports and on nets across a channel (port buffers, repair buffers and hold buffers) may still be legalized into a channel. ``make top-floorplan-check`` fails if any cell in a channel is other than a buffer, inverter or delay cell, and lists what stands in each channel.
+
 .. list-table::
    :header-rows: 1
 
@@ -324,7 +326,7 @@ Top power grid
      - 0.44
      - TopMetal1
    * - TopMetal1
-     - vertical straps over the spine and channels
+     - vertical straps over the spine and channels, in pairs mirror-symmetric about the die centre with a gap on the centre line
      - 2.2, 3.0, 25.08
      - Metal1, TopMetal2, SRAM pins
    * - TopMetal2

@@ -48,7 +48,7 @@ $(CORR)/eco/%.spef.inputs: $(CORR)/7_route.odb flow/common/extract_stage.tcl flo
 $(CORR)/eco/%.spef: $(CORR)/eco/%.spef.inputs
 	$(call openroad_stage,BUILD=$(CORR) CORNER=$*,flow/common/extract_stage.tcl)
 
-$(CORR)/7_eco.odb.inputs: $(CORR)/7_route.odb $(CORR)/eco/slow.spef $(CORR)/eco/fast.spef flow/common/eco.tcl flow/common/extract.tcl $(CORR_BACKEND_SETTINGS) FORCE
+$(CORR)/7_eco.odb.inputs: $(CORR)/7_route.odb $(CORR)/eco/slow.spef $(CORR)/eco/fast.spef flow/common/eco.tcl flow/common/far_loads.tcl flow/common/extract.tcl $(CORR_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(CORR)/7_eco.odb: $(CORR)/7_eco.odb.inputs
@@ -88,7 +88,7 @@ corr-views: $(CORR_HANDOFF)
 TOP_BACKEND_ENV := SDC=constraints/asi_top.func.sdc BUILD=$(TOP) PARTITION_VIEWS=$(CORR)/views
 TOP_BACKEND_SETTINGS := flow/top/config.tcl $(BACKEND_COMMON) $(CORR_HANDOFF)
 
-$(TOP)/6_htree.odb.inputs: $(TOP)/5_place_detail.odb flow/top/htree.tcl $(TOP_BACKEND_SETTINGS) FORCE
+$(TOP)/6_htree.odb.inputs: $(TOP)/5_place_detail.odb flow/top/htree.tcl flow/top/htree_plan.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/6_htree.odb: $(TOP)/6_htree.odb.inputs
@@ -100,13 +100,13 @@ $(TOP)/6_cts.odb.inputs: $(TOP)/6_htree.odb flow/top/cts.tcl flow/common/clock_f
 $(TOP)/6_cts.odb: $(TOP)/6_cts.odb.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV),flow/top/cts.tcl)
 
-$(TOP)/7_groute.odb.inputs: $(TOP)/6_cts.odb flow/top/route.tcl $(TOP_BACKEND_SETTINGS) FORCE
+$(TOP)/7_groute.odb.inputs: $(TOP)/6_cts.odb flow/top/route.tcl flow/top/htree_plan.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/7_groute.odb: $(TOP)/7_groute.odb.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV) GLOBAL_ROUTE_ONLY=1,flow/top/route.tcl)
 
-$(TOP)/7_route.odb.inputs: $(TOP)/6_cts.odb flow/top/route.tcl $(TOP_BACKEND_SETTINGS) FORCE
+$(TOP)/7_route.odb.inputs: $(TOP)/6_cts.odb flow/top/route.tcl flow/top/htree_plan.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/7_route.odb: $(TOP)/7_route.odb.inputs
@@ -118,7 +118,7 @@ $(TOP)/eco/%.spef.inputs: $(TOP)/7_route.odb flow/common/extract_stage.tcl flow/
 $(TOP)/eco/%.spef: $(TOP)/eco/%.spef.inputs
 	$(call openroad_stage,BUILD=$(TOP) CORNER=$*,flow/common/extract_stage.tcl)
 
-$(TOP)/7_eco.odb.inputs: $(TOP)/7_route.odb $(TOP)/eco/slow.spef $(TOP)/eco/fast.spef flow/common/eco.tcl flow/common/extract.tcl $(TOP_BACKEND_SETTINGS) FORCE
+$(TOP)/7_eco.odb.inputs: $(TOP)/7_route.odb $(TOP)/eco/slow.spef $(TOP)/eco/fast.spef flow/common/eco.tcl flow/common/far_loads.tcl flow/top/htree_plan.tcl flow/common/extract.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.odb.inputs
@@ -146,7 +146,7 @@ $(TOP)/views/asi_top_%.spef: $(TOP)/views/asi_top_%.spef.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV) CONFIG=flow/top/config.tcl CORNER=$*,flow/corr/views.tcl)
 
 # tap arrivals on the extracted final layout, one session a corner
-$(TOP)/reports/taps.txt.inputs: $(TOP)/8_final.odb $(TOP_HANDOFF) flow/top/report_taps.tcl FORCE
+$(TOP)/reports/taps.txt.inputs: $(TOP)/8_final.odb $(TOP_HANDOFF) flow/top/report_taps.tcl flow/top/htree_plan.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/reports/taps.txt: $(TOP)/reports/taps.txt.inputs

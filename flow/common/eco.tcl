@@ -6,6 +6,7 @@ source $here/../$::env(LEVEL)/config.tcl
 source $here/checks.tcl
 source $here/corners.tcl
 source $here/extract.tcl
+source $here/far_loads.tcl
 
 read_db $::env(BUILD)/7_route.odb
 rename_instance_named_nets
@@ -18,6 +19,10 @@ set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
+# Nets that the repair changes get placement estimates, the rest keep their extracted parasitics.
+# Without an estimate source the changed nets had no wire at all (EST-0027), and the ECO of run b7
+# read +0.1 ns on a path that its routed layout missed by 4 ps.
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(BUILD)/eco/$corner.spef
 }
@@ -47,9 +52,17 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 # Setup gets 0.1 ns of margin: with 0.05 ns the partition came out at -0.029 ns in sign-off's own
 # extraction (run b6). Hold keeps the 0.05 ns that flat timing across the partitions needs.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
+set setup_repair [list -setup -setup_margin 0.1 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -verbose]
+set failed [repair_timing_logged {*}$setup_repair]
+if {[buffer_far_loads 0.1 100 $failed sg13g2_buf_8]} {
+    set failed [lsort -unique [concat $failed [repair_timing_logged {*}$setup_repair]]]
+}
 repair_timing -hold -hold_margin 0.05 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
+set failed [lsort -unique [concat $failed [repair_timing_logged {*}$setup_repair]]]
+if {[report_failed_drivers $failed]} {
+    write_db $::env(BUILD)/7_eco_failed.odb
+    fail "nets that repair could not rebuffer still miss setup"
+}
 detailed_placement
 check_placement -verbose
 
@@ -93,9 +106,14 @@ puts "ECO: [dict size $touched] nets touched, $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 
 set drc_report $reports/7_eco_drc.rpt
+if {$::env(LEVEL) eq "top"} {
+    source $here/../top/htree_plan.tcl
+    htree_guides
+}
 detailed_route -output_drc $drc_report -output_maze $::env(BUILD)/7_eco_maze.log -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp
+    if {$::env(LEVEL) eq "top"} { htree_guides }
     detailed_route -output_drc $drc_report -output_maze $::env(BUILD)/7_eco_maze.log -verbose 1
 }
 global_connect

@@ -116,6 +116,16 @@ foreach inst [dict values $partitions] {
     create_blockage -region [list [expr {[micron [$box xMin]] - 2}] [expr {[micron [$box yMin]] - 2}] \
         [expr {[micron [$box xMax]] + 2}] [expr {[micron [$box yMax]] + 2}]]
 }
+
+# Soft blockages keep the top's own logic out of the channels between the partitions. Only global
+# placement honours them, so the repeaters that later stages add on nets across a channel, and the
+# H-tree's port buffer, may still stand there.
+foreach {left right} {sw se nw ne} {
+    set left_box [[dict get $partitions $left] getBBox]
+    set right_box [[dict get $partitions $right] getBBox]
+    create_blockage -soft -region [list [micron [$left_box xMax]] [micron [$left_box yMin]] [micron [$right_box xMin]] [micron [$left_box yMax]]]
+}
+
 foreach inst [concat [dict values $partitions] $snapshots [list $hyp_table $pred_table]] {
     set box [$inst getBBox]
     puts [format "macro %s %s at (%.2f %.2f) (%.2f %.2f)" [$inst getName] [$inst getOrient] \

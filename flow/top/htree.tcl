@@ -2,6 +2,7 @@ set here [file dirname [info script]]
 source $here/config.tcl
 source $here/../common/views.tcl
 source $here/../common/checks.tcl
+source $here/htree_plan.tcl
 
 read_db $::env(BUILD)/5_place_detail.odb
 set block [ord::get_db_block]
@@ -68,29 +69,36 @@ foreach {west east} {sw se nw ne} {
     set offset [expr {abs(($centre_x - [lindex [dict get $partitions $west] 1]) - ([lindex [dict get $partitions $east] 1] - $centre_x))}]
     if {$offset > 1.0} { fail "u_corr_$west and u_corr_$east core_clk pins are $offset um off mirror symmetry" }
 }
+
+# vertical branches in the strap gaps nearest the root and the partitions' pins
+set die_top [micron [$die yMax]]
+set feed_x [htree_column $centre_x $centre_y $die_top]
+set west_column [htree_column $west_x $spine_bottom $spine_top]
+set east_column [htree_column $east_x $spine_bottom $spine_top]
+set asymmetry [expr {abs(($feed_x - $west_column) - ($east_column - $feed_x))}]
+if {$asymmetry > 0.5} { fail "stub columns at $west_column and $east_column are $asymmetry um off mirror symmetry about $feed_x" }
 puts [format "root (%.2f %.2f), stubs at x %.2f and %.2f, trunk %.2f and %.2f um, stubs %.2f and %.2f um" \
-    $centre_x $centre_y $west_x $east_x [expr {$centre_x - $west_x}] [expr {$east_x - $centre_x}] \
+    $feed_x $centre_y $west_column $east_column [expr {$feed_x - $west_column}] [expr {$east_column - $feed_x}] \
     [expr {$centre_y - $spine_bottom}] [expr {$spine_top - $centre_y}]]
 
 # the clock port and everything that it drives now
 set port [$block findBTerm core_clk]
 set clock [$port getNet]
-set port_box [$port getBBox]
 set sinks [$clock getITerms]
 if {[llength $sinks] < 5} { fail "core_clk drives [llength $sinks] pins; the H-tree was built already" }
 
 # buffers: port, root, trunk ends, taps, and the root of the top's own tree
 set tap_gap 8.0
 set row_height 3.78
-set port_buffer [place_buffer htree_port sg13g2_buf_16 [micron [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] \
-    [expr {[micron [$die yMax]] - 3 * $row_height}]]
-set root [place_buffer htree_root sg13g2_buf_16 $centre_x $centre_y]
-set own [place_buffer htree_own sg13g2_buf_8 $centre_x [expr {$centre_y - 2 * $row_height}]]
-set west [place_buffer htree_trunk_west sg13g2_buf_16 $west_x $centre_y]
-set east [place_buffer htree_trunk_east sg13g2_buf_16 $east_x $centre_y]
+set port_buffer [place_buffer htree_port sg13g2_buf_16 $feed_x [expr {$die_top - 3 * $row_height}]]
+set root [place_buffer htree_root sg13g2_buf_16 $feed_x $centre_y]
+set own [place_buffer htree_own sg13g2_buf_8 $feed_x [expr {$centre_y - 2 * $row_height}]]
+set west [place_buffer htree_trunk_west sg13g2_buf_16 $west_column $centre_y]
+set east [place_buffer htree_trunk_east sg13g2_buf_16 $east_column $centre_y]
 set taps {}
 foreach name {sw se nw ne} {
     lassign [dict get $partitions $name] inst x y
+    set x [expr {$name in {sw nw} ? $west_column : $east_column}]
     set y [expr {$name in {sw se} ? $y + $tap_gap : $y - $tap_gap - $row_height}]
     dict set taps $name [place_buffer htree_tap_$name sg13g2_buf_8 $x $y]
 }
@@ -126,8 +134,8 @@ foreach iterm $sinks {
 }
 puts "$moved pins moved to the top's own tree"
 
-# Double width and double spacing on every layer that the branches can use. The route stage keeps
-# non-leaf clock nets on Metal5 and TopMetal1, so feed, stubs and trunk take those layers.
+# Double width and double spacing on every layer that the branches can use. The route stage gives
+# feed, stubs and trunk guides on their planned layers (htree_plan.tcl).
 set widths {}
 set spacings {}
 foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {

@@ -19,7 +19,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # top grid: rails and TopMetal1 straps in the spine and channels, TopMetal2 straps over the whole die
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 3.0 -pitch 25.08 -offset 10.0
+
+# The TopMetal1 pairs are mirror-symmetric about the die centre, with a gap on the centre line, so
+# that the H-tree's feed and its two stubs find equal gaps for the double-width rule (htree_plan.tcl).
+set strap_width 2.2
+set strap_spacing 3.0
+set strap_pitch 25.08
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set first_strap [expr {$centre_x - $strap_pitch / 2.0 - ($strap_width + $strap_spacing) / 2.0 - [$core xMin] / double($dbu)}]
+set strap_offset [expr {$first_strap - floor($first_strap / $strap_pitch) * $strap_pitch}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -spacing 4.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
@@ -76,6 +87,22 @@ foreach net_name {VDD VSS} {
     }
     if {!$ends} { fail "no TopMetal2 strap of $net_name reaches both die edges" }
     puts "$net_name fed at $ends strap ends"
+}
+
+# the gap on the centre line
+set nearest ""
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+            set edge [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - $centre_x}]
+            if {$nearest eq "" || abs($edge) < abs($nearest)} { set nearest $edge }
+        }
+    }
+}
+set expected [expr {($strap_pitch - 2 * $strap_width - $strap_spacing + $strap_width) / 2.0}]
+if {$nearest eq "" || abs(abs($nearest) - $expected) > 0.05} {
+    fail "the TopMetal1 strap nearest the die centre is $nearest um from it, not $expected"
 }
 
 foreach net {VDD VSS} {

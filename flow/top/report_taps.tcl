@@ -2,6 +2,7 @@ set here [file dirname [info script]]
 source $here/config.tcl
 source $here/../common/views.tcl
 source $here/../common/checks.tcl
+source $here/htree_plan.tcl
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "8_final"}]
 read_db $::env(BUILD)/$stage.odb
@@ -35,8 +36,14 @@ set spread [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}
 lappend lines [format "spread of the late arrivals %.3f ns, limit %.3f ns: %s" $spread $limit [expr {$spread <= $limit ? "met" : "MISSED"}]]
 lappend lines [format "mean arrival at the top's own core_clk registers %.3f ns" [mean_clock_arrival core_clk]] ""
 
+# branch layers as routed
+lassign [htree_layers] misses layer_lines
+lappend lines "H-tree branches as routed ($stage)" {*}$layer_lines
+lappend lines [format "wires off their planned layer or rule: %d" $misses] ""
+
 set file [open $::env(REPORT) a]
 puts $file [join $lines "\n"]
 close $file
 puts [join $lines "\n"]
 if {$spread > $limit} { fail "tap spread [format %.3f $spread] ns at $corner" }
+if {$misses} { fail "$misses H-tree wires off their planned layer or rule" }

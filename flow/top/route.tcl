@@ -1,6 +1,7 @@
 set here [file dirname [info script]]
 source $here/config.tcl
 source $here/../common/checks.tcl
+source $here/htree_plan.tcl
 
 source $here/../common/corners.tcl
 
@@ -10,10 +11,9 @@ read_db $::env(BUILD)/$start.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 source $here/../common/rc.tcl
-# Non-leaf clock nets (the H-tree and the top tree's inner nets) stay on Metal4 and above, so the
-# trunk runs on Metal5 and the vertical branches on TopMetal1 or Metal4. Held to Metal5 and
-# TopMetal1, whose tracks the straps take over the channels, they overflowed, and the router
-# dropped the double-width rule on every clock net (run h2).
+# Non-leaf clock nets stay on Metal4 and above. Held to Metal5 and TopMetal1, whose tracks the
+# straps take over the channels, they overflowed, and the router dropped the double-width rule on
+# every clock net (run h2). The H-tree's branches get guides on their own layers before detailed routing.
 set_routing_layers -signal Metal2-$max_routing_layer -clock Metal4-$max_routing_layer
 set_dont_use $repair_dont_use
 set block [ord::get_db_block]
@@ -112,11 +112,13 @@ if {$start eq "6_cts"} {
 
 # detailed route to TopMetal1; TopMetal2 carries power only
 set drc_report $reports/7_route_drc.rpt
+htree_guides
 detailed_route -output_drc $drc_report -output_maze $::env(BUILD)/7_maze.log -drc_report_iter_step 10 -verbose 1
 
 # antennas left after routing get diodes and one more routing pass each
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp
+    htree_guides
     detailed_route -output_drc $drc_report -output_maze $::env(BUILD)/7_maze.log -verbose 1
 }
 
