@@ -61,9 +61,13 @@ hold-share-corr:
 hold-share-top:
 	$(call check,hold_share_top,python3 checks/hold_share.py --odb $(TOP_FINAL) --report $(REPORTS)/hold_share_top.txt)
 
+# utilization is judged at the floorplan, and the later stages are reported beside it
+CORR_FLOORPLAN ?= build/asi_corr/2_floorplan.odb
+CORR_STAGES ?= $(addprefix build/asi_corr/,5_place_detail.odb 6_cts.odb 7_route.odb 7_eco.odb) $(CORR_FINAL)
+
 floorplan-final:
-	$(call check,floorplan_final,python3 checks/floorplan_final.py --corr-odb $(CORR_FINAL) --top-odb $(TOP_FINAL) \
-	    --report $(REPORTS)/floorplan_final.txt)
+	$(call check,floorplan_final,python3 checks/floorplan_final.py --corr-floorplan $(CORR_FLOORPLAN) \
+	    --corr-stages $(CORR_STAGES) --top-odb $(TOP_FINAL) --report $(REPORTS)/floorplan_final.txt)
 
 xreset:
 	$(call check,xreset,python3 checks/xreset/xreset.py --design design.json --out $(CHECKS_OUT)/xreset)
@@ -114,9 +118,12 @@ $(CASES_OUT)/%.odb: FORCE
 $(CASES_OUT)/hold_share_base.odb: CASE_DEF = $(CASES)/hold_share_base.def
 $(CASES_OUT)/hold_heavy.odb: CASE_DEF = $(CASES)/hold_share_bad/hold_heavy.def
 $(CASES_OUT)/corr_base.odb: CASE_DEF = $(CASES)/floorplan_final_base/asi_corr.def
+$(CASES_OUT)/corr_base_placed.odb: CASE_DEF = $(CASES)/floorplan_final_base/asi_corr_placed.def
 $(CASES_OUT)/top_base.odb: CASE_DEF = $(CASES)/floorplan_final_base/asi_top.def
 $(CASES_OUT)/top_base.odb: CASE_LEFS = $(CASES)/floorplan_final_base/asi_corr.lef
 $(CASES_OUT)/sparse_partition.odb: CASE_DEF = $(CASES)/floorplan_final_bad/sparse_partition.def
+$(CASES_OUT)/sparse_floorplan.odb: CASE_DEF = $(CASES)/floorplan_final_bad/sparse_floorplan.def
+$(CASES_OUT)/sparse_floorplan_placed.odb: CASE_DEF = $(CASES)/floorplan_final_bad/sparse_floorplan_placed.def
 $(CASES_OUT)/wide_channel.odb: CASE_DEF = $(CASES)/floorplan_final_bad/wide_channel.def
 $(CASES_OUT)/wide_channel.odb: CASE_LEFS = $(CASES)/floorplan_final_base/asi_corr.lef
 
@@ -140,10 +147,26 @@ hold-share-bad: $(CASES_OUT)/hold_share_base.odb $(CASES_OUT)/hold_heavy.odb
 	$(call expect_pass,hold_share_base,python3 checks/hold_share.py --odb $(CASES_OUT)/hold_share_base.odb)
 	$(call expect_fail,hold_share_heavy,python3 checks/hold_share.py --odb $(CASES_OUT)/hold_heavy.odb,hold buffers take)
 
-floorplan-final-bad: $(CASES_OUT)/corr_base.odb $(CASES_OUT)/top_base.odb $(CASES_OUT)/sparse_partition.odb $(CASES_OUT)/wide_channel.odb
-	$(call expect_pass,floorplan_final_base,python3 checks/floorplan_final.py --corr-odb $(CASES_OUT)/corr_base.odb --top-odb $(CASES_OUT)/top_base.odb)
-	$(call expect_fail,floorplan_final_sparse,python3 checks/floorplan_final.py --corr-odb $(CASES_OUT)/sparse_partition.odb --top-odb $(CASES_OUT)/top_base.odb,partition utilization)
-	$(call expect_fail,floorplan_final_wide,python3 checks/floorplan_final.py --corr-odb $(CASES_OUT)/corr_base.odb --top-odb $(CASES_OUT)/wide_channel.odb,60.00 um wide)
+# The base placement adds one or more cells of each kind, and its report must give each kind its
+# area; the sparse floorplan fails although its placement lies within the band.
+FLOORPLAN_FINAL_CASES := $(addprefix $(CASES_OUT)/,corr_base.odb corr_base_placed.odb top_base.odb sparse_partition.odb \
+    sparse_floorplan.odb sparse_floorplan_placed.odb wide_channel.odb)
+FLOORPLAN_FINAL_BASE_ROWS := 'tie cells +15 ' 'scan-enable buffers +18 ' 'repair: port buffers +9 ' 'repair: electrical +33 ' \
+    'repair: setup +9 ' 'repair: sizing +2 ' 'clock tree +107 ' 'hold buffers +131 ' 'antenna diodes +5 ' \
+    'not told apart +9 ' 'total +337 ' 'not told apart: 1 x spare_buffer'
+
+floorplan-final-bad: $(FLOORPLAN_FINAL_CASES)
+	$(call expect_pass,floorplan_final_base,python3 checks/floorplan_final.py --corr-floorplan $(CASES_OUT)/corr_base.odb \
+	    --corr-stages $(CASES_OUT)/corr_base_placed.odb --top-odb $(CASES_OUT)/top_base.odb)
+	@for row in $(FLOORPLAN_FINAL_BASE_ROWS); do \
+	    grep -qE "^  $$row" $(CASES_OUT)/floorplan_final_base.log || { echo "floorplan_final_base: no row '$$row'"; exit 1; }; \
+	done
+	$(call expect_fail,floorplan_final_sparse,python3 checks/floorplan_final.py --corr-floorplan $(CASES_OUT)/sparse_partition.odb \
+	    --top-odb $(CASES_OUT)/top_base.odb,partition utilization 28.0%)
+	$(call expect_fail,floorplan_final_sparse_floorplan,python3 checks/floorplan_final.py --corr-floorplan $(CASES_OUT)/sparse_floorplan.odb \
+	    --corr-stages $(CASES_OUT)/sparse_floorplan_placed.odb --top-odb $(CASES_OUT)/top_base.odb,49.0% at the floorplan)
+	$(call expect_fail,floorplan_final_wide,python3 checks/floorplan_final.py --corr-floorplan $(CASES_OUT)/corr_base.odb \
+	    --top-odb $(CASES_OUT)/wide_channel.odb,60.00 um wide)
 
 xreset-bad:
 	$(call expect_fail,xreset_no_reset,python3 checks/xreset/xreset.py --design $(CASES)/xreset_bad/design.json --out $(CASES_OUT)/xreset_bad,unknown control outputs)

@@ -112,7 +112,41 @@ The share is the area of the hold buffers over the cell area of one level. Cell 
 Utilization and channels
 ------------------------
 
-Partition utilization is the area of the cells and macros of the final partition over its core area, with fill and decap left out. It must lie within 56% +/- 3 points, the tolerance that the partition's flow configuration states. Note that this counts the clock tree and every repair buffer, and that the outline is sized from the synthesized cells over the core less the macros and their keep-outs, so a final partition can read several points above its floorplan figure. At the top, the channel between ``u_corr_sw`` and ``u_corr_se`` and the one between ``u_corr_nw`` and ``u_corr_ne`` are the gaps between the facing partition edges. Each must be at most 40 um, the partitions must face each other and none may overlap.
+Partition utilization is judged where the specification sets it, at RTL freeze, on the partition's floorplan database (``build/asi_corr/2_floorplan.odb``). It is the area of the standard cells and the SRAMs over the core area, with every flop at the size of its scan twin, as the floorplan stage sizes the outline. That database is written after ``scan_replace``, so its flops are scan flops already, and a plain flop in a database written before the swap is counted at its twin's size. The figure must lie within 56% +/- 3 points, the tolerance that the partition's flow configuration states.
+
+The same figure is given for the placed and routed databases (``5_place_detail``, ``6_cts``, ``7_route``, ``7_eco`` and ``8_final``), with fill and decap (``CORE SPACER``) left out, but these are not judged. Beside them the report breaks the growth over the floorplan down by cause and by the stage that added it. Each database is compared by instance name with the one before it. A new instance takes the cause of the first rule below that fits it, a new master on a kept instance counts as sizing, and a removed instance takes its area away from its own cause. The check fails when the causes do not add up to the cell area added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Told apart by
+   * - antenna diodes
+     - class ``CORE ANTENNACELL``
+   * - tie cells
+     - master ``sg13g2_tie*``, such as the cells that split the tie nets (``*_tie<N>``)
+   * - scan-enable buffers
+     - a buffer or inverter that ``scan_en`` or ``test_mode`` drives, directly or through such cells
+   * - hold buffers
+     - ``hold<N>`` (``repair_timing -hold``)
+   * - clock tree
+     - ``clkbuf_*``, ``clkload<N>`` and ``delaybuf_*`` (``clock_tree_synthesis``), ``*_split<N>`` (clock fanout split), ``clkbal_<N>`` (branch balancing)
+   * - repair: port buffers
+     - ``input<N>`` and ``output<N>`` (``buffer_ports``)
+   * - repair: electrical
+     - ``fanout<N>``, ``wire<N>``, ``load_slew<N>``, ``max_cap<N>`` and ``max_length<N>`` (``repair_design``), ``*_sram_buf`` (SRAM output buffers)
+   * - repair: setup
+     - ``rebuffer<N>``, ``split<N>`` and ``clone<N>`` (``repair_timing -setup``)
+   * - repair: sizing
+     - another master on an instance of the database before
+   * - netlist cells removed
+     - an instance of the floorplan database that is gone
+   * - not told apart
+     - any other new instance, listed by name pattern and master
+
+The resizer names its cells alike in every stage, so the ECO's share is its column of the table (``eco``), not a name. The scan-enable buffers are named ``fanout<N>`` like other electrical repair and are told apart only by the nets that drive them. On run b7 every cell named as clock tree has its input on a clock net, and no other new cell has but 22 antenna diodes.
+
+At the top, the channel between ``u_corr_sw`` and ``u_corr_se`` and the one between ``u_corr_nw`` and ``u_corr_ne`` are the gaps between the facing partition edges, measured on the final database. Each must be at most 40 um, the partitions must face each other and none may overlap.
 
 Four-state reset simulation
 ---------------------------

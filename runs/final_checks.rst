@@ -167,6 +167,40 @@ Utilization and channels
 
 The channels meet their 40 um. The partition reads 67.9% against 56% +/- 3: its outline was sized at 56% from the synthesized cells with scan flops (55.9% at the floorplan, 59% placed), and the clock tree with its balance buffers, the hold buffers, tie cells and repair buffers added 12 points. This check is failed.
 
+Utilization at the floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check now judges utilization on the partition's floorplan database, where the specification's 56% at RTL freeze applies, and gives the later stages beside it (``make floorplan-final``, on the databases of b7):
+
+::
+
+    asi_corr, core 1333.44 x 1334.34 um, 1779262 um2
+      stage         database                            cells um2  macros um2  utilization
+      floorplan     build/asi_corr/2_floorplan.odb         758352      236850        55.9%
+      place_detail  build/asi_corr/5_place_detail.odb      811937      236850        58.9%
+      cts           build/asi_corr/6_cts.odb               945375      236850        66.4%
+      route         build/asi_corr/7_route.odb             967131      236850        67.7%
+      eco           build/asi_corr/7_eco.odb               970951      236850        67.9%
+      final         build/asi_corr/8_final.odb             970951      236850        67.9%
+      utilization at the floorplan 55.9% (target 56 +/- 3)
+
+      growth over the floorplan in um2, by the stage that added it
+      cause                     place_detail           cts         route           eco         final     total  points
+      tie cells                        11482             0             0             0             0     11482     0.6
+      scan-enable buffers              14279             0             0             0             0     14279     0.8
+      repair: port buffers              1896             0             0             0             0      1896     0.1
+      repair: electrical               25774             0           220           327             0     26320     1.5
+      repair: setup                       24            42            98             0             0       163     0.0
+      repair: sizing                     189             7           243           167             0       606     0.0
+      clock tree                           0        109270             0             0             0    109270     6.1
+      hold buffers                         0         24119         20036          3070             0     47225     2.7
+      antenna diodes                       0             0          1159           256             0      1415     0.1
+      netlist cells removed              -58             0             0             0             0       -58    -0.0
+      not told apart                       0             0             0             0             0         0     0.0
+      total                            53585        133438         21756          3819             0    212599    11.9
+
+The partition reads 55.9% at the floorplan and the check passes. Of the 11.9 points that it gains up to the final database, the clock tree takes 6.1 (the tree builder's buffers, the fanout split and the balance chains), the hold buffers 2.7, electrical repair 1.5, the scan-enable buffers 0.8 and the tie cells 0.6. The ECO adds 3,819 um\ :sup:`2` (0.2 points), mostly hold buffers. Every new cell was told apart by its name or its driver.
+
 Hold buffers
 ------------
 

@@ -1,4 +1,4 @@
-# 64 scan flops on a 96 x 75.6 um core: 56.0% utilization
+# 32 scan flops and 32 plain flops, counted at scan size, on a 96 x 75.6 um core: 56.0% utilization (49.6% as drawn)
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -58,37 +58,37 @@ COMPONENTS 64 ;
     - flop_29 sg13g2_sdfrbpq_1 + PLACED ( 72000 22680 ) N ;
     - flop_30 sg13g2_sdfrbpq_1 + PLACED ( 4800 26460 ) N ;
     - flop_31 sg13g2_sdfrbpq_1 + PLACED ( 21600 26460 ) N ;
-    - flop_32 sg13g2_sdfrbpq_1 + PLACED ( 38400 26460 ) N ;
-    - flop_33 sg13g2_sdfrbpq_1 + PLACED ( 55200 26460 ) N ;
-    - flop_34 sg13g2_sdfrbpq_1 + PLACED ( 72000 26460 ) N ;
-    - flop_35 sg13g2_sdfrbpq_1 + PLACED ( 4800 30240 ) N ;
-    - flop_36 sg13g2_sdfrbpq_1 + PLACED ( 21600 30240 ) N ;
-    - flop_37 sg13g2_sdfrbpq_1 + PLACED ( 38400 30240 ) N ;
-    - flop_38 sg13g2_sdfrbpq_1 + PLACED ( 55200 30240 ) N ;
-    - flop_39 sg13g2_sdfrbpq_1 + PLACED ( 72000 30240 ) N ;
-    - flop_40 sg13g2_sdfrbpq_1 + PLACED ( 4800 34020 ) N ;
-    - flop_41 sg13g2_sdfrbpq_1 + PLACED ( 21600 34020 ) N ;
-    - flop_42 sg13g2_sdfrbpq_1 + PLACED ( 38400 34020 ) N ;
-    - flop_43 sg13g2_sdfrbpq_1 + PLACED ( 55200 34020 ) N ;
-    - flop_44 sg13g2_sdfrbpq_1 + PLACED ( 72000 34020 ) N ;
-    - flop_45 sg13g2_sdfrbpq_1 + PLACED ( 4800 37800 ) N ;
-    - flop_46 sg13g2_sdfrbpq_1 + PLACED ( 21600 37800 ) N ;
-    - flop_47 sg13g2_sdfrbpq_1 + PLACED ( 38400 37800 ) N ;
-    - flop_48 sg13g2_sdfrbpq_1 + PLACED ( 55200 37800 ) N ;
-    - flop_49 sg13g2_sdfrbpq_1 + PLACED ( 72000 37800 ) N ;
-    - flop_50 sg13g2_sdfrbpq_1 + PLACED ( 4800 41580 ) N ;
-    - flop_51 sg13g2_sdfrbpq_1 + PLACED ( 21600 41580 ) N ;
-    - flop_52 sg13g2_sdfrbpq_1 + PLACED ( 38400 41580 ) N ;
-    - flop_53 sg13g2_sdfrbpq_1 + PLACED ( 55200 41580 ) N ;
-    - flop_54 sg13g2_sdfrbpq_1 + PLACED ( 72000 41580 ) N ;
-    - flop_55 sg13g2_sdfrbpq_1 + PLACED ( 4800 45360 ) N ;
-    - flop_56 sg13g2_sdfrbpq_1 + PLACED ( 21600 45360 ) N ;
-    - flop_57 sg13g2_sdfrbpq_1 + PLACED ( 38400 45360 ) N ;
-    - flop_58 sg13g2_sdfrbpq_1 + PLACED ( 55200 45360 ) N ;
-    - flop_59 sg13g2_sdfrbpq_1 + PLACED ( 72000 45360 ) N ;
-    - flop_60 sg13g2_sdfrbpq_1 + PLACED ( 4800 49140 ) N ;
-    - flop_61 sg13g2_sdfrbpq_1 + PLACED ( 21600 49140 ) N ;
-    - flop_62 sg13g2_sdfrbpq_1 + PLACED ( 38400 49140 ) N ;
-    - flop_63 sg13g2_sdfrbpq_1 + PLACED ( 55200 49140 ) N ;
+    - flop_32 sg13g2_dfrbpq_1 + PLACED ( 38400 26460 ) N ;
+    - flop_33 sg13g2_dfrbpq_1 + PLACED ( 55200 26460 ) N ;
+    - flop_34 sg13g2_dfrbpq_1 + PLACED ( 72000 26460 ) N ;
+    - flop_35 sg13g2_dfrbpq_1 + PLACED ( 4800 30240 ) N ;
+    - flop_36 sg13g2_dfrbpq_1 + PLACED ( 21600 30240 ) N ;
+    - flop_37 sg13g2_dfrbpq_1 + PLACED ( 38400 30240 ) N ;
+    - flop_38 sg13g2_dfrbpq_1 + PLACED ( 55200 30240 ) N ;
+    - flop_39 sg13g2_dfrbpq_1 + PLACED ( 72000 30240 ) N ;
+    - flop_40 sg13g2_dfrbpq_1 + PLACED ( 4800 34020 ) N ;
+    - flop_41 sg13g2_dfrbpq_1 + PLACED ( 21600 34020 ) N ;
+    - flop_42 sg13g2_dfrbpq_1 + PLACED ( 38400 34020 ) N ;
+    - flop_43 sg13g2_dfrbpq_1 + PLACED ( 55200 34020 ) N ;
+    - flop_44 sg13g2_dfrbpq_1 + PLACED ( 72000 34020 ) N ;
+    - flop_45 sg13g2_dfrbpq_1 + PLACED ( 4800 37800 ) N ;
+    - flop_46 sg13g2_dfrbpq_1 + PLACED ( 21600 37800 ) N ;
+    - flop_47 sg13g2_dfrbpq_1 + PLACED ( 38400 37800 ) N ;
+    - flop_48 sg13g2_dfrbpq_1 + PLACED ( 55200 37800 ) N ;
+    - flop_49 sg13g2_dfrbpq_1 + PLACED ( 72000 37800 ) N ;
+    - flop_50 sg13g2_dfrbpq_1 + PLACED ( 4800 41580 ) N ;
+    - flop_51 sg13g2_dfrbpq_1 + PLACED ( 21600 41580 ) N ;
+    - flop_52 sg13g2_dfrbpq_1 + PLACED ( 38400 41580 ) N ;
+    - flop_53 sg13g2_dfrbpq_1 + PLACED ( 55200 41580 ) N ;
+    - flop_54 sg13g2_dfrbpq_1 + PLACED ( 72000 41580 ) N ;
+    - flop_55 sg13g2_dfrbpq_1 + PLACED ( 4800 45360 ) N ;
+    - flop_56 sg13g2_dfrbpq_1 + PLACED ( 21600 45360 ) N ;
+    - flop_57 sg13g2_dfrbpq_1 + PLACED ( 38400 45360 ) N ;
+    - flop_58 sg13g2_dfrbpq_1 + PLACED ( 55200 45360 ) N ;
+    - flop_59 sg13g2_dfrbpq_1 + PLACED ( 72000 45360 ) N ;
+    - flop_60 sg13g2_dfrbpq_1 + PLACED ( 4800 49140 ) N ;
+    - flop_61 sg13g2_dfrbpq_1 + PLACED ( 21600 49140 ) N ;
+    - flop_62 sg13g2_dfrbpq_1 + PLACED ( 38400 49140 ) N ;
+    - flop_63 sg13g2_dfrbpq_1 + PLACED ( 55200 49140 ) N ;
 END COMPONENTS
 END DESIGN
