@@ -39,8 +39,10 @@ grep -v '^Warning 1010' $(CHECKS_OUT)/$(1).log | grep -E '^(FAIL|PASS|note)' || 
 exit $$status
 endef
 
+# top-floorplan-check (flow/pnr.mk) holds the placed top to the floorplan targets and keeps logic
+# out of the channels; it builds the top's placement if that is missing or out of date
 .PHONY: own-checks flat-timing clock-report hold-share floorplan-final xreset scan-shift
-own-checks: flat-timing clock-report hold-share floorplan-final xreset scan-shift
+own-checks: flat-timing clock-report hold-share floorplan-final xreset scan-shift top-floorplan-check
 
 flat-timing: flat-timing-slow flat-timing-fast
 clock-report: clock-report-slow clock-report-fast
@@ -131,8 +133,10 @@ flat_case = CORNER=$(2) TOP_NETLIST=$(CASES)/$(1)/asi_top.v TOP_SPEF=$(CASES)/$(
     CORR_NETLIST=$(CASES)/flat_base/asi_corr.v CORR_SPEF=$(CASES)/flat_base/asi_corr.spef \
     SDC=$(CASES)/flat_base/flat.sdc REPORT=$(CASES_OUT)/$(3)_$(1)_$(2).txt
 
-.PHONY: own-checks-bad flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad scan-shift-bad
-own-checks-bad: flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad scan-shift-bad
+.PHONY: own-checks-bad flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad scan-shift-bad \
+    top-floorplan-check-bad
+own-checks-bad: flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad scan-shift-bad \
+    top-floorplan-check-bad
 
 flat-timing-bad:
 	$(call expect_pass,flat_base_slow,env $(call flat_case,flat_base,slow,flat) $(STA) checks/flat_timing.tcl)
@@ -175,3 +179,22 @@ scan-shift-bad:
 	$(call expect_pass,scan_shift_base,python3 checks/scan_shift/scan_shift.py --level corr --netlist $(CASES)/scan_shift_base.v --out $(CASES_OUT)/scan_shift_base)
 	$(call expect_fail,scan_shift_cut,python3 checks/scan_shift/scan_shift.py --level corr --netlist $(CASES)/scan_shift_bad/cut_chain.v --out $(CASES_OUT)/scan_shift_cut,chain 1 broken)
 	$(call expect_fail,scan_shift_disabled,python3 checks/scan_shift/scan_shift.py --level corr --netlist $(CASES)/scan_shift_bad/shift_disabled.v --out $(CASES_OUT)/scan_shift_disabled,chain 0 (4 flops))
+
+# The top's placement cases, on a partition abstract of 100 um: the base must pass the groups that it
+# names, and each bad case must fail its group with the text that it gives. The placed top is checked
+# only after them.
+top_floorplan_case = python3 tests/check_floorplan.py --level top --def $(1) --lef $(CASES)/floorplan_final_base/asi_corr.lef \
+    --only $$(sed -n 's/^\# check: //p' $(1))
+
+top-floorplan-check: top-floorplan-check-bad
+
+top-floorplan-check-bad:
+	@$(call top_floorplan_case,$(CASES)/floorplan_top/base.def) > /dev/null || { echo "check_floorplan fails the top base case"; exit 1; }
+	@for case in $(CASES)/floorplan_top/bad_*.def; do \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    if output=$$($(call top_floorplan_case,$$case)); then \
+	        echo "check_floorplan passed the bad case $$case"; exit 1; \
+	    fi; \
+	    printf '%s\n' "$$output" | grep -qF -- "$$expect" || { echo "$$case failed for another reason:"; echo "$$output"; exit 1; }; \
+	    echo "rejected as expected: $$(printf '%s\n' "$$output" | grep '^FAIL')"; \
+	done

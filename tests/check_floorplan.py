@@ -14,7 +14,8 @@ KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2
 SRAMS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist",
          "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-GROUPS = ["utilization", "keepouts", "macros", "pins", "layers", "scan"]
+GROUPS = ["utilization", "keepouts", "macros", "pins", "layers", "scan", "channels"]
+LEVEL_GROUPS = {"corr": set(GROUPS) - {"channels"}, "top": set(GROUPS) - {"utilization"}}
 
 # which edge of the placed macro the LEF's south edge becomes, by DEF orientation
 SOUTH_EDGE_TO = {"N": "S", "S": "N", "W": "E", "E": "W", "FN": "S", "FS": "N", "FW": "W", "FE": "E"}
@@ -46,7 +47,7 @@ def lef_masters(paths):
         for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
             name, body = match.groups()
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
-            kind = re.search(r"CLASS (\w+)", body)
+            kind = re.search(r"CLASS (\w+(?: \w+)?) ;", body)
             width, height = float(size.group(1)), float(size.group(2))
             lows = []
             for pin, pin_body in re.findall(r"PIN (\S+)(.*?)END \1", body, re.S):
@@ -141,6 +142,23 @@ def union_area(boxes):
                 top = high
         area += covered * (right - left)
     return area
+
+
+# roles by the names that the flow gives the cells it inserts
+CHANNEL_ROLES = [("H-tree", r"htree_"), ("clock tree", r"clkbuf_|clkload\d+$|delaybuf_|clkbal_\d+|.*_split\d+_*$"),
+                 ("hold", r"hold\d+$"), ("port", r"(input|output)\d+$"),
+                 ("repair", r"(fanout|wire|load_slew|max_cap|max_length|rebuffer|split|clone)\d+$|.*_sram_buf_*$")]
+
+
+def channel_kind(name, master, kind):
+    if kind in ("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP", "ENDCAP PRE", "ENDCAP POST"):
+        return f"physical only ({master})"
+    function = re.match(r"sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$", master)
+    if not function:
+        return f"logic ({master})"
+    cell = {"b": "buffer", "i": "inverter", "d": "delay cell"}[function.group(1)[0]]
+    role = next((role for role, pattern in CHANNEL_ROLES if re.match(pattern, name)), "netlist")
+    return f"{cell}, {role}"
 
 
 class Check:
@@ -526,6 +544,44 @@ class Check:
         if missing:
             raise Failure(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
 
+    # only buffers, inverters and delay cells between facing partitions; fill, decap and diodes carry
+    # no logic, so they are listed but allowed
+    def check_channels(self):
+        boxes = {name: box for name, (_, _, box) in self.partitions().items()}
+        unplaced = [name for name, (master, location) in self.design["components"].items() if location is None]
+        if unplaced:
+            raise Failure(f"{len(unplaced)} components are not placed, such as {unplaced[0]}")
+        offenders = []
+        for west, east in (("u_corr_sw", "u_corr_se"), ("u_corr_nw", "u_corr_ne")):
+            channel = (boxes[west][2], max(boxes[west][1], boxes[east][1]),
+                       boxes[east][0], min(boxes[west][3], boxes[east][3]))
+            if channel[2] <= channel[0] or channel[3] <= channel[1]:
+                raise Failure(f"no channel between {west} and {east}")
+            kinds = {}
+            for name, (master, location) in self.design["components"].items():
+                if master not in self.masters:
+                    raise Failure(f"no LEF size for {master} ({name})")
+                if self.masters[master][2] == "BLOCK":
+                    continue
+                box = placed_box(self.masters[master], location)
+                if box[0] >= channel[2] or box[2] <= channel[0] or box[1] >= channel[3] or box[3] <= channel[1]:
+                    continue
+                kind = channel_kind(name, master, self.masters[master][2])
+                kinds[kind] = kinds.get(kind, 0) + 1
+                if kind.startswith("logic"):
+                    offenders.append((name, master, west, east, box))
+            self.note(f"channel {west} to {east}, ({channel[0]:.2f} {channel[1]:.2f}) ({channel[2]:.2f} {channel[3]:.2f}): "
+                      f"{sum(kinds.values())} cell{'s' if sum(kinds.values()) != 1 else ''}")
+            for kind, count in sorted(kinds.items()):
+                self.note(f"  {count:>6}  {kind}")
+        for name, master, _, _, box in offenders[:20]:
+            self.note(f"  logic in a channel: {name} ({master}) at ({box[0]:.2f} {box[1]:.2f})")
+        if offenders:
+            name, master, west, east, _ = offenders[0]
+            cells = f"{len(offenders)} cell{'s' if len(offenders) > 1 else ''}"
+            raise Failure(f"{cells} other than buffers, inverters and delay cells in the channels, "
+                          f"such as {name} ({master}) between {west} and {east}")
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -546,9 +602,11 @@ def main():
     except (Failure, OSError, KeyError, AttributeError) as error:
         print(f"FAIL read: {error}")
         return 1
-    groups = options.only or GROUPS
-    if options.level == "top":
-        groups = [group for group in groups if group != "utilization"]
+    foreign = [group for group in options.only or [] if group not in LEVEL_GROUPS[options.level]]
+    if foreign:
+        print(f"FAIL read: {', '.join(foreign)} does not apply at level {options.level}")
+        return 1
+    groups = [group for group in options.only or GROUPS if group in LEVEL_GROUPS[options.level]]
     for group in groups:
         try:
             getattr(check, f"check_{group}")()
