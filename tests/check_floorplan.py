@@ -47,7 +47,7 @@ def lef_masters(paths):
         for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
             name, body = match.groups()
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
-            kind = re.search(r"CLASS (\w+(?: \w+)?) ;", body)
+            kind = re.search(r"CLASS\s+(\w+(?:\s+\w+)?)\s*;", body)
             width, height = float(size.group(1)), float(size.group(2))
             lows = []
             for pin, pin_body in re.findall(r"PIN (\S+)(.*?)END \1", body, re.S):
@@ -57,7 +57,7 @@ def lef_masters(paths):
                 if rect:
                     lows.append(float(rect.group(2)))
             edge = "S" if lows and max(lows) < 1.0 else None
-            masters[name] = (width, height, kind.group(1) if kind else "", edge)
+            masters[name] = (width, height, " ".join(kind.group(1).split()) if kind else "", edge)
     return masters
 
 
