@@ -144,7 +144,7 @@ The same figure is given for the placed and routed databases (``5_place_detail``
    * - not told apart
      - any other new instance, listed by name pattern and master
 
-The resizer names its cells alike in every stage, so the ECO's share is its column of the table (``eco``), not a name. The scan-enable buffers are named ``fanout<N>`` like other electrical repair and are told apart only by the nets that drive them. On run b7 every cell named as clock tree has its input on a clock net, and no other new cell has but 22 antenna diodes.
+The resizer names its cells alike in every stage, so the ECO's share is its column of the table (``eco``), not a name. The scan-enable buffers are named ``fanout<N>`` like other electrical repair and are told apart only by the nets that drive them. The names were compared once with the nets on run b7, outside this check: every cell named as clock tree has its input on a clock net, and of the other new cells only 22 antenna diodes have.
 
 At the top, the channel between ``u_corr_sw`` and ``u_corr_se`` and the one between ``u_corr_nw`` and ``u_corr_ne`` are the gaps between the facing partition edges, measured on the final database. Each must be at most 40 um, the partitions must face each other and none may overlap.
 
