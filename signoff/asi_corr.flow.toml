@@ -93,3 +93,10 @@ reason = "bits 47:40 of a hypothesis row are the satellite number, which the sor
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's reset arrives synchronized from the top and its clock gates take scan_en, so nothing inside it is bypassed in test mode; the port belongs to the scan interface of every hardened copy"
+
+# the ring input FIFO filled past half its depth, with core_clk slowed to 100 ns
+[[extra_bench]]
+top = "asi_tb"
+files = ["rtl/asi_sync.sv", "rtl/asi_async_fifo.sv", "rtl/asi_peak_stream.sv", "rtl/asi_replay.sv", "rtl/asi_reset_sync.sv", "rtl/asi_reset_ctrl.sv", "rtl/asi_ring_hub.sv", "rtl/asi_sample_writer.sv", "rtl/asi_scheduler.sv", "rtl/asi_sorter.sv", "rtl/asi_sram_2p.sv", "rtl/asi_sweep.sv", "rtl/asi_table_port.sv", "rtl/asi_top_node.sv", "rtl/asi_top.sv", "tb/asi_tb_pkg.sv", "tb/asi_tb_ring.sv", "tb/asi_tb_sample.sv", "tb/asi_tb_peak.sv", "tb/asi_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=ring_fill"]

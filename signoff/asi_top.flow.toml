@@ -129,3 +129,10 @@ reason = "synthesis keeps one register for the top bit of the write pointer and 
 what = "constant_output"
 names = ["peak_tdata[60]", "peak_tdata[61]", "peak_tdata[62]"]
 reason = "bits 62:60 of a peak word are zero, as the specification defines the word"
+
+# the ring input FIFO filled past half its depth, with core_clk slowed to 100 ns
+[[extra_bench]]
+top = "asi_tb"
+files = ["tb/asi_tb_pkg.sv", "tb/asi_tb_ring.sv", "tb/asi_tb_sample.sv", "tb/asi_tb_peak.sv", "tb/asi_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=ring_fill"]

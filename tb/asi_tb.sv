@@ -14,6 +14,8 @@ module asi_tb;
   string case_root;
   longint watchdog_us;
   int seed;
+  string start;
+  logic [2:0] start_resets;
 
   // clocks and resets
   logic core_clk;
@@ -148,6 +150,21 @@ module asi_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
+
+    // the reset runs start from their own reset alone (bit 0 core, bit 1 sample, bit 2 ring)
+    if (!$value$plusargs("start=%s", start)) begin
+      start = test == "reset_core" ? "core" : test == "reset_sample" ? "sample" : test == "reset_ring" ? "ring" : "all";
+    end
+    case (start)
+      "core": start_resets = 3'b001;
+      "sample": start_resets = 3'b010;
+      "ring": start_resets = 3'b100;
+      "all": start_resets = 3'b111;
+      default: begin
+        start_resets = 3'b111;
+        fail($sformatf("unknown start %s", start));
+      end
+    endcase
     void'($urandom(seed));
     fork
       run_clock_core();
@@ -194,7 +211,7 @@ module asi_tb;
   endfunction
 
   task automatic run_test();
-    $display("run %s, core_clk %0.3f ns, seed %0d", test, core_period, seed);
+    $display("run %s, core_clk %0.3f ns, seed %0d, resets %s first", test, core_period, seed, start);
     case (test)
       "workload": run_workload();
       "predchange": run_predchange();
@@ -206,6 +223,7 @@ module asi_tb;
       "reset_min": run_reset_min();
       "tables": run_tables();
       "allrows": run_allrows();
+      "ring_fill": run_ring_fill();
       default: fail($sformatf("unknown run %s", test));
     endcase
     if (u_ring.busy()) begin
@@ -286,12 +304,18 @@ module asi_tb;
     u_peak.threshold = 19'(case_threshold);
   endtask
 
-  // resets fall after time 0, so that every asynchronous reset sees an edge
+  // Resets fall after time 0, so that every asynchronous reset sees an edge, and before the first
+  // clock edge. Those of start_resets fall first; when core_rst_n is not among them it follows
+  // 0.5 ns later, still before any clock edge, because only a core reset clears the core logic.
   task automatic power_up();
     #0.1;
-    core_rst_n = 1'b0;
-    sample_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    core_rst_n = !start_resets[0];
+    sample_rst_n = !start_resets[1];
+    ring_rst_n = !start_resets[2];
+    if (!start_resets[0]) begin
+      #0.5;
+      core_rst_n = 1'b0;
+    end
     #(RESET_MIN + real'($urandom_range(100)));
     fork
       begin
@@ -975,6 +999,36 @@ module asi_tb;
       if (value != expected[row]) begin
         fail($sformatf("store row %0d: %016h expected %016h", row, value, expected[row]));
       end
+    end
+  endtask
+
+  // The ring input FIFO holds 16 bytes. At the specified clocks the hub empties it faster than the
+  // ring fills it, so this run slows core_clk to 100 ns. The host sends 15 bytes in a row once every
+  // whole packet has come back, which fills the empty FIFO to 9 bytes and more without overflowing it,
+  // and the read pointer moves by 15 between bursts, so the bursts meet it at every position.
+  localparam real FILL_CORE_PERIOD = 100.0;
+  localparam int FILL_BURST = 15;
+
+  task automatic run_ring_fill();
+    logic [18:0] threshold;
+    logic [2:0]  dwell;
+    core_period = FILL_CORE_PERIOD;
+    power_up();
+    wait_core(8);
+    read_size();
+    u_ring.burst_length = FILL_BURST;
+    for (int i = 0; i < 24; i++) begin
+      threshold = 19'($urandom());
+      dwell = 3'($urandom());
+      u_ring.write(NODE_TOP, TARGET_REGISTERS, REG_THRESHOLD, {$urandom(), 13'($urandom()), threshold});
+      u_ring.read_check(NODE_TOP, TARGET_REGISTERS, REG_THRESHOLD, 64'(threshold), '1);
+      u_ring.write(partition_node(i % 4), TARGET_REGISTERS, REG_DWELL, 64'(dwell));
+      u_ring.read_check(partition_node(i % 4), TARGET_REGISTERS, REG_DWELL, 64'(dwell), '1);
+      u_ring.read_check(NODE_TOP, TARGET_REGISTERS, REG_SIZE, 64'({8'(passes), 8'(lanes)}), '1);
+    end
+    u_ring.drain();
+    if (u_ring.bytes_received != 10 * u_ring.packets_sent) begin
+      fail($sformatf("ring_fill: %0d bytes back for %0d packets", u_ring.bytes_received, u_ring.packets_sent));
     end
   endtask
 

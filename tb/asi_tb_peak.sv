@@ -26,8 +26,8 @@ module asi_tb_peak (
   int          lists_checked;
   int          lists_cut;
   longint      cycle;
-  int          reset_edges;
   longint      list_cycle[64];
+  bit          armed;
 
   logic        held;
   logic [63:0] held_data;
@@ -45,7 +45,7 @@ module asi_tb_peak (
     lists_checked = 0;
     lists_cut = 0;
     cycle = 0;
-    reset_edges = 0;
+    armed = 1'b0;
     held = 1'b0;
     for (int i = 0; i < MAX_LISTS; i++) begin
       compare[i] = 1'b1;
@@ -56,23 +56,16 @@ module asi_tb_peak (
     cycle <= cycle + 1;
   end
 
-  // slave
+  // slave, judged once a core reset has reached the stream
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      // From a random start the internal reset can be low before it has had an edge, so it acts
-      // at the first clock edge of the reset; the output is judged from the second.
-      if (reset_edges > 0 && peak_tvalid) begin
-        fail("peak_tvalid high during core reset");
-      end
-      reset_edges = reset_edges + 1;
       // a list cut by the reset is discarded
       if (current_count > 0) begin
         lists_cut = lists_cut + 1;
       end
       current_count = 0;
       held = 1'b0;
-    end else begin
-      reset_edges = 0;
+    end else if (armed) begin
       if (held) begin
         if (!peak_tvalid) begin
           fail("peak_tvalid dropped before its word moved");
@@ -93,6 +86,21 @@ module asi_tb_peak (
       READY_LOW: peak_tready <= 1'b0;
       default: peak_tready <= $urandom_range(99) < ready_percent;
     endcase
+  end
+
+  // core_rst_n is asserted asynchronously, so peak_tvalid is low from the assertion to the release
+  initial begin
+    forever begin
+      @(negedge core_rst_n);
+      armed = 1'b1;
+      #(RESET_SETTLE);
+      while (!core_rst_n) begin
+        if (peak_tvalid) begin
+          fail("peak_tvalid high during core reset");
+        end
+        @(peak_tvalid or core_rst_n);
+      end
+    end
   end
 
   function automatic void take(input logic [63:0] data, input logic last);

@@ -25,6 +25,12 @@ package asi_tb_pkg;
   localparam logic [7:0] REG_LANES = 8'd0;
   localparam logic [7:0] REG_DWELL = 8'd1;
 
+  // Outputs of a reset's own domain are judged a picosecond after the assertion. Another domain
+  // clears its side through a two-stage synchronizer, so its outputs are judged after the third
+  // edge of its own clock.
+  localparam real RESET_SETTLE = 0.001;
+  localparam int CROSS_RESET_EDGES = 3;
+
   // peak_tready patterns
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -36,7 +42,7 @@ package asi_tb_pkg;
 
   function automatic void fail(input string reason);
     failures++;
-    $display("BENCH FAIL %s (at %0t)", reason, $time);
+    $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
     if (!keep_going) begin
       $finish;
     end

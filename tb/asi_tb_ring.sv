@@ -12,7 +12,6 @@ module asi_tb_ring (
 
   localparam int QUIET_CYCLES = 16;
   localparam int RESPONSE_TIMEOUT = 400;
-  localparam int CORE_RESET_GRACE = 4;
   localparam int ANSWER_SLOTS = 4096;
 
   typedef struct {
@@ -33,8 +32,12 @@ module asi_tb_ring (
   int          gap_percent;
   logic [79:0] incoming;
   int          incoming_count;
-  int          reset_edges;
   longint      bytes_received;
+  int          in_flight;
+  int          burst_length;
+  int          burst_left;
+  longint      bytes_sent;
+  bit          armed;
 
   initial begin
     ring_in_valid = 1'b0;
@@ -45,15 +48,23 @@ module asi_tb_ring (
     quiet = 0;
     idle = 0;
     grace = 0;
-    reset_edges = 0;
+    armed = 1'b0;
     gap_percent = 0;
     void'($value$plusargs("ring_gap=%d", gap_percent));
     incoming_count = 0;
     bytes_received = 0;
+    in_flight = 0;
+    burst_length = 0;
+    burst_left = 0;
+    bytes_sent = 0;
   end
 
-  // host side: nothing is sent during a reset or the quiet period after it
+  // host side: nothing is sent during a reset or the quiet period after it. With burst_length set,
+  // the host waits until every whole packet has come back and then sends that many bytes in a row.
   always @(posedge ring_clk) begin
+    if (burst_length > 0 && burst_left == 0 && send_queue.size() > 0 && in_flight == int'(bytes_sent % 10)) begin
+      burst_left = burst_length;
+    end
     if (!ring_rst_n || !core_rst_n) begin
       quiet <= 0;
       ring_in_valid <= 1'b0;
@@ -61,9 +72,12 @@ module asi_tb_ring (
       // a byte driven at the sixteenth edge after release is taken at the seventeenth
       quiet <= quiet + 1;
       ring_in_valid <= 1'b0;
-    end else if (send_queue.size() > 0 && $urandom_range(99) >= gap_percent) begin
+    end else if (send_queue.size() > 0 && $urandom_range(99) >= gap_percent && (burst_length == 0 || burst_left > 0)) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= send_queue.pop_front();
+      in_flight = in_flight + 1;
+      bytes_sent = bytes_sent + 1;
+      burst_left = burst_left > 0 ? burst_left - 1 : 0;
     end else begin
       ring_in_valid <= 1'b0;
     end
@@ -71,34 +85,60 @@ module asi_tb_ring (
 
   // a reset drops every packet in flight
   always @(negedge ring_rst_n or negedge core_rst_n) begin
+    armed = 1'b1;
     dropped = packets_sent;
     send_queue.delete();
     expect_queue.delete();
     incoming_count = 0;
+    in_flight = 0;
+    bytes_sent = 0;
+    burst_left = 0;
     if (!core_rst_n) begin
-      grace = CORE_RESET_GRACE;
+      grace = CROSS_RESET_EDGES;
     end
   end
 
-  // edges of the ring clock since the ring reset fell
-  always @(posedge ring_clk) begin
-    reset_edges <= ring_rst_n ? 0 : reset_edges + 1;
+  // ring_out_valid is low from the assertion of ring_rst_n, and from the third ring_clk edge after that of core_rst_n
+  initial begin
+    forever begin
+      @(negedge ring_rst_n);
+      #(RESET_SETTLE);
+      while (!ring_rst_n) begin
+        if (ring_out_valid) begin
+          fail("ring_out_valid high during ring reset");
+        end
+        @(ring_out_valid or ring_rst_n);
+      end
+    end
   end
 
-  // responses
-  always @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      // judged from the second edge of the reset, as the peak stream
-      if (reset_edges > 0 && ring_out_valid) begin
-        fail("ring_out_valid during ring reset");
+  initial begin
+    forever begin
+      @(negedge core_rst_n);
+      for (int i = 0; i < CROSS_RESET_EDGES && !core_rst_n; i++) begin
+        @(posedge ring_clk or posedge core_rst_n);
       end
+      #(RESET_SETTLE);
+      while (!core_rst_n) begin
+        if (ring_out_valid) begin
+          fail($sformatf("ring_out_valid high %0d ring_clk edges into a core reset", CROSS_RESET_EDGES));
+        end
+        @(ring_out_valid or core_rst_n);
+      end
+    end
+  end
+
+  // responses, once a reset has reached the ring side
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n || !armed) begin
       incoming_count = 0;
     end else if (grace > 0) begin
-      // the ring side sees a core reset through its synchronizer
+      // bytes that left before the ring side saw the core reset
       grace = grace - 1;
       incoming_count = 0;
     end else if (ring_out_valid) begin
       bytes_received++;
+      in_flight = in_flight > 0 ? in_flight - 1 : 0;
       idle = 0;
       if (expect_queue.size() == 0) begin
         fail($sformatf("ring byte %02h with no packet outstanding", ring_out_data));
@@ -110,7 +150,7 @@ module asi_tb_ring (
           incoming_count = 0;
         end
       end
-    end else if (expect_queue.size() > 0 && send_queue.size() == 0) begin
+    end else if (expect_queue.size() > 0 && (send_queue.size() == 0 || (burst_length > 0 && burst_left == 0))) begin
       idle = idle + 1;
       if (idle > RESPONSE_TIMEOUT) begin
         fail($sformatf("ring packet %0d not answered within %0d ring cycles", expect_queue[0].id, RESPONSE_TIMEOUT));

@@ -10,16 +10,12 @@ module asi_tb_sample (
 
   import asi_tb_pkg::*;
 
-  // edges that the sample side may take to see a core reset
-  localparam int CORE_RESET_LATENCY = 3;
   localparam int READY_AFTER_RESET = 8;
 
   logic [32:0] words[$];
   int          gap_percent;
   longint      accepted;
   longint      lasts_accepted;
-  int          core_reset_edges;
-  int          sample_reset_edges;
   int          release_edges;
   bit          wait_ready_low;
   bit          watch_release;
@@ -34,8 +30,6 @@ module asi_tb_sample (
     void'($value$plusargs("sample_gap=%d", gap_percent));
     accepted = 0;
     lasts_accepted = 0;
-    core_reset_edges = 0;
-    sample_reset_edges = 0;
     release_edges = 0;
     wait_ready_low = 1'b0;
     watch_release = 1'b0;
@@ -58,25 +52,38 @@ module asi_tb_sample (
     release_edges = 0;
   end
 
-  // ready while in reset
+  // ready while in reset: low from the assertion of sample_rst_n, and from the third sample_clk edge after that of core_rst_n
+  initial begin
+    forever begin
+      @(negedge sample_rst_n);
+      #(RESET_SETTLE);
+      while (!sample_rst_n) begin
+        if (sample_tready) begin
+          fail("sample_tready high during sample reset");
+        end
+        @(sample_tready or sample_rst_n);
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge core_rst_n);
+      for (int i = 0; i < CROSS_RESET_EDGES && !core_rst_n; i++) begin
+        @(posedge sample_clk or posedge core_rst_n);
+      end
+      #(RESET_SETTLE);
+      while (!core_rst_n) begin
+        if (sample_tready) begin
+          fail($sformatf("sample_tready high %0d sample_clk edges into a core reset", CROSS_RESET_EDGES));
+        end
+        @(sample_tready or core_rst_n);
+      end
+    end
+  end
+
+  // ready within eight cycles of a sample reset's release
   always @(posedge sample_clk) begin
-    // judged from the second edge of the reset, as the peak stream
-    if (!sample_rst_n) begin
-      sample_reset_edges <= sample_reset_edges + 1;
-      if (sample_reset_edges > 0 && sample_tready) begin
-        fail("sample_tready high during sample reset");
-      end
-    end else begin
-      sample_reset_edges <= 0;
-    end
-    if (!core_rst_n) begin
-      core_reset_edges <= core_reset_edges + 1;
-      if (core_reset_edges >= CORE_RESET_LATENCY && sample_tready) begin
-        fail("sample_tready high during core reset");
-      end
-    end else begin
-      core_reset_edges <= 0;
-    end
     if (watch_release) begin
       if (sample_tready || !core_rst_n) begin
         watch_release = 1'b0;
