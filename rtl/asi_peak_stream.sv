@@ -21,7 +21,12 @@ module asi_peak_stream (
   logic [11:0]     number;
   logic [LIST-1:0] entry_valid;
   logic [47:0]     entry_data [LIST];
+  logic            tvalid_q;
 
+  // TVALID follows the reset level as well as its register. A simulation that starts with the
+  // synchronized reset already low never fires the register's asynchronous clear, and TVALID must be
+  // low from the reset's assertion.
+  assign peak_tvalid = tvalid_q && rst_n;
   assign advance = (remaining != 5'd0) && (!peak_tvalid || peak_tready);
   assign busy = (remaining != 5'd0) || peak_tvalid;
 
@@ -60,7 +65,7 @@ module asi_peak_stream (
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= '0;
-      peak_tvalid <= 1'b0;
+      tvalid_q <= 1'b0;
       peak_tlast <= 1'b0;
       peak_tdata <= '0;
     end else begin
@@ -71,11 +76,11 @@ module asi_peak_stream (
         remaining <= remaining - 1'b1;
       end
       if (advance) begin
-        peak_tvalid <= 1'b1;
+        tvalid_q <= 1'b1;
         peak_tlast <= (remaining == 5'd1);
         peak_tdata <= entry_valid[0] ? {1'b1, 3'd0, number, entry_data[0]} : 64'd0;
       end else if (peak_tready) begin
-        peak_tvalid <= 1'b0;
+        tvalid_q <= 1'b0;
         peak_tlast <= 1'b0;
       end
     end

@@ -17,6 +17,7 @@ module asi_ring_hub (
 );
 
   logic [7:0] in_fifo_data;
+  logic       out_valid_q;
   logic       in_fifo_empty;
   logic       in_fifo_read;
   logic       out_fifo_empty;
@@ -72,16 +73,18 @@ module asi_ring_hub (
     .read_empty(out_fifo_empty)
   );
 
-  // ring output register
+  // ring output register; the valid follows the reset level too, as the peak stream's TVALID does
+  assign ring_out_valid = out_valid_q && ring_rst_n;
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      ring_out_valid <= 1'b0;
+      out_valid_q <= 1'b0;
       ring_out_data <= '0;
     end else if (core_clear) begin
-      ring_out_valid <= 1'b0;
+      out_valid_q <= 1'b0;
       ring_out_data <= '0;
     end else begin
-      ring_out_valid <= !out_fifo_empty;
+      out_valid_q <= !out_fifo_empty;
       if (!out_fifo_empty) begin
         ring_out_data <= out_fifo_data;
       end

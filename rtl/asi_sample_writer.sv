@@ -36,8 +36,9 @@ module asi_sample_writer (
 
   assign busy = full_toggle ^ free_seen;
 
-  // core_clear is also 1 while this domain is in reset
-  assign sample_tready = !core_clear && (discarding || !busy[half]);
+  // core_clear is also 1 while this domain is in reset, and the reset level holds TREADY low
+  // from the assertion, as the peak stream's TVALID
+  assign sample_tready = rst_n && !core_clear && (discarding || !busy[half]);
   assign accept = sample_tvalid && sample_tready;
   assign keep = accept && !discarding;
 
