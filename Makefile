@@ -71,6 +71,7 @@ corr-synth-check: $(CORR)/1_synth.v
 include flow/pnr.mk
 include flow/backend.mk
 include checks.mk
+include flow/handoff.mk
 
 # reference model: its own tests, then the bench's cases regenerated to the same bytes
 .PHONY: model-check
