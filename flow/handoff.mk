@@ -179,3 +179,21 @@ handoff-bad:
 	$(call handoff_case,other_abstract,asi_corr/asi_corr.lef,$(CASES)/handoff_bad/asi_corr.lef,asi_corr.lef is not the same bytes)
 	$(call handoff_case,wrong_corner,asi_corr/asi_corr_fast.lib,$(HANDOFF)/asi_corr/asi_corr_slow.lib,asi_corr_fast.lib is not of the fast corner)
 	@rm -rf $(HANDOFF_BAD)
+
+# partition port budgets in flat timing of both levels, each mode at slow and fast; every run goes on
+# after another one fails
+PORT_BUDGET_RUNS := func_slow func_fast shift_slow shift_fast
+budget_mode = $(word 1,$(subst _, ,$(1)))
+budget_corner = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: port-budgets port-budgets-bad $(addprefix port-budgets-,$(PORT_BUDGET_RUNS))
+port-budgets:
+	@status=0; for run in $(PORT_BUDGET_RUNS); do $(MAKE) --no-print-directory port-budgets-$$run || status=1; done; exit $$status
+
+$(addprefix port-budgets-,$(PORT_BUDGET_RUNS)): port-budgets-%:
+	$(call check,port_budgets_$*,env $(call flat_env,$(call budget_corner,$*)) SDC=constraints/asi_top.$(call budget_mode,$*).sdc \
+	    BUDGET_SDC=constraints/asi_corr.$(call budget_mode,$*).sdc REPORT=$(REPORTS)/port_budgets_$*.txt $(STA) checks/port_budgets.tcl)
+
+port-budgets-bad:
+	$(call expect_fail,port_budgets_smp_early,env $(call flat_env,slow) BUDGET_SDC=$(CASES)/port_budgets_bad/asi_corr.func.sdc \
+	    REPORT=$(CASES_OUT)/port_budgets_smp_early.txt $(STA) checks/port_budgets.tcl,smp_\* input max: u_corr_)
