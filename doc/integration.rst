@@ -1,0 +1,555 @@
+Trestle-ASI integration notes
+=============================
+
+``asi_top`` is the whole identifier on one die in IHP SG13G2: four mirrored copies of the hardened partition ``asi_corr`` around a horizontal spine that holds the snapshot SRAMs, the hypothesis and prediction tables, the sorter and the ring hub. The core clock runs at 140 MHz. The die is integrated as a hard block from the views of ``make handoff``, and the partition's views are handed over with it because the top's views and sign-off rest on them.
+
+Every figure below is in a table that names its run. The partition figures come from run b7 and the top figures from run h3, both built from commit 5352811, and a flat figure (both levels together) names both. A newer run replaces the tables and nothing else.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run
+   * - die of ``asi_top`` (LEF ``SIZE``)
+     - 2,729.76 x 3,443.58 um
+     - h3
+   * - outline of ``asi_corr`` (LEF ``SIZE``)
+     - 1,341.12 x 1,341.90 um
+     - b7
+   * - core of ``asi_corr``
+     - 1,333.44 x 1,334.34 um
+     - b7
+   * - channel between west and east copies
+     - 39.84 um
+     - h3
+   * - spine height
+     - 752.22 um
+     - h3
+
+The copies are mirror images of ``u_corr_sw``, so every pin lies at the same distance from the die centre in all four. The partition's north edge, which holds all its signal pins, faces the spine in every copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower-left (um)
+     - Upper-right (um)
+   * - ``u_corr_sw``
+     - R0
+     - (3.84, 3.78)
+     - (1,344.96, 1,345.68)
+   * - ``u_corr_se``
+     - MY
+     - (1,384.80, 3.78)
+     - (2,725.92, 1,345.68)
+   * - ``u_corr_ne``
+     - R180
+     - (1,384.80, 2,097.90)
+     - (2,725.92, 3,439.80)
+   * - ``u_corr_nw``
+     - MX
+     - (3.84, 2,097.90)
+     - (1,344.96, 3,439.80)
+
+These are the placements of run h3, as ``make floorplan-final`` reports them.
+
+Pins
+----
+
+The partition's pins, in the frame of ``u_corr_sw`` (R0), as the hand-off LEF of run b7 has them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Pins
+     - Edge and layer
+     - Place
+   * - central
+     - ``core_clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``smp_*``, ``hyp_*``
+     - 109
+     - north, Metal4
+     - 1.92 um apart, centred on ``core_clk`` at x = 991.20 um
+   * - chain and ring
+     - ``res_in_*``, ``res_out_*``, ``ring_in_*``, ``ring_out_*``
+     - 116
+     - north, Metal4
+     - 1.44 um apart, 21.60 to 187.20 um west of the north-east corner
+   * - supply
+     - ``VDD``, ``VSS``
+     - see Power
+     - TopMetal1
+     - the vertical straps over the whole core
+
+In the die the chain and ring groups of the four copies meet where the channels open onto the spine, so each hop crosses a channel mouth or the spine. ``res_in_*`` of ``u_corr_sw`` is tied inactive at the top, ``res_out_*`` of ``u_corr_nw`` drives the sorter, and the ring hub drives ``ring_in_*`` of ``u_corr_sw``.
+
+The die's pins, as placed in run h3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge and layer
+     - Place
+   * - ``sample_*``, ``sample_clk``, ``sample_rst_n``
+     - west, Metal3
+     - 2.1 um apart around the spine centre line
+   * - ``peak_*``
+     - east, Metal3
+     - 2.1 um apart around the spine centre line
+   * - ``ring_*``, ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``
+     - north, Metal4
+     - 0.96 um apart in the north channel
+   * - ``scan_en``, ``test_mode``
+     - south, Metal2 and Metal4 in turn
+     - 0.48 um apart in the south channel
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - west and east, Metal3 and Metal5 in turn
+     - 0.84 um apart in the spine band beside the chain's partition (see Scan)
+   * - ``VDD``, ``VSS``
+     - west and east, TopMetal2
+     - 10 um at both ends of each TopMetal2 strap (see Power)
+
+Signals are routed up to Metal5 in the partition and up to TopMetal1 at the top. TopMetal2 carries power only.
+
+Power
+-----
+
+Both levels have one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The partition's supply pins are its TopMetal1 straps, and the top joins them to its TopMetal2 straps by vias alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Shapes
+     - Width, spacing, pitch (um)
+   * - ``asi_corr``
+     - Metal1
+     - rails on every row, joined straight to TopMetal1
+     - 0.44
+   * - ``asi_corr``
+     - TopMetal1
+     - vertical straps over the whole core, the supply pins
+     - 2.2, 3.0, 25.08 for each pair
+   * - ``asi_corr``
+     - Metal5
+     - horizontal straps over ``u_code0`` only
+     - 1.8, 2.0, 12.0
+   * - ``asi_top``
+     - TopMetal1
+     - vertical straps over the spine and channels
+     - 2.2, 3.0, 25.08
+   * - ``asi_top``
+     - TopMetal2
+     - horizontal straps over the whole die, to its west and east edges
+     - 8.0, 4.0, 60.0
+   * - ``asi_top``
+     - Metal5
+     - straps over the upright tables
+     - 1.8, 2.0, 12.0
+
+The grid is fed at the strap ends only, through the 10 um pin pieces at both ends of every TopMetal2 strap on the west and east edges. The package must supply both edges. A feed on one edge alone was not analysed.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``asi_top``
+     - ``asi_corr``
+   * - supply pin shapes for each net
+     - 114, on 57 TopMetal2 straps (h3)
+     - 54 TopMetal1 straps (b7)
+   * - share of the 3% static drop
+     - 1.0%
+     - 2.0%
+   * - static drop, workload activity
+     - 0.18% (2.17 mV on ``VSS``, 1.60 mV on ``VDD``), estimate (h3)
+     - 0.072% (0.86 mV) (b7)
+
+The top's figure counts each partition's current as its Liberty view states it, so it is an estimate. Both come from the signoff command's IR-drop runs on those layouts.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port and edge
+     - Period, ``func``
+     - Period, ``shift``
+     - Logic
+   * - ``core_clk``
+     - ``core_clk``, north
+     - 7.142 ns
+     - 40 ns
+     - replay, scheduler, dispatch, sorter, peak stream, ring hub core side, every partition (its ``core_clk`` pin)
+   * - ``sample_clk``
+     - ``sample_clk``, west
+     - 40 ns
+     - 40 ns
+     - sample port, snapshot writer
+   * - ``ring_clk``
+     - ``ring_clk``, north
+     - 25 ns
+     - 40 ns
+     - ring ports, outer sides of the ring FIFOs
+
+The three clocks are asynchronous to one another. Every clock carries 0.21 ns of setup and 0.05 ns of hold uncertainty in both modes. ``core_clk`` reaches each partition through an H-tree to one tap beside its ``core_clk`` pin, and each partition has its own tree from that pin. The top's own core registers are balanced to the partitions' registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+     - Limit
+     - Run
+   * - late arrival at the four partition taps (extracted)
+     - 0.891 to 0.896 ns
+     - 0.415 to 0.416 ns
+     -
+     - h3
+   * - spread of the tap arrivals
+     - 5 ps
+     - 1 ps
+     - 150 ps
+     - h3
+   * - mean arrival at the top's own core registers
+     - 3.708 ns
+     - 1.605 ns
+     -
+     - h3
+   * - partition registers, flat (mean of early and late arrival)
+     - 3.58 to 4.03 ns
+     - 1.54 to 1.74 ns
+     -
+     - b7 and h3
+   * - insertion, ``core_clk`` port to the latest register, flat
+     - 4.03 ns
+     - 1.74 ns
+     - 5.1 ns
+     - b7 and h3
+   * - skew over all 37,941 core registers, flat
+     - 0.449 ns
+     - 0.201 ns
+     - 0.6 ns
+     - b7 and h3
+
+Resets
+------
+
+Each domain has its own active-low reset pin. A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, and with ``test_mode`` at 1 every reset follows its pin. The partition's ``rst_n`` is the top's synchronized core reset, so it is not a pin of the die. What each reset alone clears, what the other domains see and when the first transfer is accepted are given in Trestle-ASI interface, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Minimum low time
+     - Alone, it clears
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 320 ns (8 ``sample_clk`` cycles)
+     - all core logic and every partition (store rows invalid afterwards), and through the crossings both snapshot halves and both ring FIFOs
+   * - ``sample_rst_n``
+     - ``sample_clk``
+     - 320 ns
+     - the snapshot writer and its side of the handshake, and in the core both halves, with a running table abandoned
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 320 ns
+     - the outer sides of both ring FIFOs and the ring output, and in the core both FIFOs with a partial packet
+
+The 320 ns cover the synchronizers of every domain that a reset clears, as Trestle-ASI design plan derives under Reset length. Ring bytes sent during a ring or core reset, or within 16 ``ring_clk`` cycles after its release, are lost.
+
+Scan and test mode
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Effect
+   * - ``func``
+     - 0
+     - 0
+     - as in Clocks
+     - normal operation, reset synchronizers in use
+   * - ``shift``
+     - 1
+     - 1
+     - all at 40 ns
+     - every scan flop shifts, every clock gate is open, every reset follows its pin
+
+``scan_en`` and ``test_mode`` are held constant in each mode and are timed for neither. The partition reads no ``test_mode`` (its reset arrives synchronized from the top and its clock gates take ``scan_en``), but the port belongs to its scan interface. Each chain runs from a die port to a die port, and no chain passes from one partition to another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Owner
+     - Ports (spine band)
+     - Flops
+     - Run
+   * - 0 to 7
+     - ``core_clk``
+     - ``u_corr_sw``
+     - west, lower
+     - 1,088 on chains 0 to 6 and 1,085 on chain 7 of each copy
+     - b7
+   * - 8 to 15
+     - ``core_clk``
+     - ``u_corr_se``
+     - east, lower
+     - as above
+     - b7
+   * - 16 to 23
+     - ``core_clk``
+     - ``u_corr_ne``
+     - east, upper
+     - as above
+     - b7
+   * - 24 to 31
+     - ``core_clk``
+     - ``u_corr_nw``
+     - west, upper
+     - as above
+     - b7
+   * - 32 to 34
+     - ``core_clk``
+     - top
+     - east, lower
+     - 3,393 on chains 32 to 36 together
+     - h3
+   * - 35
+     - ``sample_clk``
+     - top
+     - west, lower
+     - see chains 32 to 34
+     - h3
+   * - 36
+     - ``ring_clk``
+     - top
+     - east, upper
+     - see chains 32 to 34
+     - h3
+
+``make scan-shift`` shifted all 37 chains of the routed netlists, 38,197 scan flops in all, each out after exactly its length (runs b7 and h3). The tester is assumed to take at most 16 ns of the 40 ns shift cycle on each side of the die's scan ports, as Port budgets and timing exceptions derives.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the registers of the level or copy that owns the port. Each register's arrival is the mean of its early and late arrival, so clock insertion and the 5% derates are not charged to a budget. The constraints take this reference from ``at_mean_arrival`` of the signoff package. The derivation of the budgets and the die's own port budgets are in Port budgets and timing exceptions.
+
+``make FLAT_FROM=views port-budgets`` (``checks/port_budgets.tcl``) times both levels flat with their extracted parasitics, reads the budgets from the partition's constraints of each mode, and measures every port of every copy against its own copy's reference. An input is measured at the first cells inside the copy, and an output by the delay that the outside takes after the copy's driver (the period less the setup uncertainty and the driver's required time, or for hold the hold uncertainty less the hold required time, both after the reference). The short route between a pin and that cell counts against the top. Only transitions that end in a timing check count.
+
+.. list-table:: Functional mode, worst copy, runs b7 and h3
+   :header-rows: 1
+
+   * - Ports
+     - Budget max, min (ns)
+     - Slow, max and min (ns)
+     - Fast, max and min (ns)
+     - Status
+   * - ``smp_*``
+     - 2.5, 0.0
+     - 2.045 (ne), 0.289 (sw)
+     - 0.740 (ne), 0.115 (sw)
+     - met
+   * - ``hyp_*``
+     - 2.5, 0.0
+     - 2.064 (nw), 0.194 (sw)
+     - 0.812 (nw), 0.061 (sw)
+     - met
+   * - ``rst_n``
+     - 2.5, 0.0
+     - 3.443 (se), 1.964 (nw)
+     - 1.212 (se), 0.621 (nw)
+     - missed at slow in all four copies, by up to 0.943 ns
+   * - ``res_in_*``
+     - 2.3, -0.45
+     - 1.597 (ne), 0.461 (se)
+     - 0.600 (ne), 0.173 (se)
+     - met
+   * - ``ring_in_*``
+     - 2.3, -0.45
+     - 1.527 (ne), 0.056 (sw)
+     - 0.634 (ne), 0.010 (sw)
+     - met
+   * - ``scan_in``
+     - 3.571, 0.0
+     - 3.916 (ne), 0.114 (ne)
+     - 3.247 (ne), 0.033 (ne)
+     - missed at slow in all four copies, by up to 0.345 ns
+   * - ``res_out_*``
+     - 5.7, 0.0
+     - 4.121 (se), 0.248 (nw)
+     - 1.657 (se), 0.110 (nw)
+     - met
+   * - ``ring_out_*``
+     - 5.7, 0.0
+     - 3.472 (se), 0.145 (nw)
+     - 1.362 (se), 0.073 (nw)
+     - met
+   * - ``scan_out``
+     - 0.714, 0.0
+     - 1.119 (se), 0.477 (ne)
+     - 0.912 (se), 0.204 (ne)
+     - missed at both corners in all four copies, by up to 0.405 ns
+
+In shift mode the functional ports keep their functional budgets and measure as in functional mode, within 1 ps, except ``rst_n``, which follows ``core_rst_n`` through the bypass and is bounded only by the top's ``set_max_delay``.
+
+.. list-table:: Shift mode, worst copy, runs b7 and h3
+   :header-rows: 1
+
+   * - Ports
+     - Budget max, min (ns)
+     - Slow, max and min (ns)
+     - Fast, max and min (ns)
+     - Status
+   * - ``scan_in``
+     - 20.0, 0.0
+     - 17.059 (ne), 0.114 (ne)
+     - 16.390 (ne), 0.033 (ne)
+     - met
+   * - ``scan_out``
+     - 20.0, 0.0
+     - 16.405 (se), 0.477 (ne)
+     - 16.198 (se), 0.204 (ne)
+     - met
+   * - ``rst_n``
+     - 2.5, 0.0
+     - -0.518 (se), no hold check
+     - -0.458 (se), no hold check
+     - met
+   * - other ports
+     - as in functional mode
+     - as in functional mode
+     - as in functional mode
+     - met
+
+The report of each mode and corner is rebuilt by the target, and an excerpt is kept in ``runs/port_budgets.txt``.
+
+The misses are listed, not waived:
+
+* ``rst_n`` reaches every copy later than its budget at slow, because the top's reset tree to four copies takes more than the 1.2 ns that the budget leaves it. Flat timing still meets (see Sign-off status), because the partition's own reset tree takes less than the 4.43 ns left to it. The budget does not hold as written.
+* The functional scan budgets are token budgets at both levels. The die's own budget of 40% (``scan_in``) and 10% (``scan_out``) at its pins leaves nothing for the route between the die pin and the copy, so the partition's 50% and 10% cannot hold. Shift mode, where the chains run, meets its budgets.
+
+Hand-off views
+--------------
+
+``make handoff`` writes one folder for each level under ``build/handoff``. Every view comes from the level's final database (``build/LEVEL/8_final.odb``), and the target fails if a view is missing, empty, not of its level or corner, or if the checks below fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``asi_corr``
+     - ``asi_top``
+   * - GDS
+     - ``asi_corr.gds``
+     - ``asi_top.gds``, assembled with the partition's GDS
+   * - abstract
+     - ``asi_corr.lef``
+     - ``asi_top.lef``
+   * - timing model, one for each corner
+     - ``asi_corr_slow.lib``, ``asi_corr_typ.lib``, ``asi_corr_fast.lib``
+     - ``asi_top_slow.lib``, ``asi_top_typ.lib``, ``asi_top_fast.lib``
+   * - netlist (no fill cells)
+     - ``asi_corr.v``
+     - ``asi_top.v``
+   * - parasitics, one for each corner
+     - ``asi_corr_slow.spef``, ``asi_corr_typ.spef``, ``asi_corr_fast.spef``
+     - ``asi_top_slow.spef``, ``asi_top_typ.spef``, ``asi_top_fast.spef``
+   * - constraints, one for each mode
+     - ``asi_corr.func.sdc``, ``asi_corr.shift.sdc``
+     - ``asi_top.func.sdc``, ``asi_top.shift.sdc``
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Extraction
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - kit's nominal rules, capacitance x 1.12
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - capacitance x 0.88
+
+Each timing model is written by ``write_timing_model`` in a session with only its corner loaded, from the functional constraints without ``set_driving_cell``, which the model would otherwise count into every arc. The models therefore describe functional mode only. The top's models hold the partitions as their own models, so paths inside a partition enter them as the partition's arcs.
+
+The partition's abstract and timing models in the hand-off are the ones that the top was built and signed off on. ``make handoff`` ensures this in three ways:
+
+* The hand-off copies depend on the targets that write the partition's views and GDS, and every back-end stage of the top, and the top's own models, depend on the partition's timing models by content, so a new partition rebuilds the top before the hand-off.
+* The check compares the partition's LEF, its three timing models and its GDS byte for byte with the files that the top's sign-off configuration names for the macro ``asi_corr``, and the models and GDS also with the content stamps that the top's final database and GDS were made from.
+* The content stamps of each level's GDS and views must all name the same final database.
+
+``build/handoff/MANIFEST`` lists the sha256 of every file in the hand-off, so that the files can be checked after they are copied (``sha256sum -c MANIFEST`` in ``build/handoff``). ``make handoff-bad`` derives four cases from a built hand-off (a missing SPEF, an empty LEF, a foreign partition LEF, a slow model in place of the fast one), and each must fail.
+
+Sign-off status
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - partition setup slack, slow, its own sign-off run
+     - -0.004 ns on one of 17,708 endpoints (``u_fetch.visit[0]_reg`` to ``g_lane[7].u_lane.active_request_reg``)
+     - b7
+   * - partition hold slack, fast, its own sign-off run
+     - +0.047 ns
+     - b7
+   * - partition utilization
+     - 67.9%
+     - b7
+   * - top setup and hold slack, with the partition's timing models
+     - +0.216 ns, +0.065 ns
+     - h3
+   * - flat setup slack, top to ``u_corr_se`` (the ``rst_n`` path), slow
+     - +0.217 ns
+     - b7 and h3
+   * - flat setup slack, whole design, slow
+     - -0.004 ns on four endpoints, the partition's own path in each copy
+     - b7 and h3
+   * - flat hold slack, whole design, fast
+     - +0.057 ns
+     - b7 and h3
+   * - sign-off verdicts
+     - ``asi_corr`` open on slack, ``asi_top`` failed on ``macros`` and open on ``levels``
+     - b7, h3
+
+Caveats
+-------
+
+* The SRAMs have a fast view only at 1.32 V and -55 C, which is used with the cells' fast corner at -40 C. Every fast figure with an SRAM on its path rests on it.
+* The top's timing models, power and IR drop rest on the partition's timing model, so they are estimates, and the top's own slack leaves out the paths inside the partitions. Flat timing covers those.
+* The top's database of run h3 was floorplanned on the partition's placement-stage abstract, whose obstructions end 1.1 um short of the routed partition's on its east edge. The hand-off carries the routed abstract, and the top's sign-off fails ``macros`` on that difference. The assembled GDS passed DRC. The flow now floorplans the top on the routed views, which has not yet been run.
+* The partition misses setup on one endpoint at slow, in each of the four copies, and its sign-off run is open on that alone. The top's sign-off is open on it too (``levels``).
+* The partition's utilization is above its target of 56% within 3 points.
+* The budget misses of the Port budgets section stand.
+* The constraints of both levels source the signoff package's ``sdc.tcl`` for ``at_mean_arrival``. A timer that reads them needs that file, or a reference pin per port given in its place.
