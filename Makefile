@@ -126,7 +126,7 @@ signoff:
 	done; \
 	exit $$status
 
-signoff-runs: corr-signoff-run top-signoff-run
+signoff-runs: corr-signoff-run top-signoff-run handoff
 
 corr-signoff-run: $(CORR)/final.gds $(CORR_HANDOFF)
 	@mkdir -p $(SIGNOFF_RC)

@@ -42,7 +42,7 @@ endef
 # top-floorplan-check (flow/pnr.mk) holds the placed top to the floorplan targets and keeps logic
 # out of the channels; it builds the top's placement if that is missing or out of date
 .PHONY: own-checks flat-timing clock-report hold-share floorplan-final xreset scan-shift
-own-checks: flat-timing clock-report hold-share floorplan-final xreset scan-shift top-floorplan-check
+own-checks: flat-timing clock-report hold-share floorplan-final xreset scan-shift top-floorplan-check port-budgets
 
 flat-timing: flat-timing-slow flat-timing-fast
 clock-report: clock-report-slow clock-report-fast
@@ -136,7 +136,7 @@ flat_case = CORNER=$(2) TOP_NETLIST=$(CASES)/$(1)/asi_top.v TOP_SPEF=$(CASES)/$(
 .PHONY: own-checks-bad flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad scan-shift-bad \
     top-floorplan-check-bad
 own-checks-bad: flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad scan-shift-bad \
-    top-floorplan-check-bad
+    top-floorplan-check-bad port-budgets-bad handoff-bad
 
 flat-timing-bad:
 	$(call expect_pass,flat_base_slow,env $(call flat_case,flat_base,slow,flat) $(STA) checks/flat_timing.tcl)
