@@ -6,7 +6,7 @@ Each level of Trestle-ASI, the top ``asi_top`` and the hardened partition ``asi_
 Running
 -------
 
-``checks.mk`` holds one target for each check and ``own-checks`` for all of them. Logs go to ``build/checks/`` and reports to ``build/reports/``. Every check runs under a time-out of ``CHECK_TIMEOUT`` seconds (3,600 by default).
+``checks.mk`` holds one target for each check and ``own-checks`` for all of them. ``own-checks-bad`` runs every check on its bad cases under ``tests/cases/``, each of which must fail for the reason that the case names, and the base cases, which must pass. Logs go to ``build/checks/`` and reports to ``build/reports/``. Every check runs under a time-out of ``CHECK_TIMEOUT`` seconds (3,600 by default).
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +29,16 @@ Running
      - ``build/reports/hold_share_corr.txt``, ``hold_share_top.txt``
    * - ``floorplan-final``
      - ``checks/floorplan_final.py``
-     - both final databases
+     - the partition's floorplan, placed, routed and final databases, and the top's final database
      - ``build/reports/floorplan_final.txt``
+   * - ``top-floorplan-check``
+     - ``tests/check_floorplan.py --level top``
+     - the top's placed DEF and the partition's views LEF
+     - ``build/asi_top/reports/check_floorplan.txt``
+   * - ``port-budgets``
+     - ``checks/port_budgets.tcl`` (``sta``)
+     - as for ``flat-timing``, with the partition's SDC of each mode
+     - ``build/reports/port_budgets_*.txt``
    * - ``xreset``
      - ``checks/xreset/xreset.py`` (Icarus)
      - the RTL listed in ``design.json``, the kit's SRAM and cell models

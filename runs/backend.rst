@@ -700,3 +700,30 @@ The ECO read the extracted layout after renaming 100 nets of the clone and balan
      - +0.07
 
 The taps of the final top arrive within 5 ps of each other at slow (0.891 to 0.896 ns late) and 1 ps at fast, and the top's own registers at a mean of 3.708 ns at slow, 0.23 ns later than the placement estimate of the tree stage (3.482 ns). The tap report, the flat timing and the clock report of the assembled design are in ``runs/final_checks.rst``, and the sign-off verdicts in ``runs/signoff.rst``.
+
+H-tree on its planned layers, trial (h4)
+----------------------------------------
+
+Run h3 routed the H-tree's feed and stubs on Metal4. The global router works in 7.2 um cells, and a cell over a gap between the top's TopMetal1 strap pairs holds three TopMetal1 tracks, which the double-width rule takes whole, so the router took Metal4. The tap report of h3's final database, read with the layer check that the tap report now carries, shows it:
+
+::
+
+    htree_feed       planned TopMetal1 um by layer: Metal4 1716.5, Metal5 18.6, Metal3 1.8
+    htree_trunk      planned Metal5    um by layer: Metal4 23.4, Metal5 750.2, Metal3 2.3
+    htree_stub_west  planned TopMetal1 um by layer: Metal3 19.0, Metal4 736.7
+    htree_stub_east  planned TopMetal1 um by layer: Metal3 2.3, Metal4 732.9
+    misses 11
+
+Three changes followed. The top's TopMetal1 pairs are now placed mirror-symmetric about the die centre with a gap on the centre line. The H-tree script finds, by query, the gap of at least 9.84 um nearest the root and nearest each stub's partition pins, and stands the port, root, trunk-end and tap buffers on the gaps' centre lines (feed at x = 1,364.90 um, stubs at 988.70 and 1,741.10 um, 376.2 um either side). Before detailed routing the route stage replaces the global router's guides of the feed, the trunk and both stubs with guides on their planned layers. The ECO stage does the same after its incremental global route.
+
+Run h4 is a trial of these changes: the top from its floorplan to detailed routing, on the partition views of b7 and the top netlist of commit 073fe52, in a scratch build outside ``make``. Global route had no overflow and kept every rule, and detailed routing ended with no router or antenna violation. Every branch is on its planned layer at double width:
+
+::
+
+    htree_feed       planned TopMetal1 um by layer: Metal5 7.5, TopMetal1 1715.6
+    htree_trunk      planned Metal5    um by layer: Metal4 12.6, Metal3 9.2, Metal2 7.3, Metal5 744.3
+    htree_stub_west  planned TopMetal1 um by layer: Metal5 7.1, TopMetal1 739.9
+    htree_stub_east  planned TopMetal1 um by layer: Metal5 6.4, TopMetal1 736.6
+    misses 0
+
+The short pieces off the trunk's layer are the drop to ``htree_own``, two rows below the root, and the pin access of the buffers. Global route read setup +0.21 ns and hold +0.10 ns after repair. h4 was not taken through the ECO, extraction or sign-off, so its taps, IR drop and DRC are not measured; the soft blockages over the channels were in its floorplan as well.
