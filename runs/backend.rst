@@ -727,3 +727,35 @@ Run h4 is a trial of these changes: the top from its floorplan to detailed routi
     misses 0
 
 The short pieces off the trunk's layer are the drop to ``htree_own``, two rows below the root, and the pin access of the buffers. Global route read setup +0.21 ns and hold +0.10 ns after repair. h4 was not taken through the ECO, extraction or sign-off, so its taps, IR drop and DRC are not measured; the soft blockages over the channels were in its floorplan as well.
+
+Partition ECO with the far-load step (b8)
+-----------------------------------------
+
+Run b8 repeats the ECO of b7 on b7's routed database (``7_route.odb``) with two changes in ``flow/common/eco.tcl``.
+
+The ECO of b7 read the extracted parasitics and gave the nets that repair changed no parasitics at all. Its log shows it:
+
+::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+Those nets were timed without wire, so the ECO read +0.1 ns where sign-off then read -0.004 ns. The ECO now sets placement estimates as the source before it reads the SPEF of each corner, so that the nets repair changes are estimated and the rest keep their extraction. The first setup repair then starts from -0.380 ns, as b7's did, but stops at -0.068 ns on ``ring_out_data[2]``, a port path whose nets the repair had touched; b7's repair reported no violation at that point.
+
+The second change buffers far loads of single-size gates (``flow/common/far_loads.tcl``). Every ``repair_timing`` of the ECO now keeps its output, collects the drivers that rebuffering failed on (RSZ-0075) and reports each with its slack at the end. After the first setup repair, every net of a setup path below the 0.1 ns margin whose driver has no larger size in the kit, or whose rebuffering failed, gets an ``sg13g2_buf_8`` at its driver when its loads lie more than 100 um away. The stage fails if a net that repair could not rebuffer still misses setup. In b8 the repair itself reached the ``o21ai_1`` path of b7 (from -0.250 ns to +0.030 ns in eight iterations), no rebuffering failed, and the far-load step found no net to buffer:
+
+::
+
+    far load: 0 nets buffered at their drivers
+    rebuffering failed on 0 nets, 0 of them below zero slack
+
+The step was tried once on b7's routed database alone, without the repair. There it buffered five nets, the ``o21ai_1`` among them. That session did not estimate the changed nets again, so the gain was not measured, and the step has not yet buffered a net in a whole run.
+
+The rest of the ECO was as in b7: 28 buffers for design repair, 188 hold buffers, 1,671 nets touched and 1,439 wires removed, 59 diodes in two antenna rounds, and no router or antenna violation at 68% (1,207,991 um\ :sup:`2`). The flow's extraction of the final database reads setup +0.05 ns at slow and +0.82 ns at fast, and hold +0.06 ns at fast and +0.15 ns at slow.
+
+The first attempt at b8 routed to the end and then stopped on its last line:
+
+::
+
+    Error: eco.tcl, 128 invalid command name "lations"
+
+``eco.tcl`` had been edited while the stage ran, and OpenROAD reads a script as it goes, so the stage read a shifted line. The stage was run again unchanged (1 hour 48 minutes on four threads beside other runs). Scripts that a running stage reads are no longer edited.

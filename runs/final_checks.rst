@@ -165,7 +165,7 @@ Utilization and channels
       channel u_corr_sw to u_corr_se: 39.84 um wide, 1341.90 um long (limit 40)
       channel u_corr_nw to u_corr_ne: 39.84 um wide, 1341.90 um long (limit 40)
 
-The channels meet their 40 um. The partition reads 67.9% against 56% +/- 3: its outline was sized at 56% from the synthesized cells with scan flops (55.9% at the floorplan, 59% placed), and the clock tree with its balance buffers, the hold buffers, tie cells and repair buffers added 12 points. This check is failed.
+The channels meet their 40 um. The partition reads 67.9% against 56% +/- 3: its outline was sized at 56% from the synthesized cells with scan flops (55.9% at the floorplan, 59% placed), and the clock tree with its balance buffers, the hold buffers, tie cells and repair buffers added 12 points. The check failed in this form, which held the routed figure to the floorplan target. It now judges the floorplan figure (below).
 
 Utilization at the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

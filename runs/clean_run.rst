@@ -1,0 +1,66 @@
+Clean run c1
+============
+
+Run c1 is ``make signoff`` from a fresh clone of commit 073fe52 with an empty build folder, at eight threads (``THREADS`` 8, the default from that commit), started at 21:41 on the machine's clock while other runs shared its 15 cores. The partition's sign-off run went on beside the top's build. Commit 073fe52 has the flow of b7 and h3 with the top floorplanned on the routed partition's views, and none of the later changes (far-load step, H-tree guides, output reset levels, hand-off target).
+
+Stage times
+-----------
+
+Each time runs from the stage's input stamp to its database, so stages that ran side by side overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Minutes
+   * - ``asi_corr``
+     - synthesis, floorplan, power grid, placement
+     - 4
+   * - ``asi_corr``
+     - clock tree
+     - 4.9
+   * - ``asi_corr``
+     - global and detailed routing
+     - 89.9
+   * - ``asi_corr``
+     - extraction for the ECO, both corners
+     - 3.4
+   * - ``asi_corr``
+     - ECO
+     - 56.8
+   * - ``asi_corr``
+     - final, GDS, views (side by side)
+     - 7.9
+   * - ``asi_corr``
+     - ``signoff run`` (00:28 to 01:24)
+     - 56, of which DRC 3,332 s beside the other checks
+   * - ``asi_top``
+     - floorplan, power grid, placement
+     - 6
+   * - ``asi_top``
+     - H-tree and clock tree
+     - 3.4
+   * - ``asi_top``
+     - global and detailed routing
+     - 42.2
+   * - ``asi_top``
+     - extraction for the ECO, ECO
+     - 22.0
+   * - ``asi_top``
+     - final, GDS, views
+     - 7.7
+
+Partition
+---------
+
+The partition's databases came out as b7's: the same 41,312 cells, and the ECO met the same rebuffering failure on the ``o21ai_1`` (``RSZ-0075`` on ``_19398_/Y``). Its sign-off run says OPEN on slack alone, with the same figure as b7:
+
+::
+
+    OPEN  slack        41 of 42 items passed, 236 s
+    PASS  drc          3 of 3 items passed, 3332 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF OPEN asi_corr (not signed off): 29 passed; open: slack; not applicable: frozen, rebuilt, levels, faults
+
+Setup at slow is -0.004146 ns, hold +0.047 ns at fast, skew 0.444 ns, IR drop 0.072%, die 1,799,649 um\ :sup:`2` against the outline goal of 1,800,000 um\ :sup:`2`, utilization 67.9%, power 49.3 mW.
