@@ -1,7 +1,7 @@
-Clean run c1
+Clean run k1
 ============
 
-Run c1 is ``make signoff`` from a fresh clone of commit 073fe52 with an empty build folder, at eight threads (``THREADS`` 8, the default from that commit), started at 21:41 on the machine's clock while other runs shared its 15 cores. The partition's sign-off run went on beside the top's build. Commit 073fe52 has the flow of b7 and h3 with the top floorplanned on the routed partition's views, and none of the later changes (far-load step, H-tree guides, output reset levels, hand-off target).
+Run k1 is ``make signoff`` from a fresh clone of commit 073fe52 with an empty build folder, at eight threads (``THREADS`` 8, the default from that commit), started at 21:41 on the machine's clock while other runs shared its 15 cores. The partition's sign-off run went on beside the top's build. Commit 073fe52 has the flow of b7 and h3 with the top floorplanned on the routed partition's views, and none of the later changes (far-load step, H-tree guides, output reset levels, hand-off target).
 
 Stage times
 -----------
