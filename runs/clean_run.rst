@@ -64,3 +64,20 @@ The partition's databases came out as b7's: the same 41,312 cells, and the ECO m
     SIGNOFF OPEN asi_corr (not signed off): 29 passed; open: slack; not applicable: frozen, rebuilt, levels, faults
 
 Setup at slow is -0.004146 ns, hold +0.047 ns at fast, skew 0.444 ns, IR drop 0.072%, die 1,799,649 um\ :sup:`2` against the outline goal of 1,800,000 um\ :sup:`2`, utilization 67.9%, power 49.3 mW.
+
+Top
+---
+
+The top was floorplanned on the routed partition's views (the change of commit 73815ea, first run here). Its sign-off run says FAIL:
+
+::
+
+    FAIL  macros       19 of 20 items passed, 243 s
+            fail pending/*: nothing fails under the pending row asi_top:macros: remove the row
+    PASS  drc          3 of 3 items passed, 2968 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    FAIL  record       15 of 16 items passed, 0 s
+            fail excepted_endpoints: 1600, recorded as 1598 (within 0.02)
+    SIGNOFF FAIL asi_top (not signed off): 28 passed; failed: macros, record; open: levels; not applicable: frozen, rebuilt, faults
+
+Both failures are of the records, not of the design. Every macros item passes on the routed partition's views, so the pending row for the placement-stage abstract had nothing left under it and has been removed. The recorded excepted endpoints in ``runs/signoff.csv`` were those of h3 (1,598), and ``signoff run --only exceptions --record`` on k1's top renewed them (1,600). Levels stays open while the partition is open. Setup at slow is +0.154 ns and hold at fast +0.047 ns with the partition views, power 224.0 mW (an estimate), IR drop 0.18%, die 9,400,150 um\ :sup:`2` against the outline goal of 9,401,000 um\ :sup:`2`, and DRC and LVS are clean. The H-tree of k1 is that of h3, feed and stubs on Metal4.

@@ -3,6 +3,18 @@ Sign-off runs
 
 Both levels were run whole through ``signoff run signoff/NAME.toml --record`` on the final databases and GDS of runs b7 and h3, built from commit 5352811, and before them on those of runs b6 and h2, built from commit 0672398. ``runs/signoff.csv`` is the command's own record of each run's figures.
 
+Clean run k1 and partition b8
+-----------------------------
+
+The clean run k1 (``runs/clean_run.rst``) gave SIGNOFF OPEN for the partition, on slack alone at b7's figure, and SIGNOFF FAIL for the top, on the records only (a pending row with nothing left under it, and an excepted-endpoint count of 1,600 against the recorded 1,598), with levels open. The first whole run on b8's layout ended its slack check with every timing item met and one failed item, the pending row of the old miss:
+
+::
+
+    FAIL  slack        42 of 43 items passed, 1429 s
+            fail pending/*: nothing fails under the pending row asi_corr:slack: remove the row
+
+That run was stopped there, the row removed, and the partition run again whole (below, when it has finished).
+
 Partition (b7)
 --------------
 

@@ -8,12 +8,12 @@ The picture is the routed partition (run b8), south-west frame: code SRAM 0 alon
 
 ## Targets and results
 
-The figures come from the runs named in `runs/README.rst`. The partition of the clean run k1 (`make signoff` from a fresh clone of commit 073fe52) came out with the same figures as b7, and b8 is its ECO repeated with the flow of commit f9d2c22. The top figures are those of h3 (commit 5352811) and of k1's top, built on the routed partition's views. Sign-off figures are those of the `signoff` command. Flat timing, clock arrivals, hold share and utilization come from the project's own scripts (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
+The figures come from the runs named in `runs/README.rst`. The partition of the clean run k1 (`make signoff` from a fresh clone of commit 073fe52) came out with the same figures as b7, and b8 is its ECO repeated with the flow of commit f9d2c22. The top figures are those of k1's top, built on the routed partition's views, and of h3 (commit 5352811) where k1's own checks had not finished. Sign-off figures are those of the `signoff` command. Flat timing, clock arrivals, hold share and utilization come from the project's own scripts (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition met in sign-off (SLACK_B8); top +0.216 ns with the partition views | b8, h3 |
-| hold at slow and fast, 50 ps | met | partition +0.047 ns, top +0.065 ns (fast); flat +0.153 ns (slow), +0.057 ns (fast) | k1, h3, b7 |
+| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition: every slack item met in sign-off (b8, first whole run), +0.05 ns in the flow's extraction; top +0.154 ns with the partition views | b8, k1 |
+| hold at slow and fast, 50 ps | met | partition +0.047 ns, top +0.047 ns (fast); flat +0.153 ns (slow), +0.057 ns (fast) | k1, h3, b7 |
 | every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +0.217 ns (slow), worst hold +0.227 ns (fast) | b7, h3 |
 | whole design, flat, slow | met | -0.004 ns on four endpoints (b7's partition path in each copy); not yet run on b8 | b7, h3 |
 | sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | k1, h3 |
@@ -30,14 +30,14 @@ The figures come from the runs named in `runs/README.rst`. The partition of the 
 | static IR drop | 1.0% top, 2.0% partition | partition 0.072% (0.86 mV); top passed in sign-off, fed at its TopMetal2 strap ends (an estimate) | k1, h3 |
 | hold buffers | under 10% of cell area | partition 4.86%, top 4.15% | b7, h3 |
 | DRC, LVS | clean, no waiver | clean at both levels | k1, h3 |
-| testbench at RTL and gate level, resets from a random start | passes | every run passes at both levels | sign-off runs of k1 and b8 |
+| testbench at RTL and gate level, resets from a random start | passes | every run passes at both levels (k1); with the reset checks judged from the assertion, 28 random-start RTL runs and the partition's 16 gate runs pass | k1, commit e9c075a |
 | mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | runs m5, m6 |
 | coverage | 90% of lines and branches | partition 100% and 98.3%, top 99.6% and 98.9% | bench runs at commit 6ac7994 |
 | sign-off | SIGNOFF PASS at both levels | not reached: see below | |
 
 ## Closed and open
 
-Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the partition's clock tree with its scripted repairs and the top's H-tree and balanced own tree, global and detailed routing of both levels, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views. The clean run k1 rebuilt both levels from a fresh clone in one `make signoff`. The partition's sign-off run of k1 passes every check but slack, and b8's ECO closes that slack: its sign-off run passes the slack check (SIGNOFF_B8). The top's macros item passes on the routed partition's views (k1). Tap arrivals, flat skew and insertion, flat timing on every hop, hold share, utilization at the floorplan, scan shift through every chain and the four-state reset simulation pass.
+Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the partition's clock tree with its scripted repairs and the top's H-tree and balanced own tree, global and detailed routing of both levels, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views. The clean run k1 rebuilt both levels from a fresh clone in one `make signoff`. The partition's sign-off run of k1 passes every check but slack, and b8's ECO closes that slack: its first whole sign-off run met every slack item and failed only on the pending row of the old miss, and its second whole run was still running when this was written. The top's macros item passes on the routed partition's views (k1). Tap arrivals, flat skew and insertion, flat timing on every hop, hold share, utilization at the floorplan, scan shift through every chain and the four-state reset simulation pass.
 
 Since RTL freeze the top's RTL changed once: `peak_tvalid`, `ring_out_valid` and `sample_tready` now follow their domain's reset level as well as their registers. From a random start the bench saw `peak_tvalid` high at 0.101 ns during a core reset, because a synchronized reset that starts low never fires the registers' asynchronous clears in simulation (`runs/mutants.rst`). The partition's RTL is unchanged.
 
