@@ -81,3 +81,30 @@ The top was floorplanned on the routed partition's views (the change of commit 7
     SIGNOFF FAIL asi_top (not signed off): 28 passed; failed: macros, record; open: levels; not applicable: frozen, rebuilt, faults
 
 Both failures are of the records, not of the design. Every macros item passes on the routed partition's views, so the pending row for the placement-stage abstract had nothing left under it and has been removed. The recorded excepted endpoints in ``runs/signoff.csv`` were those of h3 (1,598), and ``signoff run --only exceptions --record`` on k1's top renewed them (1,600). Levels stays open while the partition is open. Setup at slow is +0.154 ns and hold at fast +0.047 ns with the partition views, power 224.0 mW (an estimate), IR drop 0.18%, die 9,400,150 um\ :sup:`2` against the outline goal of 9,401,000 um\ :sup:`2`, and DRC and LVS are clean. The H-tree of k1 is that of h3, feed and stubs on Metal4.
+
+Own checks
+----------
+
+``make -k own-checks`` at commit 073fe52, on the sign-off netlists and parasitics of both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, slow
+     - fails, whole design setup -0.004 ns (the partition path of b7 in each copy)
+   * - flat timing, fast
+     - passes
+   * - clock report, slow
+     - passes: skew 0.449 ns over 37,941 registers, insertion 4.026 ns, taps within 3 ps
+   * - clock report, fast
+     - passes: skew 0.205 ns, insertion 1.737 ns
+   * - hold share
+     - passes: partition 4.86%, top 3.96%
+   * - floorplan final
+     - fails in commit 073fe52's form, which held the routed 67.9% to the floorplan target (the later form passes at 55.9%)
+   * - four-state reset
+     - passes, 47,088 cycles
+   * - scan shift
+     - still running when this record was written

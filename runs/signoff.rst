@@ -13,7 +13,13 @@ The clean run k1 (``runs/clean_run.rst``) gave SIGNOFF OPEN for the partition, o
     FAIL  slack        42 of 43 items passed, 1429 s
             fail pending/*: nothing fails under the pending row asi_corr:slack: remove the row
 
-That run was stopped there, the row removed, and the partition run again whole (below, when it has finished).
+That run was stopped there, the row removed, and the partition run again whole. The second run passed every check that had finished when this record was written, slack among them:
+
+::
+
+    PASS  slack        42 of 42 items passed, 1221 s
+
+Its reports give setup +0.0539 ns at slow and +0.5705 ns at typical, and hold +0.0468 ns at fast and +0.1505 ns at slow. DRC and the verdict were still outstanding.
 
 Partition (b7)
 --------------

@@ -12,7 +12,7 @@ The figures come from the runs named in `runs/README.rst`. The partition of the 
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition: every slack item met in sign-off (b8, first whole run), +0.05 ns in the flow's extraction; top +0.154 ns with the partition views | b8, k1 |
+| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition +0.054 ns in sign-off (b8's second whole run, slack 42 of 42 items); top +0.154 ns with the partition views | b8, k1 |
 | hold at slow and fast, 50 ps | met | partition +0.047 ns, top +0.047 ns (fast); flat +0.153 ns (slow), +0.057 ns (fast) | k1, h3, b7 |
 | every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +0.217 ns (slow), worst hold +0.227 ns (fast) | b7, h3 |
 | whole design, flat, slow | met | -0.004 ns on four endpoints (b7's partition path in each copy); not yet run on b8 | b7, h3 |
@@ -37,7 +37,7 @@ The figures come from the runs named in `runs/README.rst`. The partition of the 
 
 ## Closed and open
 
-Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the partition's clock tree with its scripted repairs and the top's H-tree and balanced own tree, global and detailed routing of both levels, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views. The clean run k1 rebuilt both levels from a fresh clone in one `make signoff`. The partition's sign-off run of k1 passes every check but slack, and b8's ECO closes that slack: its first whole sign-off run met every slack item and failed only on the pending row of the old miss, and its second whole run was still running when this was written. The top's macros item passes on the routed partition's views (k1). Tap arrivals, flat skew and insertion, flat timing on every hop, hold share, utilization at the floorplan, scan shift through every chain and the four-state reset simulation pass.
+Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the partition's clock tree with its scripted repairs and the top's H-tree and balanced own tree, global and detailed routing of both levels, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views. The clean run k1 rebuilt both levels from a fresh clone in one `make signoff`. The partition's sign-off run of k1 passes every check but slack, and b8's ECO closes that slack: its second whole sign-off run passes slack (42 of 42 items, setup +0.054 ns at slow, hold +0.047 ns at fast); that run had not reached its verdict (DRC) when this was written. The top's macros item passes on the routed partition's views (k1). Tap arrivals, flat skew and insertion, flat timing on every hop, hold share, utilization at the floorplan, scan shift through every chain and the four-state reset simulation pass.
 
 Since RTL freeze the top's RTL changed once: `peak_tvalid`, `ring_out_valid` and `sample_tready` now follow their domain's reset level as well as their registers. From a random start the bench saw `peak_tvalid` high at 0.101 ns during a core reset, because a synchronized reset that starts low never fires the registers' asynchronous clears in simulation (`runs/mutants.rst`). The partition's RTL is unchanged.
 
