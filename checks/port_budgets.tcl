@@ -196,6 +196,12 @@ set tied {u_corr_sw res_in_*}
 set unread_expected {}
 foreach bit {40 41 42 43 44 45 46 47 58 59 60 61 62} { lappend unread_expected "hyp_data\[$bit\]" }
 
+# In functional mode scan_en is held at 0, so the chains carry nothing and the partition's scan budgets
+# there are token figures that only keep the ports timed. Those rows are measured and printed, and the
+# scan budgets are judged in shift mode, where the chains carry data.
+set mode [expr {[string match *shift* [file tail $budget_sdc]] ? "shift" : "func"}]
+set unjudged [expr {$mode eq "func" ? {scan_in scan_out} : {}}]
+
 set rows {}
 set misses {}
 set faults {}
@@ -258,8 +264,10 @@ foreach {group patterns direction} $groups {
         }
         set margin [expr {$side eq "max" ? $budget - $worst : $worst - $budget}]
         set verdict [expr {$margin < -1e-9 ? "MISSED" : "met"}]
+        if {$group in $unjudged} { set verdict "not judged ($verdict)" }
         lappend row $worst_copy [format %.3f $margin] $verdict
         lappend rows $row
+        if {$group in $unjudged} continue
         foreach partition $partitions value [lrange $row 4 7] {
             if {![string is double -strict $value]} continue
             set copy_margin [expr {$side eq "max" ? $budget - $value : $value - $budget}]
@@ -271,7 +279,6 @@ foreach {group patterns direction} $groups {
     }
 }
 
-set mode [expr {[string match *shift* [file tail $budget_sdc]] ? "shift" : "func"}]
 set lines {}
 lappend lines "Partition port budgets against flat timing, corner $corner, $budget_sdc"
 lappend lines "cells $cell_corner, SRAMs $sram_corner, [dict get $corners $corner rc] RC, 5% OCV, CRPR, $sdc"
@@ -290,6 +297,7 @@ lappend lines [format "%-11s %-6s %-4s %8s %10s %10s %10s %10s  %-10s %8s  %s" g
 foreach row $rows { lappend lines [format "%-11s %-6s %-4s %8s %10s %10s %10s %10s  %-10s %8s  %s" {*}$row] }
 lappend lines ""
 foreach note [lsort -unique $notes] { lappend lines "note: $note" }
+if {[llength $unjudged]} { lappend lines "note: [join $unjudged { and }] are not judged in $mode mode, where scan_en is held at 0 and the chains carry nothing; shift mode judges them" }
 if {[llength $unread]} {
     set names [lsort -dictionary -unique [lmap pin $unread { lindex [split $pin /] end }]]
     lappend lines "note: [llength $unread] input pins reach no cell, as expected, [llength $names] on each copy: [join $names {, }]"
