@@ -132,3 +132,19 @@ runs/asi_top_placed.png: $(TOP)/5_place_detail.odb flow/common/picture.py
 
 .PHONY: pictures
 pictures: runs/asi_corr_placed.png runs/asi_top_placed.png
+
+# Plan picture of the assembled top: partition copies, SRAMs, cell density and the routed H-tree.
+# The databases are not prerequisites, so that a missing one stops the picture instead of starting
+# the back end.
+TOP_DB ?= $(TOP)/8_final.odb
+TOP_PLAN ?= $(TOP)/reports/plan.txt
+TOP_PLAN_PNG ?= runs/asi_top_plan.png
+
+.PHONY: top-picture
+top-picture:
+	@mkdir -p $(dir $(TOP_PLAN)) $(dir $(TOP_PLAN_PNG))
+	@rm -f $(TOP_PLAN)
+	@TOP_DB=$(TOP_DB) CORR_DB=$(CORR)/8_final.odb PLAN=$(TOP_PLAN) $(OPENROAD) -threads 1 flow/common/picture_plan.tcl \
+	    > $(basename $(TOP_PLAN)).log 2>&1 || { tail -5 $(basename $(TOP_PLAN)).log; exit 1; }
+	@tail -1 $(basename $(TOP_PLAN)).log
+	klayout -zz -rd plan=$(TOP_PLAN) -rd png=$(TOP_PLAN_PNG) -r flow/common/picture_plan.py

@@ -265,3 +265,5 @@ Records
 * ``backend.rst``: the clock tree, routing, ECO, fill, GDS and views of the partition (b1 to b7) and the top's H-tree, clock tree, routing and ECO (h1 to h3).
 * ``mutants.rst``: the mutant runs and why each survivor is left.
 * ``final_checks.rst``: the project's own checks on the routed design of b6 and h2 (flat timing, clock arrivals and taps, utilization and channels, hold share, scan shift).
+
+``asi_top_plan.png`` is drawn by ``make top-picture`` (``flow/common/picture_plan.tcl`` and ``flow/common/picture_plan.py``) from the routed database of run h4 and the final partition database of b8.
