@@ -2,9 +2,9 @@
 
 Trestle-ASI is the adjacent-satellite interference identifier of the carrier-monitor ASIC, taken from RTL to GDS in IHP SG13G2 at 140 MHz. It correlates a snapshot of the composite against Doppler-compensated replicas of 32 carrier-ID spreading codes and reports the 16 peaks whose Doppler drift best matches a candidate satellite's ephemeris prediction. The top level `asi_top` holds the snapshot buffer, the hypothesis scheduler, the sorter and the register ring, around four mirrored copies of the hardened correlator partition `asi_corr`.
 
-![Routed correlator partition](runs/asi_corr_routed.png)
+![Assembled top, plan view](runs/asi_top_plan.png)
 
-The picture is the routed partition (run b8), south-west frame: code SRAM 0 along the south edge, code SRAM 1 along the west edge, the non-coherent store along the channel edge, lanes in between. `runs/asi_top_routed.png` shows the assembled top of run h3.
+The picture is the assembled top of run h4, drawn by `make top-picture` from its routed database: the four partition copies with their SRAMs, the top's six SRAMs, the top's cells in the spine between the copies, and the H-tree (feed and stubs on TopMetal1, trunk on Metal5) with its four taps at the copies' clock pins. `runs/asi_corr_routed.png` shows the routed partition (run b8) and `runs/asi_top_routed.png` the top's GDS (run h3).
 
 ## Targets and results
 
