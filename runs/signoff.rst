@@ -19,7 +19,19 @@ That run was stopped there, the row removed, and the partition run again whole. 
 
     PASS  slack        42 of 42 items passed, 1221 s
 
-Its reports give setup +0.0539 ns at slow and +0.5705 ns at typical, and hold +0.0468 ns at fast and +0.1505 ns at slow. DRC and the verdict were still outstanding.
+Its reports give setup +0.0539 ns at slow and +0.5705 ns at typical, and hold +0.0468 ns at fast and +0.1505 ns at slow. That run was ended by the end of its session before DRC.
+
+A third whole run on the same layout (``signoff run signoff/asi_corr.toml`` from a working tree at commit 01362f7, 49 minutes, 2,944 s of it in DRC) gave the partition's first pass:
+
+::
+
+    PASS  slack        42 of 42 items passed, 242 s
+    PASS  drc          3 of 3 items passed, 2944 s
+    PASS  record       15 of 15 items passed, 0 s
+    figures: ... cell_area_um2=9.7114e+05 wire_length_um=2.7878e+06 power_mw=49.347 period_ns=7.142 setup_slack_ns=0.053851 hold_slack_ns=0.046775 ...
+    SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+b8 is an ECO run on b7's routed database, not a clean build, so the clean run that follows it must repeat this verdict.
 
 Partition (b7)
 --------------
