@@ -87,7 +87,8 @@
       "+test=reset_min",
       "+test=tables",
       "+test=longdwell",
-      "+test=allrows"
+      "+test=allrows",
+      "+test=sweep_ring"
     ]
   },
   "spec": "doc/interface.rst",

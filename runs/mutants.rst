@@ -81,7 +81,7 @@ Both passed, m5 in 21 minutes and m6 in 24 minutes. At the top one mutant of the
 Survivors
 ---------
 
-Seven mutants survived m4 and the partition's last whole sign-off run. One is now caught, five change no output under any input at the ports of ``asi_top``, and one can change an output but only through a coincidence that the host cannot steer.
+Seven mutants survived m4 and the partition's last whole sign-off run. Two are now caught, one by ``ring_fill`` in m5 and one by ``sweep_ring``, a run added after m5 that has so far been judged only against a patched copy of the RTL. The other five change no output under any input at the ports of ``asi_top``.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +94,7 @@ Seven mutants survived m4 and the partition's last whole sign-off run. One is no
      - caught by ``ring_fill`` in m5
    * - ``u_sweep.hyp_flight[1]`` stuck at 1 in the load of ``held_doppler``
      - top, control
-     - survives: no directed run, see below
+     - caught by ``sweep_ring`` with a patched copy of ``asi_sweep.sv``, not yet in a mutant run
    * - ``u_corr_sw.end_last`` stuck at 1
      - top, general
      - no effect at the ports, proof below
@@ -121,15 +121,69 @@ Run ``ring_fill`` runs ``core_clk`` at 100 ns, outside the specified 7.142 ns, s
 Sweep prediction load
 ~~~~~~~~~~~~~~~~~~~~~
 
-With the mutant, ``held_doppler``, ``held_drift`` and ``held_satellite`` follow the hypothesis table's output in every cycle instead of loading it two cycles after the sweep's read. The sweep normally reads the prediction one cycle after that load, so nothing changes unless two things meet: the dispatch (or the ring) reads the table in the cycle after the sweep's read, and a ring access to the prediction table takes the prediction port in the cycle the sweep wants it, which delays the sweep by one cycle. The sweep then computes the row's mismatch from the other row's Doppler, drift and satellite and writes it to the row.
+With the mutant, ``held_doppler``, ``held_drift`` and ``held_satellite`` follow the hypothesis table's output in every cycle instead of loading it two cycles after the sweep's read. The sweep normally asks for the prediction one cycle after that load, so nothing changes unless two things meet. The dispatch must read the table in the cycle after the sweep's read, and a ring access to the prediction table must take the prediction port in the cycle the sweep asks for it, which delays the sweep by one cycle. The ring cannot do both, because the top node makes one table access per ten-byte packet. The sweep then computes the row's mismatch from the dispatched row's Doppler, drift and satellite and writes it to the row, where it stays until the sweep passes the row again about 1,200 cycles later.
 
-No directed run was written, for three reasons:
+A temporary probe (not kept in the repository) counted 36 dispatch starts in ``workload``, 13 with a sweep read in the cycle before, and 38 sweep predictions delayed by the ring, with no case where all three met. The probe also showed that the first dispatch after CONTROL.run is set starts in the cycle after the sweep reads row 1 (in ``workload`` and in every trial of ``sweep_ring`` that it watched). That dispatch starts two cycles after the sweep writes row 255, the sweep reads row 1 in the cycle between, and the dispatch reads row 0 first. Only the ring access is then left to place, and the host can place it on a chosen core cycle, because it knows the edges of both clocks.
 
-* The ring reaches the prediction table in a core cycle that the host can set only to within one or two cycles, because packets cross from ``ring_clk`` into ``core_clk``, and the sweep's read cycle is not visible at the ports. A temporary probe in ``workload`` counted 36 dispatch starts, 13 with a sweep read in the cycle before, and 38 prediction reads delayed by the ring, with no case where all three met.
-* The wrong mismatch lasts until the sweep reaches the row again, 1,150 to 1,250 core cycles later (same probe). In back-to-back passes the next dispatch comes 2,048 cycles after the last, so the wrong value never reaches a lane. Only the first pass of a table that starts from idle is followed by a dispatch within that time (576 cycles later), and then only the 48 rows of pass 1 can show it.
-* A ring read of the row would show it, but the host cannot know which row the sweep was reading.
+Run ``sweep_ring`` loads 256 random hypothesis rows on 16 satellites and runs three trials. Each trial pulses the core reset, which restarts the sweep at row 0 and keeps the tables' contents, streams a snapshot into half 0 and writes CONTROL.run 400 cycles into sweep 3, counting the sweeps from 0 at the reset. Sweep 4 is then the whole sweep that the dispatch waits for, and the dispatch starts as sweep 5 begins. With nothing else on the tables the cycle counts below are fixed.
 
-A run that holds ``peak_tready`` low to place the start of a dispatch on a chosen core cycle would remove part of the first obstacle. It has not been tried.
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Core cycles
+     - Seen by the probe
+   * - cycle in which ``core_rst_n`` rises to the sweep's first read of row 0
+     - 2
+     - every trial of seeds 1 to 3
+   * - one sweep with nothing else on the tables
+     - 1,152
+     - every sweep after a core reset in ``sweep_ring`` (seeds 1 to 3), and before the first table write in ``workload``
+   * - sweep's read of row 0 to its request for row 1's prediction
+     - 7
+     - every sweep after a core reset in ``sweep_ring`` (seeds 1 to 3), 8 where the ring delayed it
+   * - core cycle in which the ring input takes a packet's tenth byte to the top node's table access
+     - 32
+     - 1,076 of 1,076 table accesses in ``tables``
+
+The host releases the core reset on a core cycle for which a ``ring_clk`` edge lies inside the cycle 32 cycles before row 1's prediction, at least 0.5 ns from either ``core_clk`` edge, and sends a read of the prediction table whose tenth byte the ring input takes on that edge. The bench checks that the packet's last byte left on the planned edge and fails if the snapshot is not in before the planned run write. After the dispatch it reads hypothesis rows 0 to 3 by ring and compares each with its written bits and the specification's mismatch, and it reads STATUS (``16'h3000``, the table running). Rows 0 and 1 have satellites of their own with mismatches 0 and 256, so row 1 computed from row 0 reads 0. Trial 0 places the read on row 1's prediction, and trials 1 and 2 place it one cycle earlier and one cycle later, so that a one-cycle change in these counts still meets the sweep. The counts are the design's and not the specification's. If they change, the run still checks every read, but it may no longer reach the state. The run keeps to the stated clock periods, resets of at least 320 ns and whole packets after the quiet time, so it is listed in ``design.json`` with the design's own runs.
+
+The bench was built by hand with Verilator 5.046 as signoff builds it (``--binary --timing``, ``--x-initial unique``, the kit's SRAM models and a latch model of the clock-gate cell), once from the RTL and once with ``rtl/asi_sweep.sv`` replaced by a copy whose line 88 reads ``if (1'b1) begin``, and each run was started from the repository root as signoff starts it:
+
+.. code-block:: text
+
+   build/hypflight/design/obj/bench +verilator+seed+1 +test=sweep_ring +period_ns=7.142
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ``sweep_ring``
+     - The ten other runs
+   * - RTL
+     - passes, 203 us simulated
+     - pass
+   * - RTL with the mutant
+     - fails at 113.205 us in trial 0
+     - pass
+
+The mutant's failure line:
+
+.. code-block:: text
+
+   BENCH FAIL sweep_ring trial 0: hypothesis row 1 0000016e5e591a88 expected 0100016e5e591a88 (mismatch 0, expected 256) (at 113204.933 ns)
+
+The ten other runs are those of ``design.json`` and ``ring_fill``. With ``+seed=1`` to ``+seed=24``, which move the clocks' phases and the table contents, the RTL passed every time and the mutant failed in trial 0 every time. The same held from an all-ones start (seed 1) and from random starts (``+verilator+rand+reset+2``, seeds 1 to 6 on the RTL, 2 and 3 on the mutant). On the RTL the probe saw the ring access two cycles after the dispatch start in trial 0 and one and three cycles after it in trials 1 and 2 (seeds 1 to 3), with the sweep's read of row 1 in the cycle before every dispatch start. The placement checks were seen to fail in scratch copies of the bench, one with a 40% gap in the ring bytes (``placed read has 4 bytes left one edge early``) and one with a 50% gap in the sample stream (``snapshot in at cycle 5739, after the planned run write``).
+
+The bench then passed in ``signoff run signoff/asi_top.toml --only bench --out build/hypflight/bench -j 2``:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 99 s
+           note: the runs took 68 s in all; over 40 s makes gatesim and mutants slow
+   SIGNOFF PARTIAL asi_top (not signed off): 1 passed; not run: lock, design, coverage, mutants, ...
+
+No mutant run (``--only mutants``) and no gate simulation has been made with ``sweep_ring``, so the counts of m5 stand until the next mutant run. The partition's configuration (``designs/asi_corr.json``) does not list the run.
 
 Segment flags
 ~~~~~~~~~~~~~

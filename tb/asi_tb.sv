@@ -124,10 +124,21 @@ module asi_tb;
   int lanes;
   int passes;
   longint core_cycle;
+  longint core_edge_ps;
+  longint ring_edge_ps;
 
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
+    core_edge_ps = now_ps();
   end
+
+  always @(posedge ring_clk) begin
+    ring_edge_ps = now_ps();
+  end
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
 
   initial begin
     core_clk = 1'b0;
@@ -137,6 +148,8 @@ module asi_tb;
     sample_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     core_cycle = 0;
+    core_edge_ps = 0;
+    ring_edge_ps = 0;
     core_period = 7.142;
     seed = 1;
     watchdog_us = 2000;
@@ -224,6 +237,7 @@ module asi_tb;
       "tables": run_tables();
       "allrows": run_allrows();
       "ring_fill": run_ring_fill();
+      "sweep_ring": run_sweep_ring();
       default: fail($sformatf("unknown run %s", test));
     endcase
     if (u_ring.busy()) begin
@@ -1029,6 +1043,151 @@ module asi_tb;
     u_ring.drain();
     if (u_ring.bytes_received != 10 * u_ring.packets_sent) begin
       fail($sformatf("ring_fill: %0d bytes back for %0d packets", u_ring.bytes_received, u_ring.packets_sent));
+    end
+  endtask
+
+  // The sweep reads a row and asks for its prediction three cycles later, and a ring access to the
+  // prediction table in that cycle delays it by one. The first dispatch after run is set reads row 0
+  // in the cycle after the sweep reads row 1, so a ring read placed on the cycle of row 1's prediction
+  // checks that the sweep still computes row 1 from row 1. The counts are the design's own while
+  // nothing else uses the tables. The sweep first reads row 0 SWEEP_START cycles after the cycle in
+  // which core_rst_n rises, again every SWEEP_CYCLES, and asks for row 1's prediction ROW1_PREDICTION
+  // cycles after that read. Run is written in sweep RUN_SWEEP, the next sweep is the whole one that
+  // the dispatch waits for, and the dispatch starts as the one after it begins. The top node reaches
+  // a table RING_TO_TABLE cycles after the core cycle in which the ring input takes a packet's last byte.
+  localparam int SWEEP_START = 2;
+  localparam int SWEEP_CYCLES = 1152;
+  localparam int ROW1_PREDICTION = 7;
+  localparam int RING_TO_TABLE = 32;
+  localparam int RUN_SWEEP = 3;
+  localparam int RUN_OFFSET = 400;
+  localparam int CHECKED_ROWS = 4;
+  localparam longint EDGE_MARGIN_PS = 500;
+
+  function automatic longint core_period_ps();
+    return 2 * longint'(core_period * 500.0);
+  endfunction
+
+  function automatic longint ring_period_ps();
+    return longint'(RING_PERIOD * 1000.0);
+  endfunction
+
+  // the ring_clk edge inside the given core cycle, clear of both of its core_clk edges, or -1
+  function automatic longint ring_edge_in(input longint cycle);
+    longint start;
+    longint take_ps;
+    start = core_edge_ps + (cycle - core_cycle) * core_period_ps();
+    take_ps = ring_edge_ps + (start + EDGE_MARGIN_PS - ring_edge_ps + ring_period_ps() - 1) / ring_period_ps() * ring_period_ps();
+    return take_ps <= start + core_period_ps() - EDGE_MARGIN_PS ? take_ps : -1;
+  endfunction
+
+  // a prediction read whose last byte the ring input takes at the given ring_clk edge
+  task automatic read_prediction_at(input longint take_ps, input logic [7:0] satellite, input string where);
+    if (u_ring.busy() || now_ps() > take_ps - 11 * ring_period_ps()) begin
+      fail($sformatf("%s: ring not free before the placed read", where));
+    end
+    #(real'(take_ps - 10 * ring_period_ps() - ring_period_ps() / 2 - now_ps()) / 1000.0);
+    u_ring.read_check(NODE_TOP, TARGET_PREDICTION, satellite, {32'h0, pred_rows[satellite]}, '1);
+    #(real'(9 * ring_period_ps()) / 1000.0);
+    if (u_ring.bytes_pending() != 1) begin
+      fail($sformatf("%s: placed read has %0d bytes left one edge early", where, u_ring.bytes_pending()));
+    end
+    #(real'(ring_period_ps()) / 1000.0);
+    if (u_ring.bytes_pending() != 0) begin
+      fail($sformatf("%s: placed read not sent in time", where));
+    end
+  endtask
+
+  task automatic sweep_ring_trial(input int trial, input int offset);
+    string       where;
+    longint      start;
+    longint      target;
+    longint      take_ps;
+    longint      lasts;
+    int          ids[CHECKED_ROWS];
+    logic [63:0] value;
+    logic [63:0] expected;
+    where = $sformatf("sweep_ring trial %0d", trial);
+
+    // core reset, released where the ring can reach the target cycle
+    u_ring.drain();
+    core_rst_n = 1'b0;
+    #(RESET_MIN);
+    do begin
+      @(posedge core_clk);
+      #(core_period / 2.0);
+      start = core_cycle + SWEEP_START;
+      target = start + (RUN_SWEEP + 2) * SWEEP_CYCLES + ROW1_PREDICTION + offset;
+      take_ps = ring_edge_in(target - RING_TO_TABLE);
+    end while (take_ps < 0);
+    core_rst_n = 1'b1;
+
+    // a snapshot in half 0, then run in the middle of a sweep
+    lasts = u_sample.lasts_accepted;
+    for (int w = 0; w < SNAPSHOT_WORDS; w++) begin
+      u_sample.push($urandom(), w == SNAPSHOT_WORDS - 1);
+    end
+    wait (u_sample.lasts_accepted > lasts);
+    wait_sample(2);
+    wait_core(12);
+    check_status(16'h2000, {where, ": half 0 before run"});
+    if (core_cycle > start + RUN_SWEEP * SWEEP_CYCLES + RUN_OFFSET) begin
+      fail($sformatf("%s: snapshot in at cycle %0d, after the planned run write", where, core_cycle - start));
+    end
+    wait_core(int'(start + RUN_SWEEP * SWEEP_CYCLES + RUN_OFFSET - core_cycle));
+    u_ring.write(NODE_TOP, TARGET_REGISTERS, REG_CONTROL, 64'd1);
+    u_ring.drain();
+
+    // the prediction port on the cycle of row 1's prediction, then the first rows long before the
+    // sweep passes them again
+    read_prediction_at(take_ps, 8'd2, where);
+    wait_core(int'(target + 40 - core_cycle));
+    for (int row = 0; row < CHECKED_ROWS; row++) begin
+      u_ring.read_request(NODE_TOP, TARGET_HYPOTHESIS, 8'(row), ids[row]);
+    end
+    for (int row = 0; row < CHECKED_ROWS; row++) begin
+      u_ring.read_answer(ids[row], value);
+      expected = hypothesis_readback(row);
+      if (value != expected) begin
+        fail($sformatf("%s: hypothesis row %0d %016h expected %016h (mismatch %0d, expected %0d)", where,
+                       row, value, expected, value[57:48], expected[57:48]));
+      end
+    end
+    check_status(16'h3000, {where, ": table running"});
+  endtask
+
+  function automatic logic [63:0] hypothesis_readback(input int row);
+    return {6'h0, 10'(mismatch(hyp_rows[row][47:0], pred_rows[hyp_rows[row][47:40]])), hyp_rows[row][47:0]};
+  endfunction
+
+  // Rows 0 and 1 have satellites of their own and mismatches 0 and 256, so row 1 computed from the
+  // dispatched row 0 reads back as 0. Trials 1 and 2 place the read a cycle early and a cycle late.
+  task automatic run_sweep_ring();
+    power_up();
+    u_ring.gap_percent = 0;
+    u_sample.gap_percent = 0;
+    read_size();
+    for (int row = 0; row < ROWS; row++) begin
+      hyp_rows[row] = random64();
+      hyp_rows[row][47:40] = 8'(2 + $urandom_range(13));
+    end
+    hyp_rows[0][47:40] = 8'd0;
+    hyp_rows[1][47:40] = 8'd1;
+    for (int satellite = 0; satellite < 16; satellite++) begin
+      pred_rows[satellite] = $urandom();
+    end
+    pred_rows[0] = {8'h0, hyp_rows[0][39:16]};
+    pred_rows[1] = {8'h0, hyp_rows[1][39:32] ^ 8'h40, hyp_rows[1][31:16]};
+    for (int row = 0; row < ROWS; row++) begin
+      u_ring.write(NODE_TOP, TARGET_HYPOTHESIS, 8'(row), hyp_rows[row]);
+    end
+    for (int satellite = 0; satellite < 16; satellite++) begin
+      u_ring.write(NODE_TOP, TARGET_PREDICTION, 8'(satellite), {32'h0, pred_rows[satellite]});
+    end
+    u_ring.drain();
+
+    for (int trial = 0; trial < 3; trial++) begin
+      sweep_ring_trial(trial, trial == 0 ? 0 : trial == 1 ? -1 : 1);
     end
   endtask
 
