@@ -84,7 +84,7 @@ The segments below are measured between buffer centres on the current floorplan 
      - Metal2 to Metal5
      - about 15
 
-The port, feed, trunk, stub and tap nets carry the non-default rule ``htree``, which doubles the width and spacing of every layer from Metal2 to TopMetal1 (0.40 um wide at 0.42 um spacing on Metal2 to Metal5, 3.28 um at 3.28 um on TopMetal1). The route stage of the top keeps non-leaf clock nets on Metal4 and above (``set_routing_layers -clock``). Held to Metal5 and TopMetal1 as a whole, they overflowed global route and the router dropped the rule from every clock net (run h2). Allowed Metal4, the global router put the feed and the stubs on Metal4 (run h3), because its 7.2 um cells over a strap gap hold three TopMetal1 tracks and the rule takes three. Before detailed routing the route stage therefore replaces the global router's guides of the feed, the trunk and both stubs with guides of their own (``htree_guides`` in ``flow/top/htree_plan.tcl``): the planned layer along the branch, three cells wide, and a stack of every layer from Metal1 to the planned layer at each pin. Every other net keeps the global router's guides. The ECO stage does the same after its incremental global route. The tap nets end on a partition pin, count as leaf nets and route on the signal layers. The tap report reads each branch's wires from the routed database and fails if a wire longer than 10 um lies off the branch's planned layer or is narrower than the rule. The ECO stage routes every net with the ``htree`` rule again, since kept through its incremental routing the trunk, feed and west stub came out open.
+The port, feed, trunk, stub and tap nets carry the non-default rule ``htree``, which doubles the width and spacing of every layer from Metal2 to TopMetal1 (0.40 um wide at 0.42 um spacing on Metal2 to Metal5, 3.28 um at 3.28 um on TopMetal1). The route stage of the top keeps non-leaf clock nets on Metal4 and above (``set_routing_layers -clock``). Held to Metal5 and TopMetal1 as a whole, they overflowed global route and the router dropped the rule from every clock net (run h2). Allowed Metal4, the global router put the feed and the stubs on Metal4 (run h3), because its 7.2 um cells over a strap gap hold three TopMetal1 tracks and the rule takes three. Before detailed routing the route stage therefore replaces the global router's guides of the feed, the trunk and both stubs with guides of their own (``htree_guides`` in ``flow/top/htree_plan.tcl``): the planned layer along the branch, three cells wide, and a stack of every layer from Metal1 to the planned layer at each pin. Every other net keeps the global router's guides. The ECO stage does the same after its incremental global route. The tap nets end on a partition pin, count as leaf nets and route on the signal layers. The tap report reads each branch's wires from the routed database and fails if a wire longer than 10 um lies off the branch's planned layer or is narrower than the rule. A wire of up to 40 um that starts at a pin of the branch counts as pin access and is listed as such. Over the root, Metal5 is taken by the trunk and by the via stacks of the spine's grid every 7.56 um, so in runs h5 and h6 the feed reached the root's input on Metal4 from 28.5 um away. The check still fails on run h3, whose feed and stubs lie on Metal4 (11 wires off plan). The ECO stage routes every net with the ``htree`` rule again, since kept through its incremental routing the trunk, feed and west stub came out open.
 
 Top's own trees
 ---------------
