@@ -94,19 +94,19 @@ $(TOP)/6_htree.odb.inputs: $(TOP)/5_place_detail.odb flow/top/htree.tcl flow/top
 $(TOP)/6_htree.odb: $(TOP)/6_htree.odb.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV),flow/top/htree.tcl)
 
-$(TOP)/6_cts.odb.inputs: $(TOP)/6_htree.odb flow/top/cts.tcl flow/common/clock_fanout.tcl flow/common/clock_balance.tcl $(TOP_BACKEND_SETTINGS) FORCE
+$(TOP)/6_cts.odb.inputs: $(TOP)/6_htree.odb flow/top/cts.tcl flow/top/budgets.tcl flow/common/clock_fanout.tcl flow/common/clock_balance.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/6_cts.odb: $(TOP)/6_cts.odb.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV),flow/top/cts.tcl)
 
-$(TOP)/7_groute.odb.inputs: $(TOP)/6_cts.odb flow/top/route.tcl flow/top/htree_plan.tcl $(TOP_BACKEND_SETTINGS) FORCE
+$(TOP)/7_groute.odb.inputs: $(TOP)/6_cts.odb flow/top/route.tcl flow/top/budgets.tcl flow/top/htree_plan.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/7_groute.odb: $(TOP)/7_groute.odb.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV) GLOBAL_ROUTE_ONLY=1,flow/top/route.tcl)
 
-$(TOP)/7_route.odb.inputs: $(TOP)/6_cts.odb flow/top/route.tcl flow/top/htree_plan.tcl $(TOP_BACKEND_SETTINGS) FORCE
+$(TOP)/7_route.odb.inputs: $(TOP)/6_cts.odb flow/top/route.tcl flow/top/budgets.tcl flow/top/htree_plan.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/7_route.odb: $(TOP)/7_route.odb.inputs

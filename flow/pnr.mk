@@ -103,7 +103,7 @@ $(TOP)/4_place_global.odb.inputs: $(TOP)/3_pdn.odb flow/top/place_global.tcl $(T
 $(TOP)/4_place_global.odb: $(TOP)/4_place_global.odb.inputs
 	$(call openroad_stage,$(TOP_ENV),flow/top/place_global.tcl)
 
-$(TOP)/5_place_detail.odb.inputs: $(TOP)/4_place_global.odb flow/top/place_detail.tcl $(TOP_SETTINGS) FORCE
+$(TOP)/5_place_detail.odb.inputs: $(TOP)/4_place_global.odb flow/top/place_detail.tcl flow/top/budgets.tcl $(TOP_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/5_place_detail.odb: $(TOP)/5_place_detail.odb.inputs

@@ -3,6 +3,7 @@ source $here/config.tcl
 source $here/../common/checks.tcl
 source $here/../common/clock_fanout.tcl
 source $here/../common/clock_balance.tcl
+source $here/budgets.tcl
 
 source $here/../common/corners.tcl
 
@@ -114,6 +115,7 @@ detailed_placement
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+hold_partition_reset_budget
 estimate_parasitics -placement
 puts "after the tree, before repair:"
 report_worst_slack -max

@@ -3,9 +3,11 @@ source $here/config.tcl
 source $here/../common/views.tcl
 source $here/../common/checks.tcl
 source $here/../common/fanout.tcl
+source $here/budgets.tcl
 
 read_db $::env(BUILD)/4_place_global.odb
 read_constraints $::env(SDC)
+hold_partition_reset_budget
 source $here/../common/rc.tcl
 # buf_1 is left out of repair: on the extracted partition its fanout buffers took about 1 ns each
 # on their wires (run b5)

@@ -2,6 +2,7 @@ set here [file dirname [info script]]
 source $here/config.tcl
 source $here/../common/checks.tcl
 source $here/htree_plan.tcl
+source $here/budgets.tcl
 
 source $here/../common/corners.tcl
 
@@ -10,6 +11,7 @@ set start [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "6_cts"}
 read_db $::env(BUILD)/$start.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+hold_partition_reset_budget
 source $here/../common/rc.tcl
 # Non-leaf clock nets stay on Metal4 and above. Held to Metal5 and TopMetal1, whose tracks the
 # straps take over the channels, they overflowed, and the router dropped the double-width rule on
