@@ -357,7 +357,7 @@ Every port budget counts from the mean clock arrival at the registers of the lev
 
 ``make FLAT_FROM=views port-budgets`` (``checks/port_budgets.tcl``) times both levels flat with their extracted parasitics, reads the budgets from the partition's constraints of each mode, and measures every port of every copy against its own copy's reference. An input is measured at the first cells inside the copy, and an output by the delay that the outside takes after the copy's driver (the period less the setup uncertainty and the driver's required time, or for hold the hold uncertainty less the hold required time, both after the reference). The short route between a pin and that cell counts against the top. Only transitions that end in a timing check count.
 
-.. list-table:: Functional mode, worst copy, runs b7 and h3
+.. list-table:: Functional mode, worst copy, partition b8 and top h6
    :header-rows: 1
 
    * - Ports
@@ -367,53 +367,53 @@ Every port budget counts from the mean clock arrival at the registers of the lev
      - Status
    * - ``smp_*``
      - 2.5, 0.0
-     - 2.045 (ne), 0.289 (sw)
-     - 0.740 (ne), 0.115 (sw)
+     - 1.892 (ne), 0.575 (se)
+     - 0.667 (ne), 0.181 (sw)
      - met
    * - ``hyp_*``
      - 2.5, 0.0
-     - 2.064 (nw), 0.194 (sw)
-     - 0.812 (nw), 0.061 (sw)
+     - 2.045 (nw), 0.111 (sw)
+     - 0.746 (nw), 0.025 (sw)
      - met
    * - ``rst_n``
      - 2.5, 0.0
-     - 3.443 (se), 1.964 (nw)
-     - 1.212 (se), 0.621 (nw)
-     - missed at slow in all four copies, by up to 0.943 ns
+     - 1.889 (sw), 1.095 (nw)
+     - 0.695 (sw), 0.403 (nw)
+     - met
    * - ``res_in_*``
      - 2.3, -0.45
-     - 1.597 (ne), 0.461 (se)
-     - 0.600 (ne), 0.173 (se)
+     - 1.587 (ne), 0.472 (se)
+     - 0.592 (ne), 0.176 (se)
      - met
    * - ``ring_in_*``
      - 2.3, -0.45
-     - 1.527 (ne), 0.056 (sw)
-     - 0.634 (ne), 0.010 (sw)
+     - 1.600 (ne), 0.142 (sw)
+     - 0.681 (ne), 0.021 (sw)
      - met
-   * - ``scan_in``
-     - 3.571, 0.0
-     - 3.916 (ne), 0.114 (ne)
-     - 3.247 (ne), 0.033 (ne)
-     - missed at slow in all four copies, by up to 0.345 ns
    * - ``res_out_*``
      - 5.7, 0.0
-     - 4.121 (se), 0.248 (nw)
-     - 1.657 (se), 0.110 (nw)
+     - 4.601 (nw), 0.344 (nw)
+     - 1.721 (se), 0.144 (nw)
      - met
    * - ``ring_out_*``
      - 5.7, 0.0
-     - 3.472 (se), 0.145 (nw)
-     - 1.362 (se), 0.073 (nw)
+     - 3.360 (se), 0.257 (nw)
+     - 1.317 (se), 0.110 (nw)
      - met
+   * - ``scan_in``
+     - 3.571, 0.0
+     - 3.911 (sw), -0.046 (ne)
+     - 3.242 (sw), -0.024 (ne)
+     - not judged in functional mode
    * - ``scan_out``
      - 0.714, 0.0
-     - 1.119 (se), 0.477 (ne)
-     - 0.912 (se), 0.204 (ne)
-     - missed at both corners in all four copies, by up to 0.405 ns
+     - 1.120 (se), 0.474 (nw)
+     - 0.916 (se), 0.200 (nw)
+     - not judged in functional mode
 
-In shift mode the functional ports keep their functional budgets and measure as in functional mode, within 1 ps, except ``rst_n``, which follows ``core_rst_n`` through the bypass and is bounded only by the top's ``set_max_delay``.
+In functional mode ``scan_en`` is held at 0, so the chains carry nothing, and the partition's functional scan budgets are token figures that only keep the ports timed. The check measures and prints them and judges the scan ports in shift mode. In shift mode the functional ports keep their functional budgets, except ``rst_n``, which follows ``core_rst_n`` through the bypass and is bounded only by the top's ``set_max_delay``.
 
-.. list-table:: Shift mode, worst copy, runs b7 and h3
+.. list-table:: Shift mode, worst copy, partition b8 and top h6
    :header-rows: 1
 
    * - Ports
@@ -423,18 +423,18 @@ In shift mode the functional ports keep their functional budgets and measure as 
      - Status
    * - ``scan_in``
      - 20.0, 0.0
-     - 17.059 (ne), 0.114 (ne)
-     - 16.390 (ne), 0.033 (ne)
-     - met
+     - 17.054 (sw), -0.046 (ne)
+     - 16.385 (sw), -0.024 (ne)
+     - min missed at ``u_corr_ne`` by 46 ps (slow) and 24 ps (fast)
    * - ``scan_out``
      - 20.0, 0.0
-     - 16.405 (se), 0.477 (ne)
-     - 16.198 (se), 0.204 (ne)
+     - 16.406 (se), 0.474 (nw)
+     - 16.202 (se), 0.200 (nw)
      - met
    * - ``rst_n``
      - 2.5, 0.0
-     - -0.518 (se), no hold check
-     - -0.458 (se), no hold check
+     - -1.493 (sw), no hold check
+     - -0.700 (sw), no hold check
      - met
    * - other ports
      - as in functional mode
@@ -442,12 +442,11 @@ In shift mode the functional ports keep their functional budgets and measure as 
      - as in functional mode
      - met
 
-The report of each mode and corner is rebuilt by the target, and an excerpt is kept in ``runs/port_budgets.txt``.
+The figures come from ``checks/port_budgets.tcl`` run on the flow's views of b8 and h6 (``FLAT_FROM=views``). The report of each mode and corner is rebuilt by the target, and an excerpt is kept in ``runs/port_budgets.txt``.
 
-The misses are listed, not waived:
+Runs b7 and h3 missed the ``rst_n`` budget at slow in every copy (3.443 ns at worst), because the top timed each copy's ``rst_n`` only against the copy's timing model, which allows about 4 ns after the synchronizer's clock. The top's repair stages now hold the reset's data path to the budget less 0.3 ns (``flow/top/budgets.tcl``), which brought the worst copy to 1.889 ns in h6.
 
-* ``rst_n`` reaches every copy later than its budget at slow, because the top's reset tree to four copies takes more than the 1.2 ns that the budget leaves it. Flat timing still meets (see Sign-off status), because the partition's own reset tree takes less than the 4.43 ns left to it. The budget does not hold as written.
-* The functional scan budgets are token budgets at both levels. The die's own budget of 40% (``scan_in``) and 10% (``scan_out``) at its pins leaves nothing for the route between the die pin and the copy, so the partition's 50% and 10% cannot hold. Shift mode, where the chains run, meets its budgets.
+The remaining miss is listed, not waived. The chains of ``u_corr_ne`` start at the die's ``scan_in`` pins, whose minimum input delay of 0 counts from the mean clock at the top's own registers. In h6 that mean (3.637 ns at slow) is 95 ps earlier than the copy's (3.732 ns), so the die's budget and the copy's do not compose at the minimum. Flat hold of these paths in shift mode has not been run. The fix is to balance the top's own tree to the copies' mean, as in run k1 (3.718 ns against 3.718 ns), or to hold the die-to-copy scan paths to the copy's minimum budget in the top's hold repair.
 
 Hand-off views
 --------------
