@@ -759,3 +759,45 @@ The first attempt at b8 routed to the end and then stopped on its last line:
     Error: eco.tcl, 128 invalid command name "lations"
 
 ``eco.tcl`` had been edited while the stage ran, and OpenROAD reads a script as it goes, so the stage read a shifted line. The stage was run again unchanged (1 hour 48 minutes on four threads beside other runs). Scripts that a running stage reads are no longer edited.
+
+Top on b8's views with the reset budget (h5, h6)
+------------------------------------------------
+
+Run h5 builds the top from synthesis with every change since h3 (the reset-level outputs of the RTL, the mirror-symmetric TopMetal1 pairs, the H-tree guides, the soft blockages over the channels) on the partition views of b8, on four threads. It routed with no router or antenna violation, and its ECO was stopped at the end of its session. Run h6 is h5 from detailed placement on, with the partitions' reset budget in the top's repair (``flow/top/budgets.tcl``, commit 5925eae). The views of b8 are byte-identical to those of the clean run k2 (``runs/clean_run.rst``), so h6 is the top on the clean partition.
+
+Flat timing of b7 and h3 had measured ``rst_n`` at 3.36 to 3.44 ns after the copies' mean clock, against the 2.5 ns budget of the partition's functional constraints. The top timed each copy's ``rst_n`` only against the copy's timing model, which allows about 4 ns after the synchronizer's clock, so no stage repaired it. The path ran from the synchronizer's second stage through the test-mode multiplexer and three ``sg13g2_buf_2`` fanout buffers with slews up to 0.89 ns. The placement, tree and global-route stages now hold the data path from the synchronizer to each copy's ``rst_n`` to 2.2 ns (the budget less 0.3 ns), clock latency left out on both sides. A trial session of that repair on h5's placed database took the worst copy from -0.411 ns to +0.009 ns against the bound with four buffers, and h6's global-route report reads 1.86 to 1.94 ns for the four data paths. Flat timing of the final layouts measures 1.602 to 1.889 ns at slow (``runs/port_budgets.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (h6)
+     - Minutes
+     - Result
+   * - detailed placement
+     - 1.6
+     - worst slack -0.07 ns at slow, placement estimate
+   * - H-tree and own tree
+     - 2.7
+     - -1.30 ns before repair, -0.00 ns setup and +0.05 ns hold after
+   * - global and detailed route
+     - 54.1
+     - +0.19 ns setup and +0.12 ns hold after global-route repair (0.2 and 0.12 ns margins), no overflow, 0 router and 0 antenna violations
+   * - extraction, ECO
+     - 7.0, 25.7
+     - -0.18 ns before repair on ``u_sorter.list_data[442]_reg``, +0.103 ns after; 75 design-repair buffers, 4 setup buffers, 1 hold buffer, 13 diodes, 736 nets touched, 0 violations
+   * - fill, GDS, views
+     - 0.6, 11.2
+     - 87% design area utilization (partitions counted as placed area)
+
+The routed ECO database keeps every branch of the H-tree on its planned layer, with the feed's pin access at the root on Metal4:
+
+::
+
+    H-tree branches as routed (8_final)
+      pin access: htree_feed 28.5 um on Metal4 at htree_root/A
+    htree_feed       planned TopMetal1 um by layer: TopMetal1 2041.1, Metal5 7.5, Metal4 28.5
+    htree_trunk      planned Metal5    um by layer: Metal4 19.7, Metal3 7.4, Metal5 756.9, Metal2 8.4
+    htree_stub_west  planned TopMetal1 um by layer: Metal5 7.1, TopMetal1 739.9
+    htree_stub_east  planned TopMetal1 um by layer: Metal5 6.4, TopMetal1 739.9
+
+The tap report of commit 5925eae counted the 28.5 um on Metal4 as a wire off plan and stopped the make target, and so did h5's routed database. The metal above the root is taken by the trunk on Metal5 and by the via stacks of the spine's grid every 7.56 um, so the router dropped the feed to Metal4 at y = 1,749.9 um and ran it 28.5 um down to the root's input at y = 1,721.4 um. The report now counts a drop of up to 40 um from a pin of the branch as pin access (commit 8876255) and still fails on h3's Metal4 feed and stubs. The feed's TopMetal1 total counts overlapping shapes: the ECO routes every ``htree`` net again, and the new feed sidesteps by 2.3 um between two tracks about every 50 to 100 um. Its taps arrive within 15 ps at slow and 7 ps at fast (``runs/final_checks.rst``).

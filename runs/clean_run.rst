@@ -1,10 +1,49 @@
+Clean runs
+==========
+
+Clean run k2
+------------
+
+Run k2 is ``make signoff`` from a fresh clone of commit 01362f7 with an empty build folder, at eight threads, started at 03:44 on the machine's clock while other runs shared its 15 cores. Commit 01362f7 has every flow change up to the far-load step, the H-tree guides, the channel blockages and the reset-level outputs, but not the top's reset budget in repair (commit 5925eae) nor the tap report's pin-access rule (commit 8876255).
+
+.. list-table:: Partition stages of k2
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - floorplan, grid, global and detailed placement
+     - 5.2
+   * - clock tree
+     - 6.2
+   * - global and detailed route
+     - 68.7
+   * - extraction at slow and fast, side by side
+     - 3.8
+   * - ECO
+     - 54.0
+   * - fill, GDS, timing views (slow, fast, typical, side by side)
+     - 8.2
+   * - sign-off run
+     - 47
+
+The partition's netlist, LEF, DEF and slow and fast timing views came out byte-identical to those of run b8, which was made on four threads from b7's routed database, so the partition flow repeats exactly at four and eight threads. The GDS files have the same size and differ in 1,524 bytes, the first of them in the write dates of the headers; they were not compared further. The partition's sign-off run of k2 passes:
+
+::
+
+    PASS  slack        42 of 42 items passed, 213 s
+    PASS  drc          3 of 3 items passed, 2720 s
+    figures: bench_pass_cycles=2048 synth_cells=27975 die_area_um2=1.7996e+06 core_area_um2=1.7793e+06 cell_area_um2=9.7114e+05 wire_length_um=2.7878e+06 power_mw=49.347 period_ns=7.142 setup_slack_ns=0.053851 hold_slack_ns=0.046775 timed_endpoints=36058 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top of k2 was stopped by hand at the start of its detailed routing, to give its cores to the top run h6 (``runs/backend.rst``). Its flow is that of run h5, whose routed database has the feed's 28.5 um of Metal4 at the root that the tap report of commit 01362f7 counts as off plan, and it lacks the top's reset budget, which b7 and h3 missed. k2 therefore has no top verdict, its hand-off target and the own checks that read the top failed, and ``make signoff`` ended with a failure. The top of the same partition views is h6, and the next clean run has to repeat it inside ``make signoff``.
+
 Clean run k1
-============
+------------
 
 Run k1 is ``make signoff`` from a fresh clone of commit 073fe52 with an empty build folder, at eight threads (``THREADS`` 8, the default from that commit), started at 21:41 on the machine's clock while other runs shared its 15 cores. The partition's sign-off run went on beside the top's build. Commit 073fe52 has the flow of b7 and h3 with the top floorplanned on the routed partition's views, and none of the later changes (far-load step, H-tree guides, output reset levels, hand-off target).
 
 Stage times
------------
+~~~~~~~~~~~
 
 Each time runs from the stage's input stamp to its database, so stages that ran side by side overlap.
 
@@ -52,7 +91,7 @@ Each time runs from the stage's input stamp to its database, so stages that ran 
      - 7.7
 
 Partition
----------
+~~~~~~~~~
 
 The partition's databases came out as b7's: the same 41,312 cells, and the ECO met the same rebuffering failure on the ``o21ai_1`` (``RSZ-0075`` on ``_19398_/Y``). Its sign-off run says OPEN on slack alone, with the same figure as b7:
 
@@ -66,7 +105,7 @@ The partition's databases came out as b7's: the same 41,312 cells, and the ECO m
 Setup at slow is -0.004146 ns, hold +0.047 ns at fast, skew 0.444 ns, IR drop 0.072%, die 1,799,649 um\ :sup:`2` against the outline goal of 1,800,000 um\ :sup:`2`, utilization 67.9%, power 49.3 mW.
 
 Top
----
+~~~
 
 The top was floorplanned on the routed partition's views (the change of commit 73815ea, first run here). Its sign-off run says FAIL:
 
@@ -83,7 +122,7 @@ The top was floorplanned on the routed partition's views (the change of commit 7
 Both failures are of the records, not of the design. Every macros item passes on the routed partition's views, so the pending row for the placement-stage abstract had nothing left under it and has been removed. The recorded excepted endpoints in ``runs/signoff.csv`` were those of h3 (1,598), and ``signoff run --only exceptions --record`` on k1's top renewed them (1,600). Levels stays open while the partition is open. Setup at slow is +0.154 ns and hold at fast +0.047 ns with the partition views, power 224.0 mW (an estimate), IR drop 0.18%, die 9,400,150 um\ :sup:`2` against the outline goal of 9,401,000 um\ :sup:`2`, and DRC and LVS are clean. The H-tree of k1 is that of h3, feed and stubs on Metal4.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``make -k own-checks`` at commit 073fe52, on the sign-off netlists and parasitics of both levels:
 
