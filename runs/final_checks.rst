@@ -1,10 +1,139 @@
 Own checks on the routed design
 ===============================
 
+These are the project's own checks on the partition of run b8 (whose layout the clean run k2 repeated byte for byte) and the top of run h6, run with ``make -k flat-timing clock-report hold-share floorplan-final xreset scan-shift port-budgets`` from a working tree of commit c7fd28c. Flat timing, clock arrivals and port budgets read the sign-off command's netlists and extracted SPEF of both levels (h6's first whole sign-off run and b8's third), with 5% OCV and CRPR. Excerpts follow as the scripts printed them, and the full reports are rebuilt by those targets. Every check passed except the shift-mode port budgets (below). The records of b7 and h3 follow after them.
+
+.. list-table:: Own checks of b8 and h6
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, slow and fast
+     - pass: whole design setup +0.054 ns at slow, hold +0.060 ns at fast, every hop met
+   * - clock arrivals, slow and fast
+     - pass: taps within 15 ps and 7 ps, skew 0.461 ns and 0.204 ns, insertion 3.966 ns and 1.664 ns
+   * - hold share
+     - pass: partition 4.86%, top 3.69%
+   * - utilization at the floorplan, channels
+     - pass: 55.9%
+   * - four-state reset simulation
+     - pass: 47,088 cycles
+   * - scan shift
+     - pass: 8 chains of the partition (8,701 flops) and 37 chains of the top (38,197 flops), each out after exactly its length
+   * - top floorplan check on h6's placement (``tests/check_floorplan.py --level top``, run by hand)
+     - pass: keep-outs, macros, pins, layers, scan, channels (one repair buffer in the south channel, 20 port and 8 repair buffers in the north one)
+   * - port budgets, functional mode
+     - pass at slow and fast
+   * - port budgets, shift mode
+     - fail at slow and fast: ``scan_in`` of ``u_corr_ne`` arrives 46 ps (slow) and 24 ps (fast) before its 0.0 ns minimum (``runs/port_budgets.txt``)
+
+The tap report of h6's final database (``flow/top/report_taps.tcl`` of commit 8876255, slow corner) reads a spread of 15 ps and lists the layers of every branch (``runs/backend.rst``).
+
+Flat timing of b8 and h6, slow
+------------------------------
+
+::
+
+    group                        setup ns  failing    hold ns  failing
+    u_corr_sw -> u_corr_se res      1.963        0      2.778        0
+    u_corr_sw -> u_corr_se ring      2.531        0      2.414        0
+    u_corr_se -> u_corr_ne res      1.552        0      2.948        0
+    u_corr_se -> u_corr_ne ring      2.225        0      2.809        0
+    u_corr_ne -> u_corr_nw res      1.907        0      2.776        0
+    u_corr_ne -> u_corr_nw ring      2.528        0      2.427        0
+    top -> u_corr_sw                0.938        0      1.074        0
+    u_corr_sw -> top                3.536        0      1.261        0
+    top -> u_corr_se                1.126        0      1.204        0
+    u_corr_se -> top                3.341        0      1.608        0
+    top -> u_corr_ne                1.265        0      1.114        0
+    u_corr_ne -> top                3.639        0      1.390        0
+    top -> u_corr_nw                0.986        0      1.263        0
+    u_corr_nw -> top                1.274        0      0.740        0
+    whole design                    0.054        0      0.150        0
+
+Flat timing of b8 and h6, fast
+------------------------------
+
+::
+
+    group                        setup ns  failing    hold ns  failing
+    u_corr_sw -> u_corr_se res      4.951        0      1.036        0
+    u_corr_sw -> u_corr_se ring      5.232        0      0.948        0
+    u_corr_se -> u_corr_ne res      4.806        0      1.151        0
+    u_corr_se -> u_corr_ne ring      5.126        0      1.063        0
+    u_corr_ne -> u_corr_nw res      4.930        0      1.056        0
+    u_corr_ne -> u_corr_nw ring      5.228        0      0.961        0
+    top -> u_corr_sw                2.914        0      0.360        0
+    u_corr_sw -> top                5.271        0      0.435        0
+    top -> u_corr_se                3.005        0      0.443        0
+    u_corr_se -> top                5.207        0      0.558        0
+    top -> u_corr_ne                3.025        0      0.368        0
+    u_corr_ne -> top                5.300        0      0.482        0
+    top -> u_corr_nw                2.934        0      0.466        0
+    u_corr_nw -> top                4.812        0      0.268        0
+    whole design                    2.315        0      0.060        0
+
+Clock arrivals of b8 and h6, slow
+---------------------------------
+
+::
+
+    tap                  ns
+    u_corr_sw         0.779
+    u_corr_se         0.793
+    u_corr_ne         0.793
+    u_corr_nw         0.778
+    spread            0.015   limit 0.150
+
+    level        registers   earliest     latest   latest register
+    top              3137      3.526      3.772   u_peak_stream.entry_data[0][8]_reg/CLK
+    u_corr_sw        8701      3.506      3.952   u_corr_sw/g_lane[2].u_lane.info[1]_reg/CLK
+    u_corr_se        8701      3.521      3.966   u_corr_se/g_lane[2].u_lane.info[1]_reg/CLK
+    u_corr_ne        8701      3.520      3.966   u_corr_ne/g_lane[2].u_lane.info[1]_reg/CLK
+    u_corr_nw        8701      3.506      3.951   u_corr_nw/g_lane[2].u_lane.info[1]_reg/CLK
+    u_corr_ne           3      3.069      3.388   SRAM clock pins, not counted
+    u_corr_nw           3      3.055      3.373   SRAM clock pins, not counted
+    u_corr_se           3      3.070      3.388   SRAM clock pins, not counted
+    u_corr_sw           3      3.055      3.374   SRAM clock pins, not counted
+    top                10      0.895      1.280   SRAM clock pins, not counted
+
+    skew 0.461 ns over 37941 registers (limit 0.600), earliest u_corr_nw/g_lane[7].u_lane.word_1_odd[1]_reg/CLK
+    insertion 3.966 ns (limit 5.100), at u_corr_se/g_lane[2].u_lane.info[1]_reg/CLK
+
+Clock arrivals of b8 and h6, fast
+---------------------------------
+
+::
+
+    tap                  ns
+    u_corr_sw         0.325
+    u_corr_se         0.332
+    u_corr_ne         0.332
+    u_corr_nw         0.325
+    spread            0.007   limit 0.150
+
+    level        registers   earliest     latest   latest register
+    top              3137      1.475      1.565   u_replay.pins_data[0][12]_reg/CLK
+    u_corr_sw        8701      1.459      1.657   u_corr_sw/g_lane[4].u_lane.outcome[18]_reg/CLK
+    u_corr_se        8701      1.466      1.664   u_corr_se/g_lane[4].u_lane.outcome[18]_reg/CLK
+    u_corr_ne        8701      1.466      1.664   u_corr_ne/g_lane[4].u_lane.outcome[18]_reg/CLK
+    u_corr_nw        8701      1.459      1.657   u_corr_nw/g_lane[4].u_lane.outcome[18]_reg/CLK
+    u_corr_ne           3      1.318      1.466   SRAM clock pins, not counted
+    u_corr_nw           3      1.311      1.459   SRAM clock pins, not counted
+    u_corr_se           3      1.318      1.466   SRAM clock pins, not counted
+    u_corr_sw           3      1.312      1.459   SRAM clock pins, not counted
+    top                10      0.376      0.524   SRAM clock pins, not counted
+
+    skew 0.204 ns over 37941 registers (limit 0.600), earliest u_corr_nw/g_lane[7].u_lane.word_1_odd[1]_reg/CLK
+    insertion 1.664 ns (limit 5.100), at u_corr_se/g_lane[4].u_lane.outcome[18]_reg/CLK
+
+Runs b7 and h3
+--------------
+
 These are the project's own checks on the routed design of runs b7 and h3, built from commit 5352811. The flat timing and clock reports take the top of h3 with four copies of the partition of b7, each level's netlist and extracted SPEF from its views (``make FLAT_FROM=views flat-timing clock-report``), 5% OCV and CRPR. The tap report is ``make top-taps`` on the top's final database. Excerpts follow as the scripts printed them, and the full reports are rebuilt by those targets. The figures of b6 and h2 that these replace are in the history of this file.
 
 Taps
-----
+~~~~
 
 ::
 
@@ -29,7 +158,7 @@ Taps
 The four taps arrive within 5 ps of each other at slow and 1 ps at fast, against 150 ps.
 
 Flat timing, slow
------------------
+~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -58,7 +187,7 @@ Flat timing, slow
 Every hop between partitions and every path between the top and a partition meets setup and hold. The four failing endpoints of the whole design are the partition's own path from ``u_fetch.visit[0]_reg`` to ``g_lane[7].u_lane.active_request_reg``, one in each copy, at -0.004 ns as in the partition's sign-off run. The check fails on them.
 
 Flat timing, fast
------------------
+~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -85,7 +214,7 @@ Flat timing, fast
     whole design                    2.295        0      0.057        0
 
 Clock arrivals, slow
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -115,7 +244,7 @@ Clock arrivals, slow
     insertion 4.031 ns (limit 5.100), at u_corr_se/g_lane[2].u_lane.info[1]_reg/CLK
 
 Clock arrivals, fast
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -147,7 +276,7 @@ Clock arrivals, fast
 Skew over all 37,941 core registers is 0.449 ns at slow and 0.201 ns at fast, against 0.6 ns, and insertion is 4.03 ns and 1.74 ns against 5.1 ns. In h2 the slow skew was 1.052 ns, from the partition's gated branches (2.91 to 3.82 ns) and the top's own registers (3.22 to 3.96 ns). The partition's branch balancing brought its registers to 3.58 to 4.03 ns, and the balance chains of the top's own tree brought the top's to 3.63 to 3.87 ns, inside the partitions' range.
 
 Utilization and channels
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make floorplan-final`` on the final databases:
 
@@ -202,7 +331,7 @@ The check now judges utilization on the partition's floorplan database, where th
 The partition reads 55.9% at the floorplan and the check passes. Of the 11.9 points that it gains up to the final database, the clock tree takes 6.1 (the tree builder's buffers, the fanout split and the balance chains), the hold buffers 2.7, electrical repair 1.5, the scan-enable buffers 0.8 and the tie cells 0.6. The ECO adds 3,819 um\ :sup:`2` (0.2 points), mostly hold buffers. Every new cell was told apart by its name or its driver.
 
 Hold buffers
-------------
+~~~~~~~~~~~~
 
 ``make hold-share``:
 
@@ -225,6 +354,6 @@ Hold buffers
     share 4.15% (limit 10.0%)
 
 Scan shift and reset
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``make scan-shift`` shifted every chain of the routed netlists of b7 and h3: the partition's eight chains (8,701 scan flops, 1,088 on chains 0 to 6 and 1,085 on chain 7) and the top's 37 chains (38,197 scan flops, the partitions' 32 chains brought to the top's ports unchanged), each out after exactly its length. ``make xreset`` passed on the RTL (47,088 cycles of four-state simulation with no control output unknown after reset).
