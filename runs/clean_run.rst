@@ -37,6 +37,8 @@ The partition's netlist, LEF, DEF and slow and fast timing views came out byte-i
 
 The top of k2 was stopped by hand at the start of its detailed routing, to give its cores to the top run h6 (``runs/backend.rst``). Its flow is that of run h5, whose routed database has the feed's 28.5 um of Metal4 at the root that the tap report of commit 01362f7 counts as off plan, and it lacks the top's reset budget, which b7 and h3 missed. k2 therefore has no top verdict, its hand-off target and the own checks that read the top failed, and ``make signoff`` ended with a failure. The top of the same partition views is h6, and the next clean run has to repeat it inside ``make signoff``.
 
+k2's own checks ran after the sign-off runs, as ``make signoff`` runs them. Those of the partition passed (hold share 4.86%, scan shift through its eight chains) with the four-state reset simulation. Every check that reads the top's final database or its sign-off netlist failed on the missing file, as it must (flat timing, clock arrivals, the top's hold share, utilization, port budgets). The top's scan shift ran on its placed database and passed. ``make signoff`` ended at 07:10 with a failure, ``signoff run asi_corr: exit status 0`` and ``signoff run asi_top: exit status not run``.
+
 Clean run k1
 ------------
 
