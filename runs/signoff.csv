@@ -13,16 +13,16 @@ asi_corr,synth_cells,27975
 asi_corr,timed_endpoints,36058
 asi_corr,wire_length_um,2.78765e+06
 asi_top,bench_pass_cycles,2048
-asi_top,cell_area_um2,407075
+asi_top,cell_area_um2,406034
 asi_top,core_area_um2,9.35312e+06
 asi_top,die_area_um2,9.40015e+06
-asi_top,excepted_endpoints,1600
+asi_top,excepted_endpoints,1908
 asi_top,exceptions,24
-asi_top,hold_slack_ns,0.065321
+asi_top,hold_slack_ns,0.070002
 asi_top,max_delays_ns,47.142
 asi_top,period_ns,7.142
-asi_top,power_mw,224.036
-asi_top,setup_slack_ns,0.215859
-asi_top,synth_cells,15739
-asi_top,timed_endpoints,16997
-asi_top,wire_length_um,1.9432e+06
+asi_top,power_mw,224.082
+asi_top,setup_slack_ns,0.053602
+asi_top,synth_cells,15695
+asi_top,timed_endpoints,17006
+asi_top,wire_length_um,1.97716e+06
