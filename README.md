@@ -8,48 +8,50 @@ The picture is the assembled top of run h4, drawn by `make top-picture` from its
 
 ## Targets and results
 
-The figures come from the runs named in `runs/README.rst`. The partition of the clean run k1 (`make signoff` from a fresh clone of commit 073fe52) came out with the same figures as b7, and b8 is its ECO repeated with the flow of commit f9d2c22. The top figures are those of k1's top, built on the routed partition's views, and of h3 (commit 5352811) where k1's own checks had not finished. Sign-off figures are those of the `signoff` command. Flat timing, clock arrivals, hold share and utilization come from the project's own scripts (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
+The figures come from the runs named in `runs/README.rst`. The partition is run b8, whose views, netlist and DEF are byte-identical to those of the clean run k2 (`make signoff` from a fresh clone of commit 01362f7). The top is run h6, built with the flow of commit 5925eae on b8's views, and signed off from a working tree of commit c7fd28c. Sign-off figures are those of the `signoff` command. Flat timing, clock arrivals, port budgets, hold share and utilization come from the project's own scripts on b8 and h6 (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition +0.054 ns in sign-off (b8's second whole run, slack 42 of 42 items); top +0.154 ns with the partition views | b8, k1 |
-| hold at slow and fast, 50 ps | met | partition +0.047 ns, top +0.047 ns (fast); flat +0.153 ns (slow), +0.057 ns (fast) | k1, h3, b7 |
-| every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +0.217 ns (slow), worst hold +0.227 ns (fast) | b7, h3 |
-| whole design, flat, slow | met | -0.004 ns on four endpoints (b7's partition path in each copy); not yet run on b8 | b7, h3 |
-| sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | k1, h3 |
-| H-tree on Metal5 and TopMetal1 | trunk Metal5, feed and stubs TopMetal1 | met in trial h4 (no branch wire off its layer); h3 had feed and stubs on Metal4 | h4 |
-| tap arrivals of the H-tree | within 150 ps | 5 ps at slow, 1 ps at fast | h3 |
-| clock skew over every core register, flat | at most 0.6 ns | 0.449 ns at slow, 0.201 ns at fast | b7, h3 |
-| insertion delay | at most 5.1 ns | 4.03 ns at slow, 1.74 ns at fast | b7, h3 |
+| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition +0.054 ns, top +0.054 ns with the partition views, whole design flat +0.054 ns | b8, h6 |
+| hold at slow and fast, 50 ps | met | partition +0.047 ns, top +0.070 ns (fast); whole design flat +0.150 ns (slow), +0.060 ns (fast) | b8, h6 |
+| every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +0.938 ns (slow), worst hold +0.268 ns (fast) | b8, h6 |
+| sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | b8, h6 |
+| H-tree on Metal5 and TopMetal1 | trunk Metal5, feed and stubs TopMetal1 | met; the feed reaches the root's input by 28.5 um of Metal4 (pin access) | h6 |
+| tap arrivals of the H-tree | within 150 ps | 15 ps at slow, 7 ps at fast | h6 |
+| clock skew over every core register, flat | at most 0.6 ns | 0.461 ns at slow, 0.204 ns at fast | b8, h6 |
+| insertion delay | at most 5.1 ns | 3.97 ns at slow, 1.66 ns at fast | b8, h6 |
+| partition port budgets in all four placements | one set that holds | every functional budget met; in shift mode `scan_in` of `u_corr_ne` arrives 46 ps before its minimum at slow | b8, h6 |
 | core cycles per pass, sustained | at most 2,048 | 2,048 | bench run workload |
 | lanes per partition | 12 to 18, nearest 18,000 cells | 12 | first synthesis |
-| cells per partition | 18,000 planned | 27,975 synthesized (8,701 flops), 41,312 placed and routed | k1 |
-| partition outline | 1,800,000 um2 at most | 1,799,649 um2 | k1 |
-| partition utilization at RTL freeze | 56% +/- 3 | 55.9% at the floorplan (58.9% placed, 67.9% routed) | b7 |
-| channel width, channels plain | at most 40 um | 39.84 um; only port and repair buffers stand in them at placement | h3, h5 |
-| static IR drop | 1.0% top, 2.0% partition | partition 0.072% (0.86 mV); top passed in sign-off, fed at its TopMetal2 strap ends (an estimate) | k1, h3 |
-| hold buffers | under 10% of cell area | partition 4.86%, top 4.15% | b7, h3 |
-| DRC, LVS | clean, no waiver | clean at both levels | k1, h3 |
-| testbench at RTL and gate level, resets from a random start | passes | every run passes at both levels (k1); with the reset checks judged from the assertion, 28 random-start RTL runs and the partition's 16 gate runs pass | k1, commit e9c075a |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | runs m5, m6 |
-| coverage | 90% of lines and branches | partition 100% and 98.3%, top 99.6% and 98.9% | bench runs at commit 6ac7994 |
-| sign-off | SIGNOFF PASS at both levels | not reached: see below | |
+| cells per partition | 18,000 planned | 27,975 synthesized (8,701 flops), 41,326 placed and routed | b8 |
+| partition outline | 1,800,000 um2 at most | 1,799,649 um2 | b8 |
+| top outline | 9,401,000 um2 at most | 9,400,147 um2 | h6 |
+| partition utilization at RTL freeze | 56% +/- 3 | 55.9% at the floorplan (58.9% placed, 67.9% routed) | b8 |
+| channel width, channels plain | at most 40 um | 39.84 um; only port and repair buffers stand in them at placement | h6 |
+| static IR drop | 1.0% top, 2.0% partition | partition 0.072% (0.86 mV), top 0.137% (1.64 mV, an estimate) | b8, h6 |
+| hold buffers | under 10% of cell area | partition 4.86%, top 3.69% | b8, h6 |
+| DRC, LVS | clean, no waiver | clean at both levels | b8, h6 |
+| testbench at RTL and gate level, resets from a random start | passes | every run passes at both levels | b8, h6 |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | b8, h6 |
+| coverage | 90% of lines and branches | partition 100% and 98.3%, top 99.6% and 98.9% | b8, h6 |
+| power in the sustained workload | reported | partition 49.3 mW, top 224.1 mW with the partitions' views (an estimate) | b8, h6 |
+| sign-off | SIGNOFF PASS at both levels | partition PASS (b8, and a `--release` run); top: PASS on h6's layout, a whole run from commit c7fd28c outside `make signoff` | b8, h6 |
 
 ## Closed and open
 
-Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the partition's clock tree with its scripted repairs and the top's H-tree and balanced own tree, global and detailed routing of both levels, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views. The clean run k1 rebuilt both levels from a fresh clone in one `make signoff`. The partition's sign-off run of k1 passes every check but slack, and b8's ECO closes that slack: its second whole sign-off run passes slack (42 of 42 items, setup +0.054 ns at slow, hold +0.047 ns at fast); that run had not reached its verdict (DRC) when this was written. The top's macros item passes on the routed partition's views (k1). Tap arrivals, flat skew and insertion, flat timing on every hop, hold share, utilization at the floorplan, scan shift through every chain and the four-state reset simulation pass.
+Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree), global and detailed routing, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views of both levels (`make handoff` passes on b8 and h6). CI passed in 914 s on the landing of commit 2f4744c, within the 20-minute aim.
 
-Since RTL freeze the top's RTL changed once: `peak_tvalid`, `ring_out_valid` and `sample_tready` now follow their domain's reset level as well as their registers. From a random start the bench saw `peak_tvalid` high at 0.101 ns during a core reset, because a synchronized reset that starts low never fires the registers' asynchronous clears in simulation (`runs/mutants.rst`). The partition's RTL is unchanged.
+The partition is signed off from a clean checkout: the clean run k2 (`make signoff` from a fresh clone of commit 01362f7) gives SIGNOFF PASS for `asi_corr`, with a layout byte-identical to b8's, and a `signoff run --release` on b8 passes as well. The top is signed off on its own: a whole `signoff run` of h6's layout, built on b8's views, from a working tree of commit c7fd28c gives SIGNOFF PASS for `asi_top` (levels included, record renewed), and `make handoff` passes on both. Flat timing meets at both corners on every hop and on the whole design, and the taps, skew, insertion, hold share, utilization at the floorplan, channels, scan shift through every chain and the four-state reset simulation pass on b8 and h6. Every functional port budget holds in all four placements, `rst_n` among them since the top's repair holds it to its budget (`flow/top/budgets.tcl`).
 
-Open, each in `signoff/pending` with its figure:
-- The top has not been signed off on b8's views with the latest flow (H-tree guides, channel blockages, the RTL change above): run h5 was still being built at the end of this record. The top waits on the partition's whole run (check levels).
-- Flat timing of the whole design at slow was last run on b7 and h3 (-0.004 ns on the partition path that b8 closes).
-- Partition port budgets: `rst_n` arrives 3.443 ns after the copy's mean clock against its 2.5 ns budget, and the functional scan budgets miss; the flat paths meet.
+Since RTL freeze the top's RTL changed once: `peak_tvalid`, `ring_out_valid` and `sample_tready` follow their domain's reset level as well as their registers, because from a random start the bench saw `peak_tvalid` high at 0.101 ns during a core reset (`runs/mutants.rst`). The partition's RTL is unchanged.
+
+Open:
+- The top has not been signed off inside one whole `make signoff` from a clean checkout. k2's top was stopped at detailed routing, because its commit lacks the reset budget and its tap report counted the feed's 28.5 um pin access on Metal4 as off plan. The top of the current flow on the clean partition is h6, built outside `make signoff`. The next clean run must repeat both levels in one `make signoff`.
+- One port budget misses (`signoff/pending`): in shift mode `scan_in` of `u_corr_ne`, fed straight from the die's scan pins, arrives 46 ps (slow) and 24 ps (fast) before its minimum, because the top's own registers are clocked 95 ps before the copies'. The top's tree was balanced to the midpoint of the partition view's clock-tree paths. Balancing it to the copies' mean register arrival, measured by the partition's views stage, is being tried in run h7, which had not finished when this was written and is not in the main flow.
+- Release 1.0 is not made, since no clean run has yet signed off both levels with every own check passing.
 - The top's power (224 mW) and IR drop count the partitions only as their views state them (estimates).
-- CI took 24.4 minutes in one measurement on a loaded machine, above the 20-minute aim.
-- `make handoff` has been run through its own rules and bad cases, not yet inside a whole `make signoff`.
 
-The design is not signed off.
+The design is not signed off as a whole: the partition is, and the top's sign-off is from a run outside `make signoff`.
 
 ## Build and test
 
