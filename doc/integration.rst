@@ -3,7 +3,7 @@ Trestle-ASI integration notes
 
 ``asi_top`` is the whole identifier on one die in IHP SG13G2: four mirrored copies of the hardened partition ``asi_corr`` around a horizontal spine that holds the snapshot SRAMs, the hypothesis and prediction tables, the sorter and the ring hub. The core clock runs at 140 MHz. The die is integrated as a hard block from the views of ``make handoff``, and the partition's views are handed over with it because the top's views and sign-off rest on them.
 
-Every figure below is in a table that names its run. The partition figures come from run b7 and the top figures from run h3, both built from commit 5352811, and a flat figure (both levels together) names both. A newer run replaces the tables and nothing else.
+Every figure below is in a table that names its run. The tables of port budgets, clocks and sign-off status come from the partition of run b8 (the layout of the clean run k2, commit 01362f7) and the top of run h6 (the flow of commit 5925eae), and a flat figure (both levels together) names both. The tables of outline and pins still name runs b7 and h3, whose outlines and pins b8 and h6 share. The top's grid of h6 has its TopMetal1 pairs placed mirror-symmetric about the die centre, which h3's had not. A newer run replaces the tables and nothing else.
 
 Outline and placement
 ---------------------
@@ -172,8 +172,8 @@ The static IR-drop limit of 3% per rail is shared between the levels, because th
      - 1.0%
      - 2.0%
    * - static drop, workload activity
-     - 0.18% (2.17 mV on ``VSS``, 1.60 mV on ``VDD``), estimate (h3)
-     - 0.072% (0.86 mV) (b7)
+     - 0.137% (1.64 mV), estimate (h6)
+     - 0.072% (0.86 mV) (b8)
 
 The top's figure counts each partition's current as its Liberty view states it, so it is an estimate. Both come from the signoff command's IR-drop runs on those layouts.
 
@@ -214,36 +214,36 @@ The three clocks are asynchronous to one another. Every clock carries 0.21 ns of
      - Fast
      - Limit
      - Run
-   * - late arrival at the four partition taps (extracted)
-     - 0.891 to 0.896 ns
-     - 0.415 to 0.416 ns
+   * - arrival at the four partition taps, flat (mean of early and late arrival)
+     - 0.778 to 0.793 ns
+     - 0.325 to 0.332 ns
      -
-     - h3
+     - h6
    * - spread of the tap arrivals
-     - 5 ps
-     - 1 ps
+     - 15 ps
+     - 7 ps
      - 150 ps
-     - h3
+     - h6
    * - mean arrival at the top's own core registers
-     - 3.708 ns
-     - 1.605 ns
+     - 3.637 ns
+     - 1.527 ns
      -
-     - h3
+     - h6
    * - partition registers, flat (mean of early and late arrival)
-     - 3.58 to 4.03 ns
-     - 1.54 to 1.74 ns
+     - 3.51 to 3.97 ns
+     - 1.46 to 1.66 ns
      -
-     - b7 and h3
+     - b8 and h6
    * - insertion, ``core_clk`` port to the latest register, flat
-     - 4.03 ns
-     - 1.74 ns
+     - 3.97 ns
+     - 1.66 ns
      - 5.1 ns
-     - b7 and h3
+     - b8 and h6
    * - skew over all 37,941 core registers, flat
-     - 0.449 ns
-     - 0.201 ns
+     - 0.461 ns
+     - 0.204 ns
      - 0.6 ns
-     - b7 and h3
+     - b8 and h6
 
 Resets
 ------
@@ -518,37 +518,35 @@ Sign-off status
      - Value
      - Run
    * - partition setup slack, slow, its own sign-off run
-     - -0.004 ns on one of 17,708 endpoints (``u_fetch.visit[0]_reg`` to ``g_lane[7].u_lane.active_request_reg``)
-     - b7
+     - +0.054 ns
+     - b8, k2
    * - partition hold slack, fast, its own sign-off run
      - +0.047 ns
-     - b7
+     - b8, k2
    * - partition utilization
      - 67.9%
-     - b7
+     - b8, k2
    * - top setup and hold slack, with the partition's timing models
-     - +0.216 ns, +0.065 ns
-     - h3
-   * - flat setup slack, top to ``u_corr_se`` (the ``rst_n`` path), slow
-     - +0.217 ns
-     - b7 and h3
+     - +0.054 ns (slow), +0.070 ns (fast)
+     - h6
+   * - flat setup slack, worst top-to-partition path, slow
+     - +0.938 ns (top to ``u_corr_sw``)
+     - b8 and h6
    * - flat setup slack, whole design, slow
-     - -0.004 ns on four endpoints, the partition's own path in each copy
-     - b7 and h3
+     - +0.054 ns
+     - b8 and h6
    * - flat hold slack, whole design, fast
-     - +0.057 ns
-     - b7 and h3
+     - +0.060 ns
+     - b8 and h6
    * - sign-off verdicts
-     - ``asi_corr`` open on slack, ``asi_top`` failed on ``macros`` and open on ``levels``
-     - b7, h3
+     - ``asi_corr`` PASS in the clean run k2 and in a ``--release`` run on b8; ``asi_top`` PASS on h6's layout, from a run outside ``make signoff``
+     - k2, b8, h6
 
 Caveats
 -------
 
 * The SRAMs have a fast view only at 1.32 V and -55 C, which is used with the cells' fast corner at -40 C. Every fast figure with an SRAM on its path rests on it.
 * The top's timing models, power and IR drop rest on the partition's timing model, so they are estimates, and the top's own slack leaves out the paths inside the partitions. Flat timing covers those.
-* The top's database of run h3 was floorplanned on the partition's placement-stage abstract, whose obstructions end 1.1 um short of the routed partition's on its east edge. The hand-off carries the routed abstract, and the top's sign-off fails ``macros`` on that difference. The assembled GDS passed DRC. The flow now floorplans the top on the routed views, which has not yet been run.
-* The partition misses setup on one endpoint at slow, in each of the four copies, and its sign-off run is open on that alone. The top's sign-off is open on it too (``levels``).
-* The partition's utilization is above its target of 56% within 3 points.
-* The budget misses of the Port budgets section stand.
+* The partition's utilization after routing (67.9%) is above its floorplan target of 56% within 3 points, which it meets at the floorplan (55.9%).
+* The shift-mode budget miss of the Port budgets section stands.
 * The constraints of both levels source the signoff package's ``sdc.tcl`` for ``at_mean_arrival``. A timer that reads them needs that file, or a reference pin per port given in its place.
