@@ -38,6 +38,18 @@ The top was then run whole again with ``--record``, from a working tree of commi
 
 This is the top's first SIGNOFF PASS. It is a sign-off of h6's layout outside ``make signoff``, not of a clean run.
 
+A ``signoff run signoff/asi_top.toml --release`` on the same layout and working tree, started before the renewed record was written and 34 minutes on four threads, passed the release bars too (its record check read the renewed file):
+
+::
+
+    PASS  drc          3 of 3 items passed, 1506 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS asi_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both release-bar runs (b8 and h6) were trials of the bars, not a release: neither level's layout came from one clean ``make signoff`` of a single commit with every own check passing.
+
 Clean run k1 and partition b8
 -----------------------------
 
