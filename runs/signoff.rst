@@ -48,7 +48,7 @@ A ``signoff run signoff/asi_top.toml --release`` on the same layout and working 
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS asi_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-Both release-bar runs (b8 and h6) were trials of the bars, not a release: neither level's layout came from one clean ``make signoff`` of a single commit with every own check passing.
+Both release-bar runs (b8 and h6) were trials of the bars, not a release: the top's layout did not come from a clean ``make signoff``, and one own check (the shift-mode port budgets) still misses.
 
 Clean run k1 and partition b8
 -----------------------------
