@@ -35,13 +35,13 @@ The figures come from the runs named in `runs/README.rst`. The partition is run 
 | mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | b8, h6 |
 | coverage | 90% of lines and branches | partition 100% and 98.3%, top 99.6% and 98.9% | b8, h6 |
 | power in the sustained workload | reported | partition 49.3 mW, top 224.1 mW with the partitions' views (an estimate) | b8, h6 |
-| sign-off | SIGNOFF PASS at both levels | partition PASS (b8, and a `--release` run); top: PASS on h6's layout, a whole run from commit c7fd28c outside `make signoff` | b8, h6 |
+| sign-off | SIGNOFF PASS at both levels | partition PASS (clean run k2, and a `--release` run on b8); top PASS on h6's layout (a whole run and a `--release` run from commit c7fd28c, outside `make signoff`) | k2, b8, h6 |
 
 ## Closed and open
 
 Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree), global and detailed routing, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views of both levels (`make handoff` passes on b8 and h6). CI passed in 914 s on the landing of commit 2f4744c, within the 20-minute aim.
 
-The partition is signed off from a clean checkout: the clean run k2 (`make signoff` from a fresh clone of commit 01362f7) gives SIGNOFF PASS for `asi_corr`, with a layout byte-identical to b8's, and a `signoff run --release` on b8 passes as well. The top is signed off on its own: a whole `signoff run` of h6's layout, built on b8's views, from a working tree of commit c7fd28c gives SIGNOFF PASS for `asi_top` (levels included, record renewed), and `make handoff` passes on both. Flat timing meets at both corners on every hop and on the whole design, and the taps, skew, insertion, hold share, utilization at the floorplan, channels, scan shift through every chain and the four-state reset simulation pass on b8 and h6. Every functional port budget holds in all four placements, `rst_n` among them since the top's repair holds it to its budget (`flow/top/budgets.tcl`).
+The partition is signed off from a clean checkout: the clean run k2 (`make signoff` from a fresh clone of commit 01362f7) gives SIGNOFF PASS for `asi_corr`, with a layout byte-identical to b8's, and a `signoff run --release` on b8 passes as well. The top is signed off on its own: a whole `signoff run` of h6's layout, built on b8's views, from a working tree of commit c7fd28c gives SIGNOFF PASS for `asi_top` (levels included, record renewed), a `--release` run of it passes too, and `make handoff` passes on both. The release runs are trials of the bars, not a release. Flat timing meets at both corners on every hop and on the whole design, and the taps, skew, insertion, hold share, utilization at the floorplan, channels, scan shift through every chain and the four-state reset simulation pass on b8 and h6. Every functional port budget holds in all four placements, `rst_n` among them since the top's repair holds it to its budget (`flow/top/budgets.tcl`).
 
 Since RTL freeze the top's RTL changed once: `peak_tvalid`, `ring_out_valid` and `sample_tready` follow their domain's reset level as well as their registers, because from a random start the bench saw `peak_tvalid` high at 0.101 ns during a core reset (`runs/mutants.rst`). The partition's RTL is unchanged.
 
