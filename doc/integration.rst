@@ -446,7 +446,7 @@ The figures come from ``checks/port_budgets.tcl`` run on the flow's views of b8 
 
 Runs b7 and h3 missed the ``rst_n`` budget at slow in every copy (3.443 ns at worst), because the top timed each copy's ``rst_n`` only against the copy's timing model, which allows about 4 ns after the synchronizer's clock. The top's repair stages now hold the reset's data path to the budget less 0.3 ns (``flow/top/budgets.tcl``), which brought the worst copy to 1.889 ns in h6.
 
-The remaining miss is listed, not waived. The chains of ``u_corr_ne`` start at the die's ``scan_in`` pins, whose minimum input delay of 0 counts from the mean clock at the top's own registers. In h6 that mean (3.637 ns at slow) is 95 ps earlier than the copy's (3.732 ns), so the die's budget and the copy's do not compose at the minimum. Flat hold of these paths in shift mode has not been run. The top's tree is balanced to the tap arrival plus the midpoint of the minimum and maximum clock-tree paths of the partition's timing view (2.688 ns at slow), while the copies' registers arrive on average 2.91 ns after their tap in flat timing. The fix is to balance the top to the copies' mean register arrival, which the partition's own flow can measure and hand to the top with its views.
+The remaining miss is listed, not waived. The chains of ``u_corr_ne`` start at the die's ``scan_in`` pins, whose minimum input delay of 0 counts from the mean clock at the top's own registers. In h6 that mean (3.637 ns at slow) is 95 ps earlier than the copy's (3.732 ns), so the two budgets need not compose at the minimum. Flat hold of these paths in shift mode has not been run. Trial run h7 balanced the top 0.27 ns later, and the miss moved by only 24 ps (to -0.022 ns) while the ring output of ``u_corr_nw`` started to miss its minimum (``runs/backend.rst``), so the clock offset is not the whole cause, and the cause is not yet known.
 
 Hand-off views
 --------------

@@ -801,3 +801,14 @@ The routed ECO database keeps every branch of the H-tree on its planned layer, w
     htree_stub_east  planned TopMetal1 um by layer: Metal5 6.4, TopMetal1 739.9
 
 The tap report of commit 5925eae counted the 28.5 um on Metal4 as a wire off plan and stopped the make target, and so did h5's routed database. The metal above the root is taken by the trunk on Metal5 and by the via stacks of the spine's grid every 7.56 um, so the router dropped the feed to Metal4 at y = 1,749.9 um and ran it 28.5 um down to the root's input at y = 1,721.4 um. The report now counts a drop of up to 40 um from a pin of the branch as pin access (commit 8876255) and still fails on h3's Metal4 feed and stubs. The feed's TopMetal1 total counts overlapping shapes: the ECO routes every ``htree`` net again, and the new feed sidesteps by 2.3 um between two tracks about every 50 to 100 um. Its taps arrive within 15 ps at slow and 7 ps at fast (``runs/final_checks.rst``).
+
+Top balanced to the partitions' mean register arrival, trial (h7)
+-----------------------------------------------------------------
+
+Run h7 tried a cause of the shift-mode port-budget miss of h6. The partition's views stage writes the mean clock arrival at its registers beside each timing model (2.8998 ns at slow, where the model's clock-tree paths give 2.240 and 3.136 ns and h6 had balanced to their midpoint, 2.688 ns), and the top's tree stage balances to it. The partition's views came out byte-identical apart from the new file, and the top was rebuilt from its H-tree on six threads (branch ``balance``, not merged). Global route read +0.16 ns and the ECO started from -0.12 ns, with no router or antenna violation. The trial failed on three counts:
+
+* The top's own registers now average 3.909 ns at slow against the copies' 3.715 to 3.727 ns, 0.18 ns late instead of 95 ps early, because extraction adds about 0.15 ns to the top's tree over the placement estimate that the balance uses.
+* The miss it was meant to fix hardly moved: ``scan_in`` of ``u_corr_ne`` arrives 22 ps before its minimum at slow (46 ps in h6), although the top's reference moved 0.27 ns later. The top's clock offset is therefore not the whole cause, and the cause is not yet known.
+* A new miss: ``ring_out_*`` of ``u_corr_nw``, which feeds the top's ring hub, reaches its minimum 79 ps short at slow, and ``hyp_*`` keeps only 67 ps of its maximum. The tap report also finds 10.1 um of the east stub on Metal2 away from any pin.
+
+The change stays out of the main flow, and h6 remains the top of record.

@@ -47,7 +47,7 @@ Since RTL freeze the top's RTL changed once: `peak_tvalid`, `ring_out_valid` and
 
 Open:
 - The top has not been signed off inside one whole `make signoff` from a clean checkout. k2's top was stopped at detailed routing, because its commit lacks the reset budget and its tap report counted the feed's 28.5 um pin access on Metal4 as off plan. The top of the current flow on the clean partition is h6, built outside `make signoff`. The next clean run must repeat both levels in one `make signoff`.
-- One port budget misses (`signoff/pending`): in shift mode `scan_in` of `u_corr_ne`, fed straight from the die's scan pins, arrives 46 ps (slow) and 24 ps (fast) before its minimum, because the top's own registers are clocked 95 ps before the copies'. The top's tree was balanced to the midpoint of the partition view's clock-tree paths. Balancing it to the copies' mean register arrival, measured by the partition's views stage, is being tried in run h7, which had not finished when this was written and is not in the main flow.
+- One port budget misses (`signoff/pending`): in shift mode `scan_in` of `u_corr_ne`, fed straight from the die's scan pins, arrives 46 ps (slow) and 24 ps (fast) before its minimum. The top's own registers are clocked 95 ps before the copies', but trial run h7, which balanced them 0.27 ns later, moved the miss by only 24 ps and added a miss on the ring output of `u_corr_nw`, so it was not kept and the cause is still open.
 - Release 1.0 is not made, since no clean run has yet signed off both levels with every own check passing.
 - The top's power (224 mW) and IR drop count the partitions only as their views state them (estimates).
 
