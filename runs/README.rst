@@ -299,4 +299,4 @@ Records
 * ``signoff.rst``: the whole sign-off runs of each level.
 * ``port_budgets.txt``: the partition port budgets in flat timing of b8 and h6.
 
-``asi_top_plan.png`` is drawn by ``make top-picture`` (``flow/common/picture_plan.tcl`` and ``flow/common/picture_plan.py``) from the routed database of run h4 and the final partition database of b8.
+``asi_top_plan.png`` is drawn by ``make top-picture`` (``flow/common/picture_plan.tcl`` and ``flow/common/picture_plan.py``) from the final databases of runs h6 and b8 (``make top-picture TOP_DB=.../asi_top/8_final.odb CORR=.../asi_corr``), and ``asi_top_routed.png`` by the GDS stage of h6.

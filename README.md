@@ -4,7 +4,7 @@ Trestle-ASI is the adjacent-satellite interference identifier of the carrier-mon
 
 ![Assembled top, plan view](runs/asi_top_plan.png)
 
-The picture is the assembled top of run h4, drawn by `make top-picture` from its routed database: the four partition copies with their SRAMs, the top's six SRAMs, the top's cells in the spine between the copies, and the H-tree (feed and stubs on TopMetal1, trunk on Metal5) with its four taps at the copies' clock pins. `runs/asi_corr_routed.png` shows the routed partition (run b8) and `runs/asi_top_routed.png` the top's GDS (run h3).
+The picture is the assembled top of run h6, drawn by `make top-picture` from its final database: the four partition copies with their SRAMs, the top's six SRAMs, the top's cells in the spine between the copies, and the H-tree (feed and stubs on TopMetal1, trunk on Metal5) with its four taps at the copies' clock pins. `runs/asi_corr_routed.png` shows the routed partition (run b8) and `runs/asi_top_routed.png` the top's GDS (run h6).
 
 ## Targets and results
 
