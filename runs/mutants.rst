@@ -258,3 +258,8 @@ Every failure is at the assertion of the first reset, before the first clock edg
 The cause was found with a temporary probe (not kept). In each failing start, stage 1 of the reset synchronizer of that domain (``u_reset_ctrl.u_core_reset``, ``u_ring_reset`` or ``u_sample_reset``) starts at 0. The synchronized reset is then low from time 0 and does not fall when the pin does, so the registers behind ``always_ff @(posedge clk or negedge rst_n)`` do not run until the first clock edge of their domain, and the output keeps its random start value of 1 until then (8.52 ns for ``peak_tvalid`` and 29.93 ns for ``ring_out_valid`` from seed 1, 24.73 ns for ``sample_tready`` from seed 22). For ``sample_tready`` the register that stays is ``u_reset_ctrl.u_core_in_sample``, which ``sample_reset_n`` clears. A flip-flop with an asynchronous clear is held by the level in silicon, and the top's own netlists pass from the same starts. The partition's gate runs fail because the top around the partition is simulated as RTL. This is the failure that the mutant run from a random start met at 9 ns: it is in the design without a mutant.
 
 The RTL is frozen and was not changed. The failing runs stay in. The partition's gate simulation now fails in a whole signoff run of ``asi_corr`` and needs a row ``asi_corr:gatesim`` in ``signoff/pending`` (the command accepts only one list of open items, so it cannot stand in ``tb/pending``), which has not been added yet. The RTL runs from random starts are not part of any signoff check, because the command runs the RTL from zeros in ``bench`` and from ones in ``mutants``. The cross-domain rule was seen to fail with a bench that judged one edge early: after one ``sample_clk`` edge ``sample_tready`` was still high in ``reset_core`` and ``reset_min``, and after two ``ring_clk`` edges ``reset_min`` received ring bytes during a core reset.
+
+Mutant check of the top's sign-off run on h6
+--------------------------------------------
+
+The whole sign-off run of the top on h6's layout from a working tree of commit c7fd28c, the first with ``sweep_ring`` among the runs of ``design.json``, drew a new sample. It caught 29 of 30 in the general draw (one more proved equivalent) and 18 of 20 in control logic. Without the extra bench ``ring_fill`` the figures are 93.3% and 90.0%. The two survivors are ``u_corr_sw.end_last`` stuck at 1 and ``u_scheduler.run_armed`` without reset, whose proofs are above. ``sweep_ring`` caught five mutants of that draw (for example ``u_sweep.held_doppler[11]`` inverted). The sweep's ``hyp_flight[1]`` mutant was not drawn, so it has not yet been judged by a mutant run.
