@@ -236,7 +236,7 @@ The flat cases share ``flat_base/``, a top of three registers and four copies of
 Results
 -------
 
-The checks ran on the final databases and views of the partition run b7 and the top run h3 (flat timing and clock arrivals with ``FLAT_FROM=views``). ``runs/final_checks.rst`` holds the report excerpts.
+The checks ran on the partition of run b8 (the layout of the clean run k2) and the top of run h6, flat timing, clock arrivals and port budgets on the sign-off command's netlists and parasitics of both levels. ``runs/final_checks.rst`` holds the report excerpts, and the records of b7 and h3 follow them there.
 
 .. list-table::
    :header-rows: 1
@@ -244,18 +244,26 @@ The checks ran on the final databases and views of the partition run b7 and the 
    * - Check
      - Outcome
    * - flat timing, slow
-     - fails: the whole design misses setup by 0.004 ns on four endpoints, the partition's own path in each copy; every hop and every top-to-partition path meets setup and hold
+     - pass: whole design +0.054 ns, every hop and every top-to-partition path met
    * - flat timing, fast
-     - pass: worst setup +2.295 ns, worst hold +0.057 ns
+     - pass: worst setup +2.315 ns, worst hold +0.060 ns
    * - clock arrivals, slow
-     - pass: skew 0.449 ns over 37,941 registers, taps within 5 ps, insertion 4.03 ns
+     - pass: skew 0.461 ns over 37,941 registers, taps within 15 ps, insertion 3.97 ns
    * - clock arrivals, fast
-     - pass: skew 0.201 ns, taps within 3 ps, insertion 1.74 ns
+     - pass: skew 0.204 ns, taps within 7 ps, insertion 1.66 ns
+   * - tap report with branch layers (slow, by hand)
+     - pass: every branch on its planned layer, the feed's 28.5 um on Metal4 at the root listed as pin access
    * - hold share
-     - pass: partition 4.86%, top 4.15%
-   * - utilization and channels
-     - fails: partition 67.9% against 56% +/- 3; channels 39.84 um
+     - pass: partition 4.86%, top 3.69%
+   * - utilization at the floorplan and channels
+     - pass: partition 55.9%, channels 39.84 um
+   * - top floorplan check (by hand)
+     - pass: only port and repair buffers in the channels
    * - scan shift
      - pass at both levels: 8 chains and 8,701 scan flops in the partition, 37 chains and 38,197 scan flops at the top, each out after exactly its length
    * - reset simulation
      - pass: 47,088 cycles with no unknown control output
+   * - port budgets, functional mode
+     - pass at slow and fast (the scan rows printed, not judged)
+   * - port budgets, shift mode
+     - fails at slow and fast: ``scan_in`` of ``u_corr_ne`` 46 ps and 24 ps before its minimum

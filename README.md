@@ -32,7 +32,7 @@ The figures come from the runs named in `runs/README.rst`. The partition is run 
 | hold buffers | under 10% of cell area | partition 4.86%, top 3.69% | b8, h6 |
 | DRC, LVS | clean, no waiver | clean at both levels | b8, h6 |
 | testbench at RTL and gate level, resets from a random start | passes | every run passes at both levels | b8, h6 |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 17 of 20 | b8, h6 |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | b8, h6 |
 | coverage | 90% of lines and branches | partition 100% and 98.3%, top 99.6% and 98.9% | b8, h6 |
 | power in the sustained workload | reported | partition 49.3 mW, top 224.1 mW with the partitions' views (an estimate) | b8, h6 |
 | sign-off | SIGNOFF PASS at both levels | partition PASS (clean run k2, and a `--release` run on b8); top PASS on h6's layout (a whole run and a `--release` run from commit c7fd28c, outside `make signoff`) | k2, b8, h6 |
