@@ -39,7 +39,7 @@ The figures come from the runs named in `runs/README.rst`. The partition is run 
 
 ## Closed and open
 
-Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree), global and detailed routing, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views of both levels (`make handoff` passes on b8 and h6). CI passed in 914 s on the landing of commit 2f4744c, within the 20-minute aim.
+Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree), global and detailed routing, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views of both levels (`make handoff` passes on b8 and h6). CI passed in 914 s on the landing of commit 2f4744c, and `make ci` from a fresh clone of commit 102ca95 (with the new bench run `sweep_ring`) passed in 14.6 minutes on an otherwise idle machine, within the 20-minute aim.
 
 The partition is signed off from a clean checkout: the clean run k2 (`make signoff` from a fresh clone of commit 01362f7) gives SIGNOFF PASS for `asi_corr`, with a layout byte-identical to b8's, and a `signoff run --release` on b8 passes as well. The top is signed off on its own: a whole `signoff run` of h6's layout, built on b8's views, from a working tree of commit c7fd28c gives SIGNOFF PASS for `asi_top` (levels included, record renewed), a `--release` run of it passes too, and `make handoff` passes on both. The release runs are trials of the bars, not a release. Flat timing meets at both corners on every hop and on the whole design, and the taps, skew, insertion, hold share, utilization at the floorplan, channels, scan shift through every chain and the four-state reset simulation pass on b8 and h6. Every functional port budget holds in all four placements, `rst_n` among them since the top's repair holds it to its budget (`flow/top/budgets.tcl`).
 
