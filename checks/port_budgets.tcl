@@ -91,15 +91,22 @@ proc budget_of {port direction side} {
     return $found
 }
 
-# Reference of each copy: the mean clock arrival at its core_clk registers, each register's being the
-# mean of its early and late arrival, as the constraints count budgets. SRAM clock pins do not count.
+# Reference of each copy: the mean clock arrival at its core_clk registers, as the constraints count
+# budgets, taken on the side of the analysis. A delay given with -reference_pin (at_mean_arrival) is timed
+# from the reference register's late arrival in max paths and from its early arrival in min paths, inputs
+# and outputs alike: in the partition's own shift-mode timing, the input external delay of scan_in[7]
+# starts at 3.016 ns, the early arrival at its reference register (3.016 early, 3.333 late), and the
+# output external delay of scan_out[4] counts from 43.333 ns, the next edge plus the late arrival. So a
+# copy's max figures count from the mean late arrival at its registers and its min figures from the mean
+# early arrival. SRAM clock pins do not count.
 proc pin_value {pin property} {
     set value [get_property $pin $property]
     if {![string is double -strict $value] || abs($value) > 1e6} { return "" }
     return $value
 }
 foreach partition $partitions {
-    set sum 0.0
+    set sum_early 0.0
+    set sum_late 0.0
     set count 0
     foreach pin [all_registers -clock core_clk -clock_pins] {
         set name [get_full_name $pin]
@@ -109,11 +116,13 @@ foreach partition $partitions {
         set early [pin_value $pin arrival_min_rise]
         set late [pin_value $pin arrival_max_rise]
         if {$early eq "" || $late eq ""} { fail "no core_clk arrival at $name" }
-        set sum [expr {$sum + ($early + $late) / 2}]
+        set sum_early [expr {$sum_early + $early}]
+        set sum_late [expr {$sum_late + $late}]
         incr count
     }
     if {!$count} { fail "no core_clk register in $partition" }
-    set reference($partition) [expr {$sum / $count}]
+    set reference($partition,min) [expr {$sum_early / $count}]
+    set reference($partition,max) [expr {$sum_late / $count}]
 }
 
 # leaf pins on the partition's side of a port
@@ -135,7 +144,8 @@ proc inner_pins {partition port direction} {
 # at the driver after the reference, for hold the reference and the hold uncertainty less the hold
 # required time. Only transitions that end in a timing check count.
 proc measure {partition port direction} {
-    set ref $::reference($partition)
+    set early_ref $::reference($partition,min)
+    set late_ref $::reference($partition,max)
     set result [dict create max untimed min untimed note ""]
     if {$direction eq "input"} {
         set loads [inner_pins $partition $port input]
@@ -145,7 +155,7 @@ proc measure {partition port direction} {
                 foreach side {max min} {
                     set arrival [pin_value $pin arrival_${side}_$rf]
                     if {$arrival eq "" || [pin_value $pin slack_${side}_$rf] eq ""} continue
-                    set value [expr {$arrival - $ref}]
+                    set value [expr {$arrival - $::reference($partition,$side)}]
                     set old [dict get $result $side]
                     if {$old eq "untimed" || ($side eq "max" ? $value > $old : $value < $old)} { dict set result $side $value }
                 }
@@ -160,14 +170,14 @@ proc measure {partition port direction} {
         set arrival [pin_value $driver arrival_max_$rf]
         set slack [pin_value $driver slack_max_$rf]
         if {$arrival ne "" && $slack ne ""} {
-            set value [expr {$::period - $::budget_uncertainty(-setup) - ($arrival + $slack - $ref)}]
+            set value [expr {$::period - $::budget_uncertainty(-setup) - ($arrival + $slack - $late_ref)}]
             set old [dict get $result max]
             if {$old eq "untimed" || $value > $old} { dict set result max $value }
         }
         set arrival [pin_value $driver arrival_min_$rf]
         set slack [pin_value $driver slack_min_$rf]
         if {$arrival ne "" && $slack ne ""} {
-            set value [expr {$ref + $::budget_uncertainty(-hold) - ($arrival - $slack)}]
+            set value [expr {$early_ref + $::budget_uncertainty(-hold) - ($arrival - $slack)}]
             set old [dict get $result min]
             if {$old eq "untimed" || $value < $old} { dict set result min $value }
         }
@@ -287,8 +297,10 @@ lappend lines "partition $corr_netlist, $corr_spef"
 lappend lines [format "core_clk period %.3f ns, setup uncertainty %.3f ns, hold uncertainty %.3f ns" \
     $period $budget_uncertainty(-setup) $budget_uncertainty(-hold)]
 lappend lines ""
-lappend lines "Reference of each copy: mean core_clk arrival at its registers (mean of early and late), ns"
-foreach partition $partitions { lappend lines [format "  %-10s %8.3f" $partition $reference($partition)] }
+lappend lines "Reference of each copy: mean core_clk arrival at its registers, early for min figures and late for max figures, ns"
+foreach partition $partitions {
+    lappend lines [format "  %-10s early %8.3f  late %8.3f" $partition $reference($partition,min) $reference($partition,max)]
+}
 lappend lines ""
 lappend lines "input: arrival at the first cells inside the copy after the reference (max no later than the budget, min no earlier)"
 lappend lines "output: delay that the outside takes, from the required time at the copy's driver (max no more than the budget, min no less)"
