@@ -92,7 +92,7 @@ The check fails on any negative slack, on a hop or ``top -> PARTITION`` group or
 Clock arrivals
 --------------
 
-In the same flat session at each corner, the latency of a clock pin is the mean of its early and late arrival of the rising edge, as the port budgets count it, so the derates widen neither skew nor insertion.
+In the same flat session at each corner, the latency of a clock pin is the mean of its early and late arrival of the rising edge, as ``at_mean_arrival`` ranks the registers, so the derates widen neither skew nor insertion. (The port budgets count max figures from the late arrival and min figures from the early one, as the timer does with a reference pin; see Partition port budgets below.)
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +233,15 @@ Bad cases
 
 The flat cases share ``flat_base/``, a top of three registers and four copies of a partition of three registers with hand-written parasitics. The DEF cases are turned into databases by ``checks/def_to_odb.tcl``.
 
+Partition port budgets
+----------------------
+
+``checks/port_budgets.tcl`` reads the budgets of each mode from the partition's constraints by stand-ins for the commands that they use, so that a command it does not know fails the check, and times the four copies flat as ``flat-timing`` does, with the top's constraints of the same mode. Each copy's reference is the mean clock arrival at its ``core_clk`` registers (SRAMs left out), taken at the late arrival for max figures and at the early arrival for min figures, because the timer counts a delay given with ``-reference_pin`` from the reference register's late arrival in max paths and its early arrival in min paths (the integration notes, section Port budgets, give the paths that show it). An input is measured at the first cells inside the copy, an output by the delay that the outside takes after the copy's driver. The check fails on a missed budget, on a port without a budget, on a group whose ports mix budgets, on an input that reaches no cell unless it is one of the unused hypothesis bits, and on a core clock period that differs between the two constraint files. In functional mode the scan rows are printed and not judged, since ``scan_en`` is held at 0 there.
+
+Its bad case (``make port-budgets-bad``) gives the sample inputs a maximum of 0.5 ns (``tests/cases/port_budgets_bad``), and the check must fail on it with the four copies' ``smp_*`` rows named. It failed so with the check of commit b9c4709 on b8 and h6.
+
+The reference was the mean of each register's early and late arrival until commit b9c4709. It moved to the early and late sides after the shift-mode miss of ``scan_in`` was traced to it, which is written down in the integration notes.
+
 Results
 -------
 
@@ -266,4 +275,4 @@ The checks ran on the partition of run b8 (the layout of the clean run k2) and t
    * - port budgets, functional mode
      - pass at slow and fast (the scan rows printed, not judged)
    * - port budgets, shift mode
-     - fails at slow and fast: ``scan_in`` of ``u_corr_ne`` 46 ps and 24 ps before its minimum
+     - pass at slow and fast (check of commit b9c4709; until then it counted from the mean of early and late arrival and failed on ``scan_in`` of ``u_corr_ne`` by 46 ps and 24 ps)

@@ -353,9 +353,9 @@ Scan and test mode
 Port budgets
 ------------
 
-Every port budget counts from the mean clock arrival at the registers of the level or copy that owns the port. Each register's arrival is the mean of its early and late arrival, so clock insertion and the 5% derates are not charged to a budget. The constraints take this reference from ``at_mean_arrival`` of the signoff package. The derivation of the budgets and the die's own port budgets are in Port budgets and timing exceptions.
+Every port budget counts from the mean clock arrival at the registers of the level or copy that owns the port, so clock insertion is not charged to a budget. The constraints take this reference from ``at_mean_arrival`` of the signoff package, which names the register whose arrival (the mean of its early and late arrival) lies nearest the mean as ``-reference_pin``. The timer then counts a delay from that register's late arrival in max paths and from its early arrival in min paths, for inputs and outputs alike: in the partition's own shift-mode timing of b8, the input external delay of ``scan_in[7]`` starts at 3.016 ns, the early arrival at its reference register (3.016 ns early, 3.333 ns late), and the output external delay of ``scan_out[4]`` counts from the next edge plus 3.333 ns. A maximum budget therefore holds after the late reference and a minimum budget after the early one, and at the die's ports the same holds for the die's own budgets. The derivation of the budgets and the die's own port budgets are in Port budgets and timing exceptions.
 
-``make FLAT_FROM=views port-budgets`` (``checks/port_budgets.tcl``) times both levels flat with their extracted parasitics, reads the budgets from the partition's constraints of each mode, and measures every port of every copy against its own copy's reference. An input is measured at the first cells inside the copy, and an output by the delay that the outside takes after the copy's driver (the period less the setup uncertainty and the driver's required time, or for hold the hold uncertainty less the hold required time, both after the reference). The short route between a pin and that cell counts against the top. Only transitions that end in a timing check count.
+``make port-budgets`` (``checks/port_budgets.tcl``) times both levels flat with the sign-off command's netlists and extracted parasitics (``FLAT_FROM=views`` takes the flow's views instead), reads the budgets from the partition's constraints of each mode, and measures every port of every copy against its own copy's reference: the mean late clock arrival at the copy's registers for max figures and the mean early arrival for min figures. An input is measured at the first cells inside the copy, and an output by the delay that the outside takes after the copy's driver (the period less the setup uncertainty and the driver's required time after the late reference, or for hold the early reference and the hold uncertainty less the hold required time). The short route between a pin and that cell counts against the top. Only transitions that end in a timing check count.
 
 .. list-table:: Functional mode, worst copy, partition b8 and top h6
    :header-rows: 1
@@ -366,49 +366,49 @@ Every port budget counts from the mean clock arrival at the registers of the lev
      - Fast, max and min (ns)
      - Status
    * - ``smp_*``
-     - 2.5, 0.0
-     - 1.892 (ne), 0.575 (se)
-     - 0.667 (ne), 0.181 (sw)
+     - 2.5, 0
+     - 1.705 (ne), 0.762 (se)
+     - 0.587 (ne), 0.260 (sw)
      - met
    * - ``hyp_*``
-     - 2.5, 0.0
-     - 2.045 (nw), 0.111 (sw)
-     - 0.746 (nw), 0.025 (sw)
+     - 2.5, 0
+     - 1.859 (nw), 0.297 (sw)
+     - 0.667 (nw), 0.103 (sw)
      - met
    * - ``rst_n``
-     - 2.5, 0.0
-     - 1.889 (sw), 1.095 (nw)
-     - 0.695 (sw), 0.403 (nw)
+     - 2.5, 0
+     - 1.703 (sw), 1.281 (nw)
+     - 0.617 (sw), 0.482 (nw)
      - met
    * - ``res_in_*``
      - 2.3, -0.45
-     - 1.587 (ne), 0.472 (se)
-     - 0.592 (ne), 0.176 (se)
+     - 1.400 (ne), 0.658 (se)
+     - 0.513 (ne), 0.255 (se)
      - met
    * - ``ring_in_*``
      - 2.3, -0.45
-     - 1.600 (ne), 0.142 (sw)
-     - 0.681 (ne), 0.021 (sw)
+     - 1.413 (ne), 0.328 (sw)
+     - 0.602 (ne), 0.100 (sw)
      - met
    * - ``res_out_*``
-     - 5.7, 0.0
-     - 4.601 (nw), 0.344 (nw)
-     - 1.721 (se), 0.144 (nw)
+     - 5.7, 0
+     - 4.786 (nw), 0.158 (nw)
+     - 1.800 (se), 0.065 (nw)
      - met
    * - ``ring_out_*``
-     - 5.7, 0.0
-     - 3.360 (se), 0.257 (nw)
-     - 1.317 (se), 0.110 (nw)
+     - 5.7, 0
+     - 3.547 (se), 0.071 (nw)
+     - 1.396 (se), 0.032 (nw)
      - met
    * - ``scan_in``
-     - 3.571, 0.0
-     - 3.911 (sw), -0.046 (ne)
-     - 3.242 (sw), -0.024 (ne)
+     - 3.571, 0
+     - 3.725 (sw), 0.140 (ne)
+     - 3.164 (sw), 0.055 (ne)
      - not judged in functional mode
    * - ``scan_out``
-     - 0.714, 0.0
-     - 1.120 (se), 0.474 (nw)
-     - 0.916 (se), 0.200 (nw)
+     - 0.714, 0
+     - 1.306 (se), 0.289 (nw)
+     - 0.995 (se), 0.122 (nw)
      - not judged in functional mode
 
 In functional mode ``scan_en`` is held at 0, so the chains carry nothing, and the partition's functional scan budgets are token figures that only keep the ports timed. The check measures and prints them and judges the scan ports in shift mode. In shift mode the functional ports keep their functional budgets, except ``rst_n``, which follows ``core_rst_n`` through the bypass and is bounded only by the top's ``set_max_delay``.
@@ -422,19 +422,19 @@ In functional mode ``scan_en`` is held at 0, so the chains carry nothing, and th
      - Fast, max and min (ns)
      - Status
    * - ``scan_in``
-     - 20.0, 0.0
-     - 17.054 (sw), -0.046 (ne)
-     - 16.385 (sw), -0.024 (ne)
-     - min missed at ``u_corr_ne`` by 46 ps (slow) and 24 ps (fast)
+     - 20, 0
+     - 16.868 (sw), 0.140 (ne)
+     - 16.307 (sw), 0.055 (ne)
+     - met
    * - ``scan_out``
-     - 20.0, 0.0
-     - 16.406 (se), 0.474 (nw)
-     - 16.202 (se), 0.200 (nw)
+     - 20, 0
+     - 16.592 (se), 0.289 (nw)
+     - 16.281 (se), 0.122 (nw)
      - met
    * - ``rst_n``
-     - 2.5, 0.0
-     - -1.493 (sw), no hold check
-     - -0.700 (sw), no hold check
+     - 2.5, 0
+     - -1.679 (sw), no hold check
+     - -0.779 (sw), no hold check
      - met
    * - other ports
      - as in functional mode
@@ -442,11 +442,11 @@ In functional mode ``scan_en`` is held at 0, so the chains carry nothing, and th
      - as in functional mode
      - met
 
-The figures come from ``checks/port_budgets.tcl`` run on the flow's views of b8 and h6 (``FLAT_FROM=views``). The report of each mode and corner is rebuilt by the target, and an excerpt is kept in ``runs/port_budgets.txt``.
+The figures come from ``checks/port_budgets.tcl`` of commit b9c4709, run on the sign-off command's netlists and parasitics of b8 and h6. The report of each mode and corner is rebuilt by the target, and an excerpt is kept in ``runs/port_budgets.txt``.
 
-Runs b7 and h3 missed the ``rst_n`` budget at slow in every copy (3.443 ns at worst), because the top timed each copy's ``rst_n`` only against the copy's timing model, which allows about 4 ns after the synchronizer's clock. The top's repair stages now hold the reset's data path to the budget less 0.3 ns (``flow/top/budgets.tcl``), which brought the worst copy to 1.889 ns in h6.
+Runs b7 and h3 missed the ``rst_n`` budget at slow in every copy, because the top timed each copy's ``rst_n`` only against the copy's timing model, which allows about 4 ns after the synchronizer's clock. The top's repair stages now hold the reset's data path to the budget less 0.3 ns (``flow/top/budgets.tcl``), which brought the worst copy to 1.703 ns after the late reference in h6.
 
-The remaining miss is listed, not waived. The chains of ``u_corr_ne`` start at the die's ``scan_in`` pins, whose minimum input delay of 0 counts from the mean clock at the top's own registers. In h6 that mean (3.637 ns at slow) is 95 ps earlier than the copy's (3.732 ns), so the two budgets need not compose at the minimum. Flat hold of these paths in shift mode has not been run. Trial run h7 balanced the top 0.27 ns later, and the miss moved by only 24 ps (to -0.022 ns) while the ring output of ``u_corr_nw`` started to miss its minimum (``runs/backend.rst``), so the clock offset is not the whole cause, and the cause is not yet known.
+Until commit b9c4709 the check counted both sides from each copy's mean of early and late arrival. That charged half the clock tree's early-to-late spread (0.19 ns at slow, 0.08 ns at fast) to every minimum input and maximum input figure and credited it to the outputs, and it reported ``scan_in`` of ``u_corr_ne``, fed from the die's ``scan_in`` pins, 46 ps (slow) and 24 ps (fast) before its minimum. The die's minimum input delay on those pins counts from the early arrival at its own reference register (``u_corr_sw/u_updater.ring[1][93]_reg``, 3.531 ns early and 3.903 ns late at slow in flat timing), as the partition's own constraints count theirs, so the copy's early reference is the one to compare with; there ``scan_in`` keeps 140 ps at slow and 55 ps at fast. The change was made after that miss was seen, and the outputs' figures became stricter by the same half spread: the ring output of ``u_corr_nw`` now keeps 71 ps of its minimum at slow and 32 ps at fast, the least margin of any budget.
 
 Hand-off views
 --------------
@@ -548,5 +548,4 @@ Caveats
 * The SRAMs have a fast view only at 1.32 V and -55 C, which is used with the cells' fast corner at -40 C. Every fast figure with an SRAM on its path rests on it.
 * The top's timing models, power and IR drop rest on the partition's timing model, so they are estimates, and the top's own slack leaves out the paths inside the partitions. Flat timing covers those.
 * The partition's utilization after routing (67.9%) is above its floorplan target of 56% within 3 points, which it meets at the floorplan (55.9%).
-* The shift-mode budget miss of the Port budgets section stands.
 * The constraints of both levels source the signoff package's ``sdc.tcl`` for ``at_mean_arrival``. A timer that reads them needs that file, or a reference pin per port given in its place.
