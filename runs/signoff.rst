@@ -25,7 +25,7 @@ The first whole run of the top on h6's layout (from the working tree of commit 5
             fail setup_slack_ns: 0.053602, recorded as 0.21586 (within 0.143)
     SIGNOFF FAIL asi_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
 
-Both recorded figures were those of h3 and k1. Since then the top's RTL gained the reset-level outputs, the top's grid, H-tree routing and channel blockages changed, and the ECO ran on a new route: the worst top path at slow is now on the sorter's list registers at +0.054 ns (+0.216 ns in h3). Where the 308 further excepted endpoints come from was not traced. Setup at slow is +0.054 ns, hold at fast +0.070 ns, skew over the top's own registers 0.246 ns, power 224.1 mW in the workload (an estimate, the partitions by their views), IR drop 0.137% (1.64 mV), 22,719 cells at 86.9% of the core with the partitions counted, and DRC and LVS are clean.
+Both recorded figures were those of h3 and k1. Since then the top's RTL gained the reset-level outputs, the top's grid, H-tree routing and channel blockages changed, and the ECO ran on a new route: the worst top path at slow is now on the sorter's list registers at +0.054 ns (+0.216 ns in h3). The 308 further excepted endpoints were traced afterwards in the command's own timing audits of k1 and h6 (``timing/MODE/CORNER/audit.tsv``): every rise is in shift mode, under the 40 ns bound from the reset pins (``set_max_delay`` and its ``set_false_path -hold``, 154 endpoints each, 707 to 861), and the functional-mode counts are unchanged. In shift mode the resets come from the pins through the bypass, and since the reset-level outputs the reset level also reaches ``peak_tvalid``, ``ring_out_valid`` and ``sample_tready`` and, through the handshakes that read them, the registers that load on them: 61 ``u_peak_stream.peak_tdata`` bits, 32 ``u_sample_writer.write_data`` bits, the sample writer's word, address and control registers, 18 of the scheduler's dispatch registers, the peak stream's count, valid and last registers, the ring hub's output valid and one register of the top node, with 9 antenna diodes on those nets (7 endpoints left the list, 161 joined it). Setup at slow is +0.054 ns, hold at fast +0.070 ns, skew over the top's own registers 0.246 ns, power 224.1 mW in the workload (an estimate, the partitions by their views), IR drop 0.137% (1.64 mV), 22,719 cells at 86.9% of the core with the partitions counted, and DRC and LVS are clean.
 
 The top was then run whole again with ``--record``, from a working tree of commit c7fd28c (the bench with run ``sweep_ring``, the port-budget and tap-report changes) on the same h6 layout, 57 minutes on four threads. Every check passed, and the record was renewed rather than compared:
 
