@@ -29,7 +29,9 @@ Levels and names
      - 18,000 each
      - ``signoff/asi_corr.toml``
 
-The partition has one size parameter, ``LANES`` (L), the number of lanes per partition. It is 16 for now. The first synthesis fixes it within the accepted range of 12 to 18, as the value that brings the partition nearest its planned size, and the top passes no parameter override to the hardened block. Hypotheses per pass are 4L.
+The partition has one size parameter, ``LANES`` (L), the number of lanes per partition. It was planned at 16, and the first synthesis fixed it within the accepted range of 12 to 18 as the value that brings the partition nearest its planned size: 12 (Figures from the first synthesis). The top passes no parameter override to the hardened block. Hypotheses per pass are 4L, 48 at L = 12, and a table of 256 hypotheses takes six passes.
+
+The planned cells above are the specification's estimates. Corrected to the chosen L = 12, the plan's size is 28,000 cells per partition (27,975 synthesized, 8,701 of them flops) and 15,700 at the top (15,695 synthesized, 3,393 flops); the outlines, the utilization of 56% at RTL freeze and every later figure rest on these, not on the first estimates.
 
 The four copies are numbered by their place on the result chain and the ring: partition 0 is ``u_corr_sw``, 1 is ``u_corr_se``, 2 is ``u_corr_ne`` and 3 is ``u_corr_nw``.
 
@@ -633,7 +635,7 @@ The first synthesis of the complete partition, at L = 16, gave 44,656 cells, and
      - 27,975, of which 8,701 flops (run s5)
    * - top cells
      - 14,000
-     - 15,739, of which 3,393 flops
+     - 15,739 at RTL freeze, 15,695 after the reset-level outputs (run h5), of which 3,393 flops
    * - chosen L and passes per table
      - 16 and 4
      - 12 and 6
