@@ -26,7 +26,7 @@ Run k2 is ``make signoff`` from a fresh clone of commit 01362f7 with an empty bu
    * - sign-off run
      - 47
 
-The partition's netlist, LEF, DEF and slow and fast timing views came out byte-identical to those of run b8, which was made on four threads from b7's routed database, so the partition flow repeats exactly at four and eight threads. The GDS files have the same size and differ in 1,524 bytes, the first of them in the write dates of the headers; they were not compared further. The partition's sign-off run of k2 passes:
+The partition's netlist, LEF, DEF and slow and fast timing views came out byte-identical to those of run b8, which was made on four threads from b7's routed database, so the partition flow repeats exactly at four and eight threads. The GDS files have the same size and differ in 1,524 bytes, the first of them in the write dates of the headers. KLayout's per-object comparison ``strmcmp`` of the two ``final.gds`` files reports no difference (exit status 0, 6 s); the same command fails on the partition's GDS against the top's (exit status 1, layers missing). The partition's sign-off run of k2 passes:
 
 ::
 
