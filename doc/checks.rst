@@ -245,7 +245,7 @@ The reference was the mean of each register's early and late arrival until commi
 Results
 -------
 
-The checks ran on the partition of run b8 (the layout of the clean run k2) and the top of run h6, flat timing, clock arrivals and port budgets on the sign-off command's netlists and parasitics of both levels. ``runs/final_checks.rst`` holds the report excerpts, and the records of b7 and h3 follow them there.
+The checks ran inside the clean run k3 of release 1.0 (``make signoff`` from a fresh clone of commit b9c4709), whose layouts are byte-identical to the partition of run b8 and the top of run h6, with flat timing, clock arrivals and port budgets on the sign-off command's netlists and parasitics of both levels. Their figures equal those of the earlier runs of the same checks on b8 and h6. ``runs/final_checks.rst`` holds the report excerpts, and the records of b7 and h3 follow them there.
 
 .. list-table::
    :header-rows: 1
@@ -260,14 +260,14 @@ The checks ran on the partition of run b8 (the layout of the clean run k2) and t
      - pass: skew 0.461 ns over 37,941 registers, taps within 15 ps, insertion 3.97 ns
    * - clock arrivals, fast
      - pass: skew 0.204 ns, taps within 7 ps, insertion 1.66 ns
-   * - tap report with branch layers (slow, by hand)
+   * - tap report with branch layers (``make top-taps``, slow and fast)
      - pass: every branch on its planned layer, the feed's 28.5 um on Metal4 at the root listed as pin access
    * - hold share
      - pass: partition 4.86%, top 3.69%
    * - utilization at the floorplan and channels
      - pass: partition 55.9%, channels 39.84 um
-   * - top floorplan check (by hand)
-     - pass: only port and repair buffers in the channels
+   * - top floorplan check
+     - pass: keep-outs, macros, pins, layers, scan, channels (only port and repair buffers in the channels)
    * - scan shift
      - pass at both levels: 8 chains and 8,701 scan flops in the partition, 37 chains and 38,197 scan flops at the top, each out after exactly its length
    * - reset simulation

@@ -3,7 +3,7 @@ Trestle-ASI integration notes
 
 ``asi_top`` is the whole identifier on one die in IHP SG13G2: four mirrored copies of the hardened partition ``asi_corr`` around a horizontal spine that holds the snapshot SRAMs, the hypothesis and prediction tables, the sorter and the ring hub. The core clock runs at 140 MHz. The die is integrated as a hard block from the views of ``make handoff``, and the partition's views are handed over with it because the top's views and sign-off rest on them.
 
-Every figure below is in a table that names its run. The tables of port budgets, clocks and sign-off status come from the partition of run b8 (the layout of the clean run k2, commit 01362f7) and the top of run h6 (the flow of commit 5925eae), and a flat figure (both levels together) names both. The tables of outline and pins still name runs b7 and h3, whose outlines and pins b8 and h6 share. The top's grid of h6 has its TopMetal1 pairs placed mirror-symmetric about the die centre, which h3's had not. A newer run replaces the tables and nothing else.
+Every figure below is in a table that names its run. The tables of port budgets, clocks and sign-off status come from the partition of run b8 and the top of run h6, and a flat figure (both levels together) names both. The clean run k3 of release 1.0 (``make signoff`` from a fresh clone of commit b9c4709) rebuilt both levels byte-identical to b8 and h6, so every such figure is also k3's, and its own checks and sign-off runs gave the same figures. The tables of outline and pins still name runs b7 and h3, whose outlines and pins b8 and h6 share. The top's grid of h6 has its TopMetal1 pairs placed mirror-symmetric about the die centre, which h3's had not. A newer run replaces the tables and nothing else.
 
 Outline and placement
 ---------------------
@@ -519,16 +519,16 @@ Sign-off status
      - Run
    * - partition setup slack, slow, its own sign-off run
      - +0.054 ns
-     - b8, k2
+     - b8, k2, k3
    * - partition hold slack, fast, its own sign-off run
      - +0.047 ns
-     - b8, k2
+     - b8, k2, k3
    * - partition utilization
      - 67.9%
-     - b8, k2
+     - b8, k2, k3
    * - top setup and hold slack, with the partition's timing models
      - +0.054 ns (slow), +0.070 ns (fast)
-     - h6
+     - h6, k3
    * - flat setup slack, worst top-to-partition path, slow
      - +0.938 ns (top to ``u_corr_sw``)
      - b8 and h6
@@ -539,8 +539,8 @@ Sign-off status
      - +0.060 ns
      - b8 and h6
    * - sign-off verdicts
-     - ``asi_corr`` PASS in the clean run k2 and in a ``--release`` run on b8; ``asi_top`` PASS on h6's layout, from a run outside ``make signoff``
-     - k2, b8, h6
+     - SIGNOFF PASS at both levels inside ``make signoff`` and in ``signoff run --release`` on its build (release 1.0)
+     - k3
 
 Caveats
 -------

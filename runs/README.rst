@@ -3,7 +3,7 @@ Runs
 
 Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV derates, 210 ps setup uncertainty and scan flops in, unless a row says otherwise. Area is the placed design area, SRAMs included. Runs p1 to p8 and the placement runs t1 and t3 stop at detailed placement, with ideal clocks and placement parasitics, so they have no hold, overflow or DRC figures.
 
-The back-end rows (b1 to b7, and the top runs h1 to h3) give WNS, TNS and hold after repair at the latest stage that reported them. That is the clock tree for b1 and h1, the global route for b2 and b3, and the extracted views for b4 to b7, h2 and h3 (h2 and h3 with the partition's views, which leave out the paths inside the partitions). The top's area counts the partitions as placed area. Hold is the worst over both corners, and the corner is named where the reports give it. Overflow is that of global route, and DRC counts the router violations at the end of detailed routing. Rows k1, k2 and h6 give the figures of their sign-off runs, b8 those of the flow's extraction of its final database, and h4 those of global route. The records of k1 and k2 are in ``runs/clean_run.rst``, of b8, h4, h5 and h6 in ``runs/backend.rst``.
+The back-end rows (b1 to b7, and the top runs h1 to h3) give WNS, TNS and hold after repair at the latest stage that reported them. That is the clock tree for b1 and h1, the global route for b2 and b3, and the extracted views for b4 to b7, h2 and h3 (h2 and h3 with the partition's views, which leave out the paths inside the partitions). The top's area counts the partitions as placed area. Hold is the worst over both corners, and the corner is named where the reports give it. Overflow is that of global route, and DRC counts the router violations at the end of detailed routing. Rows k1, k2, k3 and h6 give the figures of their sign-off runs, b8 those of the flow's extraction of its final database, and h4 those of global route. The records of k1, k2 and k3 are in ``runs/clean_run.rst``, of b8, h4, h5 and h6 in ``runs/backend.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +278,26 @@ The back-end rows (b1 to b7, and the top runs h1 to h3) give WNS, TNS and hold a
      - none
      - 0
      - 1,207,991
+   * - k3
+     - ``asi_corr``
+     - ``make signoff`` from a fresh clone of b9c4709, eight threads; byte-identical to k2 and b8
+     - GDS, views, whole sign-off run (PASS), release-bar run (PASS)
+     - +0.054
+     - 0.00
+     - +0.047 (fast)
+     - none
+     - 0
+     - 1,207,991
+   * - k3
+     - ``asi_top``
+     - the same run; byte-identical to h6
+     - GDS, views, whole sign-off run (PASS), release-bar run (PASS)
+     - +0.054
+     - 0.00
+     - +0.070 (fast)
+     - none
+     - 0
+     - 8,132,365
 
 Synthesis s5 is the partition netlist of p5 (27,975 cells, 8,701 flops, 632,038 um\ :sup:`2` of cells). The early sign-off runs e1 (``asi_corr`` on the globally placed database of p5: 36,058 timed endpoints) and e2 (``asi_top`` on its synthesized netlist: 10,197 timed endpoints) passed lock, sdc, constrained and exceptions. Mutant run m1 (``asi_top``, 13 minutes on four threads) caught 23 of 30 mutants of the general draw and 15 of 20 in control logic, against 26 and 14. After a ninth bench run (``allrows``: carriers on rows of every partition, the whole store read back, the sweep wait before the first dispatch), mutant run m3 (``asi_top``) caught 27 of 30 and 16 of 20. Its survivors are the FIFO pointer synchronizer stage stuck at 1, a lane's ``active_request`` stuck at 1, the sweep's ``hyp_flight[1]`` stuck at 1, ``end_last`` stuck at 1 (masked by ``segment_complete``), and ``run_armed`` and ``insert_valid`` without reset (cleared in the first cycles after every core reset by the run bit and the flush that the core reset raises). A later case change (a row of ``allrows`` starting on a word's last chip) brought the top to 28 of 30 and 17 of 20 in mutant run m4; the survivors that remain are explained in the mutant record. Mutant run m2 (``asi_corr``, 4 minutes) caught 29 of 30 and 19 of 20; its survivors, ``chip_late`` inverted in lane 2 and the store's ``segment_last`` stuck at 1, still need tests. Coverage runs c1 (``asi_top``) and c2 (``asi_corr``) passed: 99.6% of lines and 98.9% of branches at the top. The top's worst placed paths in t1 run from the sorter's insertion flag through about 4 ns of buffers to the 768 list bits::
 
@@ -295,7 +315,7 @@ Records
 * ``backend.rst``: the clock tree, routing, ECO, fill, GDS and views of the partition (b1 to b8) and the top's H-tree, clock tree, routing and ECO (h1 to h6).
 * ``mutants.rst``: the mutant runs and why each survivor is left.
 * ``final_checks.rst``: the project's own checks on the routed design of b8 and h6, and before them of b7 and h3 (flat timing, clock arrivals and taps, utilization and channels, hold share, scan shift, port budgets).
-* ``clean_run.rst``: the clean runs k1 and k2.
+* ``clean_run.rst``: the clean runs k1, k2 and k3 (release 1.0).
 * ``signoff.rst``: the whole sign-off runs of each level.
 * ``port_budgets.txt``: the partition port budgets in flat timing of b8 and h6.
 

@@ -1,6 +1,107 @@
 Clean runs
 ==========
 
+Clean run k3
+------------
+
+Run k3 is ``make signoff`` from a fresh clone of commit b9c4709 with an empty build folder, at eight threads (``THREADS=8``), started at 09:17 on the machine's clock. It is the first clean run that took both levels through the whole flow and the sign-off command. Other work on the machine was limited to short ``sta`` sessions and, from 12:20, the release-bar runs below.
+
+.. list-table:: Stages of k3 (from each stage's input stamp to its database; stages on one line ran side by side)
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Minutes
+   * - ``asi_corr``
+     - synthesis, floorplan, grid, global and detailed placement
+     - 3.5
+   * - ``asi_corr``
+     - clock tree
+     - 4.2
+   * - ``asi_corr``
+     - global and detailed route
+     - 63.5
+   * - ``asi_corr``
+     - extraction at slow and fast
+     - 3.7
+   * - ``asi_corr``
+     - ECO
+     - 48.8
+   * - ``asi_corr``
+     - fill, GDS, timing views (slow, typical, fast)
+     - 7.8
+   * - ``asi_corr``
+     - ``signoff run`` (11:29 to 12:19, beside the top's build)
+     - 50
+   * - ``asi_top``
+     - floorplan, grid, global and detailed placement
+     - 3.9
+   * - ``asi_top``
+     - H-tree and clock tree
+     - 2.1
+   * - ``asi_top``
+     - global and detailed route
+     - 25.4
+   * - ``asi_top``
+     - extraction at slow and fast, ECO
+     - 6.5, 11.0
+   * - ``asi_top``
+     - fill, GDS, views, tap report, hand-off
+     - 7
+   * - ``asi_top``
+     - ``signoff run`` (12:25 to 13:14)
+     - 49
+
+Both levels repeat the runs of record byte for byte. Every database of the partition from synthesis to ``8_final.odb``, its placed and final DEF, its netlist, LEF and its three timing views are byte-identical to those of k2 (and so of b8), and the ECO's SPEF differ only in their date line. Every database of the top from synthesis to ``8_final.odb``, its placed and final DEF and its netlist are byte-identical to those of h6, although h6 was built on four threads from h5's placement. The GDS files of both levels differ from the earlier ones in some bytes, the header dates among them, and ``strmcmp`` finds no difference in their objects (k3 against k2 for the partition, k3 against h6 for the top). The figures given for b8 and h6 elsewhere in the records are therefore those of k3's layouts.
+
+The sign-off command passes at both levels:
+
+::
+
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_pass_cycles=2048 synth_cells=27975 die_area_um2=1.7996e+06 core_area_um2=1.7793e+06 cell_area_um2=9.7114e+05 wire_length_um=2.7878e+06 power_mw=49.347 period_ns=7.142 setup_slack_ns=0.053851 hold_slack_ns=0.046775 timed_endpoints=36058 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_pass_cycles=2048 synth_cells=15695 die_area_um2=9.4001e+06 core_area_um2=9.3531e+06 cell_area_um2=4.0603e+05 wire_length_um=1.9772e+06 power_mw=224.08 period_ns=7.142 setup_slack_ns=0.053602 hold_slack_ns=0.070002 timed_endpoints=17006 exceptions=24 excepted_endpoints=1908 max_delays_ns=47.142
+    SIGNOFF PASS asi_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make handoff`` ran inside the target and passed (22 files of both levels, with a manifest).
+
+The own checks then ran inside the same target, as ``make signoff`` runs them, and every one passed: flat timing at slow and fast, clock arrivals at slow and fast, hold share of both levels, utilization at the floorplan and channels, the four-state reset simulation (47,088 cycles), scan shift through every chain of both levels, the top's floorplan check (keep-outs, macros, pins, layers, scan, channels) and the port budgets of both modes at slow and fast. Their reports are identical to those of the same checks on b8 and h6 (``runs/final_checks.rst``, ``runs/port_budgets.txt``), apart from the paths in their header lines. ``make signoff`` ended at 13:41 with exit status 0 after 4 hours 24 minutes:
+
+::
+
+    signoff run asi_corr: exit status 0
+    signoff run asi_top: exit status 0
+
+Release-bar runs of k3
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/LEVEL.toml --release`` ran on k3's build from the clone's tree (commit b9c4709), each with a folder of its own (``--out``) and four cores. The partition's started at 12:20, once its sign-off run had passed and beside the top's build, and took 28 minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1369 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 1687 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's started at 13:17, once its sign-off run had passed and beside the own checks, and took 36 minutes. Its levels check read the partition's verdict of k3's sign-off run:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1658 s
+    PASS  mutants      2 of 2 items passed, 2155 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS asi_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+At the release bar the mutant checks count the runs of ``design.json`` alone: the partition caught 29 of 30 and 19 of 20, the top 28 of 30 and 18 of 20, against 26 and 14 (``runs/mutants.rst``). Both levels say SIGNOFF PASS at the release bars, and release 1.0 is made from this run (``CHANGES.rst``).
+
 Clean run k2
 ------------
 

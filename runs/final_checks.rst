@@ -1,6 +1,8 @@
 Own checks on the routed design
 ===============================
 
+The clean run k3 of release 1.0 (``make signoff`` from a fresh clone of commit b9c4709, ``runs/clean_run.rst``) ran every check below inside the target, on layouts byte-identical to b8's and h6's, and every one passed with reports identical to those below apart from the paths in their header lines; the port budgets of both modes passed with the figures of ``runs/port_budgets.txt``.
+
 These are the project's own checks on the partition of run b8 (whose layout the clean run k2 repeated byte for byte) and the top of run h6, run with ``make -k flat-timing clock-report hold-share floorplan-final xreset scan-shift port-budgets`` from a working tree of commit c7fd28c. Flat timing, clock arrivals and port budgets read the sign-off command's netlists and extracted SPEF of both levels (h6's first whole sign-off run and b8's third), with 5% OCV and CRPR. Excerpts follow as the scripts printed them, and the full reports are rebuilt by those targets. Every check passed except the shift-mode port budgets (below), which the check of commit b9c4709 then passed on the same netlists. The records of b7 and h3 follow after them.
 
 .. list-table:: Own checks of b8 and h6

@@ -78,6 +78,8 @@ Both passed, m5 in 21 minutes and m6 in 24 minutes. At the top one mutant of the
      - control
      - ``rtl/asi_corr_store.sv:44``, ``u_updater.segment_last`` stuck at 1
 
+The mutant checks of the clean run k3 (commit b9c4709, inside the sign-off runs of ``make signoff``) and of its release-bar runs drew the same mutants at each level. In the sign-off run the top caught 29 of 30 and 18 of 20; its survivors were ``end_last`` stuck at 1 (general), ``run_armed`` and ``insert_valid`` never reset (control). The release-bar run counts the runs of ``design.json`` alone and caught 28 of 30 and 18 of 20: there the ring input FIFO's pointer synchronizer stage stuck at 1 survives too, which ``ring_fill`` catches and a release does not count. The partition caught 29 of 30 and 19 of 20 in both; its survivors were ``chip_late`` inverted and ``segment_last`` stuck at 1. Each of the six is one of the survivors below, with the argument why no input at the ports can show it or the run that catches it. ``hyp_flight[1]`` was not drawn in k3, so ``sweep_ring`` has still caught it only on a patched copy.
+
 Survivors
 ---------
 

@@ -8,50 +8,51 @@ The picture is the assembled top of run h6, drawn by `make top-picture` from its
 
 ## Targets and results
 
-The figures come from the runs named in `runs/README.rst`. The partition is run b8, whose views, netlist and DEF are byte-identical to those of the clean run k2 (`make signoff` from a fresh clone of commit 01362f7). The top is run h6, built with the flow of commit 5925eae on b8's views, and signed off from a working tree of commit c7fd28c. Sign-off figures are those of the `signoff` command. Flat timing, clock arrivals, port budgets, hold share and utilization come from the project's own scripts on b8 and h6 (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
+The figures come from the clean run k3: `make signoff` from a fresh clone of commit b9c4709, the commit of release 1.0 (`CHANGES.rst`, tag `v1.0`). Its layouts are byte-identical to those of the partition run b8 and the top run h6 (`runs/clean_run.rst`), which the other records name. Sign-off figures are those of the `signoff` command in k3. Flat timing, clock arrivals, port budgets, hold share and utilization come from the project's own scripts inside k3 (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition +0.054 ns, top +0.054 ns with the partition views, whole design flat +0.054 ns | b8, h6 |
-| hold at slow and fast, 50 ps | met | partition +0.047 ns, top +0.070 ns (fast); whole design flat +0.150 ns (slow), +0.060 ns (fast) | b8, h6 |
-| every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +0.938 ns (slow), worst hold +0.268 ns (fast) | b8, h6 |
-| sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | b8, h6 |
-| H-tree on Metal5 and TopMetal1 | trunk Metal5, feed and stubs TopMetal1 | met; the feed reaches the root's input by 28.5 um of Metal4 (pin access) | h6 |
-| tap arrivals of the H-tree | within 150 ps | 15 ps at slow, 7 ps at fast | h6 |
-| clock skew over every core register, flat | at most 0.6 ns | 0.461 ns at slow, 0.204 ns at fast | b8, h6 |
-| insertion delay | at most 5.1 ns | 3.97 ns at slow, 1.66 ns at fast | b8, h6 |
-| partition port budgets in all four placements | one set that holds | met in both modes at slow and fast; least margin 32 ps (`ring_out_*` minimum of `u_corr_nw`, fast) | b8, h6 (check of b9c4709) |
+| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition +0.054 ns, top +0.054 ns with the partition views, whole design flat +0.054 ns | k3 |
+| hold at slow and fast, 50 ps | met | partition +0.047 ns, top +0.070 ns (fast); whole design flat +0.150 ns (slow), +0.060 ns (fast) | k3 |
+| every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +0.938 ns (slow), worst hold +0.268 ns (fast) | k3 |
+| sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | k3 |
+| H-tree on Metal5 and TopMetal1 | trunk Metal5, feed and stubs TopMetal1 | met; the feed reaches the root's input by 28.5 um of Metal4 (pin access) | k3 |
+| tap arrivals of the H-tree | within 150 ps | 15 ps at slow, 7 ps at fast | k3 |
+| clock skew over every core register, flat | at most 0.6 ns | 0.461 ns at slow, 0.204 ns at fast | k3 |
+| insertion delay | at most 5.1 ns | 3.97 ns at slow, 1.66 ns at fast | k3 |
+| partition port budgets in all four placements | one set that holds | met in both modes at slow and fast; least margin 32 ps (`ring_out_*` minimum of `u_corr_nw`, fast) | k3 |
 | core cycles per pass, sustained | at most 2,048 | 2,048 | bench run workload |
 | lanes per partition | 12 to 18, nearest 18,000 cells | 12 | first synthesis |
-| cells per partition | 18,000 planned | 27,975 synthesized (8,701 flops), 41,326 placed and routed | b8 |
-| partition outline | 1,800,000 um2 at most | 1,799,649 um2 | b8 |
-| top outline | 9,401,000 um2 at most | 9,400,147 um2 | h6 |
-| partition utilization at RTL freeze | 56% +/- 3 | 55.9% at the floorplan (58.9% placed, 67.9% routed) | b8 |
-| channel width, channels plain | at most 40 um | 39.84 um; only port and repair buffers stand in them at placement | h6 |
-| static IR drop | 1.0% top, 2.0% partition | partition 0.072% (0.86 mV), top 0.137% (1.64 mV, an estimate) | b8, h6 |
-| hold buffers | under 10% of cell area | partition 4.86%, top 3.69% | b8, h6 |
-| DRC, LVS | clean, no waiver | clean at both levels | b8, h6 |
-| testbench at RTL and gate level, resets from a random start | passes | every run passes at both levels | b8, h6 |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | b8, h6 |
-| coverage | 90% of lines and branches | partition 100% and 98.3%, top 99.6% and 98.9% | b8, h6 |
-| power in the sustained workload | reported | partition 49.3 mW, top 224.1 mW with the partitions' views (an estimate) | b8, h6 |
-| sign-off | SIGNOFF PASS at both levels | partition PASS (clean run k2, and a `--release` run on b8); top PASS on h6's layout (a whole run and a `--release` run from commit c7fd28c, outside `make signoff`) | k2, b8, h6 |
+| cells per partition | 18,000 planned | 27,975 synthesized (8,701 flops), 41,326 placed and routed | k3 |
+| partition outline | 1,800,000 um2 at most | 1,799,649 um2 | k3 |
+| top outline | 9,401,000 um2 at most | 9,400,147 um2 | k3 |
+| partition utilization at RTL freeze | 56% +/- 3 | 55.9% at the floorplan (58.9% placed, 67.9% routed) | k3 |
+| channel width, channels plain | at most 40 um | 39.84 um; only port and repair buffers stand in them at placement | k3 |
+| static IR drop | 1.0% top, 2.0% partition | partition 0.072% (0.86 mV), top 0.137% (1.64 mV, an estimate) | k3 |
+| hold buffers | under 10% of cell area | partition 4.86%, top 3.69% | k3 |
+| DRC, LVS | clean, no waiver | clean at both levels | k3 |
+| testbench at RTL and gate level, resets from a random start | passes | every run passes at both levels | k3 |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | k3 |
+| coverage | 90% of lines and branches | partition 100% and 98.3%, top 99.6% and 98.9% | k3 |
+| power in the sustained workload | reported | partition 49.3 mW, top 224.1 mW with the partitions' views (an estimate) | k3 |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels inside `make signoff` (30 and 31 checks); `signoff run --release`: SIGNOFF PASS at both levels (release 1.0) | k3 |
 
 ## Closed and open
 
-Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree), global and detailed routing, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views of both levels (`make handoff` passes on b8 and h6). CI passed in 914 s on the landing of commit 2f4744c, and `make ci` from a fresh clone of commit 102ca95 (with the new bench run `sweep_ring`) passed in 14.6 minutes on an otherwise idle machine, within the 20-minute aim.
+The design is signed off: the clean run k3 (`make signoff` from a fresh clone of commit b9c4709) gives SIGNOFF PASS for `asi_corr` and `asi_top`, and `signoff run --release` on its build gives SIGNOFF PASS at both levels. Every own script passes in the same run: flat timing at both corners on every hop and on the whole design, the tap arrivals, skew and insertion, hold share, utilization at the floorplan and channels, the top's floorplan check, scan shift through every chain of both levels, the four-state reset simulation and the partition port budgets of both modes in all four placements. `make handoff` passed inside the run. This is release 1.0 (`CHANGES.rst`).
 
-The partition is signed off from a clean checkout: the clean run k2 (`make signoff` from a fresh clone of commit 01362f7) gives SIGNOFF PASS for `asi_corr`, with a layout byte-identical to b8's, and a `signoff run --release` on b8 passes as well. The top is signed off on its own: a whole `signoff run` of h6's layout, built on b8's views, from a working tree of commit c7fd28c gives SIGNOFF PASS for `asi_top` (levels included, record renewed), a `--release` run of it passes too, and `make handoff` passes on both. The release runs are trials of the bars, not a release. Flat timing meets at both corners on every hop and on the whole design, and the taps, skew, insertion, hold share, utilization at the floorplan, channels, scan shift through every chain and the four-state reset simulation pass on b8 and h6. Every port budget of both modes holds in all four placements, `rst_n` among them since the top's repair holds it to its budget (`flow/top/budgets.tcl`).
+Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree), global and detailed routing, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views of both levels. CI passed in 942 s on the last landing, and `make ci` from a fresh clone of commit 102ca95 passed in 14.6 minutes on an otherwise idle machine, within the 20-minute aim.
 
 Since RTL freeze the top's RTL changed once: `peak_tvalid`, `ring_out_valid` and `sample_tready` follow their domain's reset level as well as their registers, because from a random start the bench saw `peak_tvalid` high at 0.101 ns during a core reset (`runs/mutants.rst`). The partition's RTL is unchanged.
 
-Open:
-- The top has not been signed off inside one whole `make signoff` from a clean checkout. k2's top was stopped at detailed routing, because its commit lacks the reset budget and its tap report counted the feed's 28.5 um pin access on Metal4 as off plan. The top of the current flow on the clean partition is h6, built outside `make signoff`. The next clean run must repeat both levels in one `make signoff`.
-- The port budgets hold in both modes since commit b9c4709, whose check counts min figures from each copy's early clock arrival and max figures from its late one, as the timer counts the constraints' reference pins. The check until then counted both from the mean of the two and reported `scan_in` of `u_corr_ne` 46 ps short of its minimum in shift mode. The check was changed after that miss was seen (`doc/integration.rst`, Port budgets); outputs became stricter by the same amount.
-- Release 1.0 is not made, since no clean run has yet signed off both levels with every own check passing.
-- The top's power (224 mW) and IR drop count the partitions only as their views state them (estimates).
+Changed after a failure was seen, and written down where it was made:
+- The port-budget check counts min figures from each copy's early clock arrival and max figures from its late one since commit b9c4709, as the timer counts the constraints' reference pins. Until then it counted both from their mean and reported `scan_in` of `u_corr_ne` 46 ps short of its minimum in shift mode; outputs became stricter by the same amount (`doc/integration.rst`, Port budgets).
+- The tap report counts a drop of up to 40 um from a branch pin to another layer as pin access since commit 8876255; h6 and k3 have one, the feed's 28.5 um of Metal4 at the root (`doc/clock.rst`).
 
-The design is not signed off as a whole: the partition is, and the top's sign-off is from a run outside `make signoff`.
+Open:
+- The locked cell limits (36,000 per partition, 28,000 at the top) are twice the plan's estimates of 18,000 and 14,000; the design meets them, and the difference stays listed.
+- The top's power (224 mW) and IR drop count the partitions only as their views state them (estimates).
+- Weaknesses: the bench run `sweep_ring` relies on fixed internal cycle counts of the sweep; the mutant runs have not yet drawn the sweep's `hyp_flight[1]`, whose directed run fails on a patched copy; the bench run `ring_fill` runs a core clock outside the specification.
 
 ## Build and test
 
