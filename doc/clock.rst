@@ -210,4 +210,4 @@ Tap arrivals
      - 0.204 ns
      - met
 
-These are the figures of the partition of run b8 and the top of run h6, whose H-tree lies on its planned layers (``runs/final_checks.rst``). The partition's registers arrive between 3.51 and 3.97 ns at slow in flat timing and the top's between 3.53 and 3.77 ns. The top's own registers average 3.637 ns at slow, 95 ps earlier than the copies' 3.732 ns. A trial that balanced them to the copies' mean register arrival (run h7) overshot by 0.18 ns after extraction and was not kept (``runs/backend.rst``). In runs b7 and h3 (feed and stubs on Metal4) the taps spread by 5 ps and 1 ps, skew was 0.449 ns and 0.201 ns, and insertion 4.03 ns and 1.74 ns. In runs b6 and h2 the skew was 1.052 ns at slow, from the partition's gated branches, which the builder had balanced only coarsely (2.91 to 3.82 ns), and the top's registers, which only root buffers balanced. In h3 the extracted taps arrived at 0.89 ns at slow, 0.11 ns later than the placement estimate that the top's tree was balanced to, and in h6 at 0.81 to 0.83 ns.
+These are the figures of the partition of run b8 and the top of run h6, whose H-tree lies on its planned layers (``runs/final_checks.rst``). The clean run k3 of release 1.0 rebuilt both levels byte-identical to them, and its clock arrival and tap reports are identical. The partition's registers arrive between 3.51 and 3.97 ns at slow in flat timing and the top's between 3.53 and 3.77 ns. The top's own registers average 3.637 ns at slow, 95 ps earlier than the copies' 3.732 ns. A trial that balanced them to the copies' mean register arrival (run h7) overshot by 0.18 ns after extraction and was not kept (``runs/backend.rst``). In runs b7 and h3 (feed and stubs on Metal4) the taps spread by 5 ps and 1 ps, skew was 0.449 ns and 0.201 ns, and insertion 4.03 ns and 1.74 ns. In runs b6 and h2 the skew was 1.052 ns at slow, from the partition's gated branches, which the builder had balanced only coarsely (2.91 to 3.82 ns), and the top's registers, which only root buffers balanced. In h3 the extracted taps arrived at 0.89 ns at slow, 0.11 ns later than the placement estimate that the top's tree was balanced to, and in h6 at 0.81 to 0.83 ns.

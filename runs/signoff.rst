@@ -3,6 +3,11 @@ Sign-off runs
 
 Both levels were run whole through ``signoff run signoff/NAME.toml --record`` on the final databases and GDS of runs b7 and h3, built from commit 5352811, and before them on those of runs b6 and h2, built from commit 0672398. ``runs/signoff.csv`` is the command's own record of each run's figures.
 
+Clean run k3 (release 1.0)
+--------------------------
+
+``make signoff`` from a fresh clone of commit b9c4709 (``runs/clean_run.rst``) ran the sign-off command at both levels inside the target, on layouts byte-identical to b8 and h6. Both say SIGNOFF PASS with the figures of the earlier runs of those layouts (``asi_corr``: 30 passed, setup +0.054 ns at slow, hold +0.047 ns at fast; ``asi_top``: 31 passed with levels and record, setup +0.054 ns, hold +0.070 ns), and both record checks pass against ``runs/signoff.csv``. ``signoff run --release`` on the same build passes at both levels (28 and 36 minutes on four cores). These are the runs of release 1.0 (``CHANGES.rst``).
+
 Top h6 and clean run k2
 -----------------------
 
