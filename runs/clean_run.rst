@@ -102,6 +102,8 @@ The top's started at 13:17, once its sign-off run had passed and beside the own 
 
 At the release bar the mutant checks count the runs of ``design.json`` alone: the partition caught 29 of 30 and 19 of 20, the top 28 of 30 and 18 of 20, against 26 and 14 (``runs/mutants.rst``). Both levels say SIGNOFF PASS at the release bars, and release 1.0 is made from this run (``CHANGES.rst``).
 
+What the runs of k3 left unchecked, as the sign-off command's notes state it: the kit's extra DRC rules (not run for a release of over 10,000 cells) and the density rules at the top; the inside of the SRAMs (the kit's black boxes) and, at the top, of ``asi_corr``, which its own run checked; the antenna rule at the partition's inputs, since its LEF has no ``ANTENNAGATEAREA`` (the flow places diodes there, ``runs/backend.rst``); the scan outputs in the equivalence checks, which compare with ``scan_en`` and ``test_mode`` at 0 (scan shift is the project's own check); glitch power, since the activity comes from a run without cell delays; IR drop as a static analysis with ideal supplies at the pins; and the top's timing of the partitions through their Liberty views, which the project's flat timing covers. Some LEF58 enclosure rules are skipped by the router's checker, and nets with a non-default rule were held to the LEF's spacing.
+
 Clean run k2
 ------------
 
