@@ -3,6 +3,8 @@ Own checks on the routed design
 
 The clean run k3 of release 1.0 (``make signoff`` from a fresh clone of commit b9c4709, ``runs/clean_run.rst``) ran every check below inside the target, on layouts byte-identical to b8's and h6's, and every one passed with reports identical to those below apart from the paths in their header lines; the port budgets of both modes passed with the figures of ``runs/port_budgets.txt``.
 
+A probe outside the project's checks, run once by hand on k3's top GDS (``asi_top/final.gds``, the partitions merged in): the kit's ``antenna.drc`` with its diode credit removed, as the sign-off command's notes leave the antenna rule at the partition's inputs unchecked (no ``ANTENNAGATEAREA`` in the partition's LEF) and the kit's deck credits a diode that only a higher metal joins. ``klayout -b -r`` on a copy of the deck made with ``sed`` at run time (not kept in the repository) took 33 minutes and flagged four gates, each with two gate shapes, over the rule's cumulative ratio of 200: 202.5 and 204.8 (two gates near x = 2,599 and 2,368 um, y = 1,960 um), 205.8 (near x = 116, y = 652 um) and 200.9 (near x = 822, y = 541 um). The kit's deck as the sign-off command runs it passes them. They are listed here, not repaired.
+
 These are the project's own checks on the partition of run b8 (whose layout the clean run k2 repeated byte for byte) and the top of run h6, run with ``make -k flat-timing clock-report hold-share floorplan-final xreset scan-shift port-budgets`` from a working tree of commit c7fd28c. Flat timing, clock arrivals and port budgets read the sign-off command's netlists and extracted SPEF of both levels (h6's first whole sign-off run and b8's third), with 5% OCV and CRPR. Excerpts follow as the scripts printed them, and the full reports are rebuilt by those targets. Every check passed except the shift-mode port budgets (below), which the check of commit b9c4709 then passed on the same netlists. The records of b7 and h3 follow after them.
 
 .. list-table:: Own checks of b8 and h6

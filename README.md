@@ -52,6 +52,7 @@ Changed after a failure was seen, and written down where it was made:
 Open:
 - The locked cell limits (36,000 per partition, 28,000 at the top) are twice the plan's estimates of 18,000 and 14,000; the design meets them, and the difference stays listed.
 - The top's power (224 mW) and IR drop count the partitions only as their views state them (estimates).
+- A stricter reading of the kit's antenna deck (no credit for a diode that only a higher metal joins), run once by hand on k3's top GDS, flags four gates at cumulative ratios of 200.9 to 205.8 against 200; the sign-off command's antenna check passes them, and they are not repaired (`runs/final_checks.rst`).
 - Weaknesses: the bench run `sweep_ring` relies on fixed internal cycle counts of the sweep; the mutant runs have not yet drawn the sweep's `hyp_flight[1]`, whose directed run fails on a patched copy; the bench run `ring_fill` runs a core clock outside the specification.
 
 ## Build and test
