@@ -48,7 +48,7 @@ $(CORR)/eco/%.spef.inputs: $(CORR)/7_route.odb flow/common/extract_stage.tcl flo
 $(CORR)/eco/%.spef: $(CORR)/eco/%.spef.inputs
 	$(call openroad_stage,BUILD=$(CORR) CORNER=$*,flow/common/extract_stage.tcl)
 
-$(CORR)/7_eco.odb.inputs: $(CORR)/7_route.odb $(CORR)/eco/slow.spef $(CORR)/eco/fast.spef flow/common/eco.tcl flow/common/far_loads.tcl flow/common/extract.tcl $(CORR_BACKEND_SETTINGS) FORCE
+$(CORR)/7_eco.odb.inputs: $(CORR)/7_route.odb $(CORR)/eco/slow.spef $(CORR)/eco/fast.spef flow/common/eco.tcl flow/common/clock_balance.tcl flow/common/far_loads.tcl flow/common/extract.tcl $(CORR_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(CORR)/7_eco.odb: $(CORR)/7_eco.odb.inputs
@@ -118,7 +118,7 @@ $(TOP)/eco/%.spef.inputs: $(TOP)/7_route.odb flow/common/extract_stage.tcl flow/
 $(TOP)/eco/%.spef: $(TOP)/eco/%.spef.inputs
 	$(call openroad_stage,BUILD=$(TOP) CORNER=$*,flow/common/extract_stage.tcl)
 
-$(TOP)/7_eco.odb.inputs: $(TOP)/7_route.odb $(TOP)/eco/slow.spef $(TOP)/eco/fast.spef flow/common/eco.tcl flow/common/far_loads.tcl flow/top/htree_plan.tcl flow/common/extract.tcl $(TOP_BACKEND_SETTINGS) FORCE
+$(TOP)/7_eco.odb.inputs: $(TOP)/7_route.odb $(TOP)/eco/slow.spef $(TOP)/eco/fast.spef flow/common/eco.tcl flow/common/clock_balance.tcl flow/common/far_loads.tcl flow/top/htree_plan.tcl flow/common/extract.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.odb.inputs

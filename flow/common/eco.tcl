@@ -7,6 +7,7 @@ source $here/checks.tcl
 source $here/corners.tcl
 source $here/extract.tcl
 source $here/far_loads.tcl
+source $here/clock_balance.tcl
 
 read_db $::env(BUILD)/7_route.odb
 rename_instance_named_nets
@@ -47,6 +48,22 @@ foreach net [$block getNets] {
 set max_utilization [expr {$::env(LEVEL) eq "top" ? 92 : 78}]
 
 global_route -start_incremental
+
+# SRAM clock pins into the registers' window
+# On placement estimates the tree step left them where routing made them 0.3 ns earlier than the
+# registers again (runs of release 1.0). Here the extracted parasitics time the tree, and chains
+# ahead of the SRAM clock pins bring them to the latest register less the advance. Registers are not
+# moved. The top's advance is shorter, because its registers end 0.2 ns before the partitions' do.
+set ::clock_balance::estimate 0
+if {$::env(LEVEL) eq "top"} {
+    set clock_root htree_own_clk
+    set sram_advance 0.15
+} else {
+    set clock_root [[[$block findBTerm core_clk] getNet] getName]
+    set sram_advance 0.3
+}
+balance_sram_clocks core_clk $clock_root slow 0.05 sg13g2_buf_2 0.15 $sram_advance
+
 # 20% margins on slew and capacitance: the SRAM pins' limits at typical are 80% of those at slow,
 # and only slow and fast are loaded here; without them the pins missed by up to 12% (runs b6, h2)
 repair_design -slew_margin 20 -cap_margin 20

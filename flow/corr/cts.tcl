@@ -28,13 +28,15 @@ estimate_parasitics -placement
 report_cts -out_file $reports/6_cts_tree.rpt
 
 # leaf buffers to their registers and clock slew repair (flow/common/clock_fanout.tcl), then the
-# gated and free branches balanced at slow by buffer chains (flow/common/clock_balance.tcl): the
-# register arrivals spread over 0.9 ns after the tree builder and 0.18 ns after this, with no
-# register clock pin over 0.15 ns of slew at slow on placement parasitics (runs b6, b7)
+# gated and free branches and the SRAM clock pins balanced at slow by buffer chains
+# (flow/common/clock_balance.tcl): the register arrivals spread over 0.9 ns after the tree builder
+# and 0.18 ns after this, with no register clock pin over 0.15 ns of slew at slow on placement
+# parasitics (runs b6, b7). The SRAM clock pins aim 0.2 ns before the latest register, inside the
+# registers' spread, which leaves the reads a little of the cycle.
 move_clock_leaves
 detailed_placement
 repair_clock_slew 0.15
-balance_clock_tree core_clk [[[[ord::get_db_block] findBTerm core_clk] getNet] getName] slow 0.05 0.0 sg13g2_buf_2 0.15
+balance_clock_tree core_clk [[[[ord::get_db_block] findBTerm core_clk] getNet] getName] slow 0.05 0.0 sg13g2_buf_2 0.15 0.2
 detailed_placement
 repair_clock_slew 0.15
 estimate_parasitics -placement

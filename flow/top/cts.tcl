@@ -80,11 +80,13 @@ proc balance_report {} {
 foreach corner {slow fast} { set insertion($corner) [view_insertion $::env(PARTITION_VIEWS)/asi_corr_$corner.lib] }
 puts [join [balance_report] "\n"]
 
-# The top's own core registers spread over 0.74 ns at slow in flat timing (run h2): registers that
-# arrive before the partitions' registers get buffer chains (flow/common/clock_balance.tcl), with
-# the partitions' arrival from the taps and views as the target. Later ones stay as they are.
+# The top's own core registers spread over 0.74 ns at slow in flat timing (run h2), and the tree
+# builder clocks the top's SRAMs 2.3 ns before them (release 1.0). Registers and SRAM clock pins
+# that arrive before the partitions' registers get buffer chains (flow/common/clock_balance.tcl),
+# with the partitions' arrival from the taps and views as the target, 0.1 ns less for the SRAMs.
+# Later ones stay as they are.
 set partition_arrival [expr {[tap_arrival slow] + $insertion(slow)}]
-balance_clock_tree core_clk htree_own_clk slow 0.05 0.0 sg13g2_buf_2 0.15 $partition_arrival
+balance_clock_tree core_clk htree_own_clk slow 0.05 0.0 sg13g2_buf_2 0.15 0.1 $partition_arrival
 detailed_placement
 repair_clock_slew 0.15
 estimate_parasitics -placement
