@@ -131,10 +131,10 @@ $(CASES_OUT)/wide_channel.odb: CASE_LEFS = $(CASES)/floorplan_final_base/asi_cor
 
 flat_case = CORNER=$(2) TOP_NETLIST=$(CASES)/$(1)/asi_top.v TOP_SPEF=$(CASES)/$(1)/asi_top.spef \
     CORR_NETLIST=$(CASES)/flat_base/asi_corr.v CORR_SPEF=$(CASES)/flat_base/asi_corr.spef \
-    SDC=$(CASES)/flat_base/flat.sdc REPORT=$(CASES_OUT)/$(3)_$(1)_$(2).txt
+    SDC=$(or $(4),$(CASES)/flat_base/flat.sdc) REPORT=$(CASES_OUT)/$(3)_$(1)_$(2).txt
 
 .PHONY: own-checks-bad flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad scan-shift-bad \
-    top-floorplan-check-bad
+    top-floorplan-check-bad clock-report-release-bad
 own-checks-bad: flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad scan-shift-bad \
     top-floorplan-check-bad port-budgets-bad handoff-bad
 
@@ -143,9 +143,22 @@ flat-timing-bad:
 	$(call expect_pass,flat_base_fast,env $(call flat_case,flat_base,fast,flat) $(STA) checks/flat_timing.tcl)
 	$(call expect_fail,flat_timing_late_capture,env $(call flat_case,flat_timing_bad,fast,flat) $(STA) checks/flat_timing.tcl,u_corr_sw -> u_corr_se res hold)
 
+CLOCK_SRAM_SDC := $(CASES)/clock_sram_base/clock.sdc
+
 clock-report-bad:
 	$(call expect_pass,clock_base,env $(call flat_case,flat_base,slow,clock) $(STA) checks/clock_report.tcl)
 	$(call expect_fail,clock_late_tap,env $(call flat_case,clock_report_bad,slow,clock) $(STA) checks/clock_report.tcl,tap spread)
+	$(call expect_pass,clock_sram_base,env $(call flat_case,clock_sram_base,slow,clock,$(CLOCK_SRAM_SDC)) $(STA) checks/clock_report.tcl)
+	$(call expect_fail,clock_early_sram,env $(call flat_case,clock_sram_bad,slow,clock,$(CLOCK_SRAM_SDC)) $(STA) checks/clock_report.tcl,skew [0-9.]* ns from u_snapshot/B_CLK at)
+
+# The layout of release 1.0 clocks the top's SRAMs far ahead of the registers, so the check must fail
+# on it at both corners with an SRAM clock pin as the earliest sink. SIGNOFF_OUT must name a sign-off
+# run of that release, since no layout is kept in the repository.
+CLOCK_RELEASE_SKEW := skew [0-9.]* ns from [^ ]*u_macro/B_CLK at
+
+clock-report-release-bad:
+	$(call expect_fail,clock_release_slow,env $(call flat_env,slow) REPORT=$(REPORTS)/clock_release_slow.txt $(STA) checks/clock_report.tcl,$(CLOCK_RELEASE_SKEW))
+	$(call expect_fail,clock_release_fast,env $(call flat_env,fast) REPORT=$(REPORTS)/clock_release_fast.txt $(STA) checks/clock_report.tcl,$(CLOCK_RELEASE_SKEW))
 
 hold-share-bad: $(CASES_OUT)/hold_share_base.odb $(CASES_OUT)/hold_heavy.odb
 	$(call expect_pass,hold_share_base,python3 checks/hold_share.py --odb $(CASES_OUT)/hold_share_base.odb)

@@ -104,13 +104,15 @@ In the same flat session at each corner, the latency of a clock pin is the mean 
      - the cells that each copy's ``core_clk`` pin drives, averaged for each copy
      - 150 ps
    * - skew
-     - every ``core_clk`` register of both levels (flip-flops and latches, not clock gates)
+     - every ``core_clk`` sink of both levels, register and SRAM clock pins (flip-flops and latches, not clock gates)
      - 0.6 ns
    * - insertion
-     - the latest of those registers, from the ``core_clk`` port
+     - the latest of those sinks, from the ``core_clk`` port
      - 5.1 ns
 
-SRAM clock pins are listed for each level but not counted. The check fails on a level without a ``core_clk`` register, a copy whose ``core_clk`` pin drives no cell, or a register clock pin without an arrival.
+A sink is the clock pin of a register or an SRAM, and it belongs to the clock that the timer propagates to it. The check does not take the sinks from ``all_registers -clock core_clk``, which also returns ``A_CLK`` of the two-port snapshot SRAMs, a ``sample_clk`` pin. The report gives the register spread of each level, every ``core_clk`` SRAM clock pin by name with its latency, and the earliest and latest sink over both levels. The sinks of the other clocks (``sample_clk`` and ``ring_clk``) are reported apart by count, earliest, latest and spread, and are not judged.
+
+The check fails when the skew or insertion over the ``core_clk`` sinks exceeds its limit, and the failure names the skew with the earliest and latest sink. It also fails on a sink that no clock reaches or that more than one clock reaches, on a level without a ``core_clk`` register, on a copy whose ``core_clk`` pin drives no cell, and on a sink without an arrival.
 
 Hold buffer share
 -----------------
@@ -206,6 +208,10 @@ Bad cases
      - ``clock_report_bad/``
      - ``u_corr_ne`` clocked through one ``sg13g2_buf_1``
      - ``tap spread``
+   * - clock arrivals
+     - ``clock_sram_bad/``
+     - ``B_CLK`` of the two-port SRAM on the root net, ahead of the delay chain that clocks the registers and taps, at slow
+     - ``skew``, with ``u_snapshot/B_CLK`` as the earliest sink
    * - hold share
      - ``hold_share_bad/hold_heavy.def``
      - two ``hold*`` buffers and a delay cell among 13 cells
@@ -231,7 +237,9 @@ Bad cases
      - one flop of chain 0 has its scan enable tied low
      - ``chain 0 (4 flops)``
 
-The flat cases share ``flat_base/``, a top of three registers and four copies of a partition of three registers with hand-written parasitics. The DEF cases are turned into databases by ``checks/def_to_odb.tcl``.
+The flat cases share ``flat_base/``, a top of three registers and four copies of a partition of three registers with hand-written parasitics. The SRAM case takes the partition from there and has a top base of its own, ``clock_sram_base/``, which clocks the top's registers and the four taps through two ``sg13g2_dlygate4sd3_1`` and a buffer, and puts ``B_CLK`` of an ``RM_IHPSG13_2P_256x32_c2_bm_bist`` on the same net. Its ``A_CLK`` runs straight from a second clock port, ``sample_clk`` in the case's own SDC, and arrives about 1.6 ns ahead of the registers at slow in both cases, so the base passes only if the check leaves that pin out of the ``core_clk`` skew. The DEF cases are turned into databases by ``checks/def_to_odb.tcl``.
+
+``make clock-report-release-bad SIGNOFF_OUT=...`` runs the clock arrivals on a sign-off run of release 1.0 and expects the skew failure at slow and fast with an SRAM ``B_CLK`` as the earliest sink. It is not part of ``own-checks-bad``, since the layout is not kept in the repository.
 
 Partition port budgets
 ----------------------
@@ -276,3 +284,5 @@ The checks ran inside the clean run k3 of release 1.0 (``make signoff`` from a f
      - pass at slow and fast (the scan rows printed, not judged)
    * - port budgets, shift mode
      - pass at slow and fast (check of commit b9c4709; until then it counted from the mean of early and late arrival and failed on ``scan_in`` of ``u_corr_ne`` by 46 ps and 24 ps)
+
+The clock arrival rows above come from the check of commit b9c4709, which counted register clock pins only. The check that counts every ``core_clk`` sink was run afterwards on the same sign-off netlists and parasitics of k3 and fails at both corners. The skew is 2.745 ns at slow and 1.163 ns at fast, from ``u_snapshot1.u_macro/B_CLK`` at 1.221 ns and 0.500 ns to the partitions' latest registers at 3.966 ns and 1.664 ns. At slow the top's six ``core_clk`` SRAM clock pins arrive about 2.3 ns ahead of the top's registers, and each copy's three SRAM clock pins 0.13 to 0.45 ns ahead of its earliest register.

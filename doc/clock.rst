@@ -184,7 +184,7 @@ The figures of the routed design (partition run b6, top run h2) are in the tap r
 Tap arrivals
 ------------
 
-``flow/top/report_taps.tcl`` writes the early and late arrival at each partition's ``core_clk`` pin, one session for each corner, to ``build/asi_top/reports/taps.txt``, and fails when the late arrivals spread by more than 150 ps. It reads the top's extracted parasitics when its views are newer than the database and uses the placement estimate otherwise. The report gives the mean arrival at the top's own core registers beside them. ``checks/clock_report.tcl`` measures skew and insertion over every core register of both levels in flat timing.
+``flow/top/report_taps.tcl`` writes the early and late arrival at each partition's ``core_clk`` pin, one session for each corner, to ``build/asi_top/reports/taps.txt``, and fails when the late arrivals spread by more than 150 ps. It reads the top's extracted parasitics when its views are newer than the database and uses the placement estimate otherwise. The report gives the mean arrival at the top's own core registers beside them. ``checks/clock_report.tcl`` measures skew and insertion over every ``core_clk`` sink of both levels, registers and SRAM clock pins, in flat timing.
 
 .. list-table::
    :header-rows: 1

@@ -381,7 +381,7 @@ The lengths follow from the estimated outline and move with it. At double width,
    * - total, against the 5.1 ns limit
      - 2.3
 
-The skew target of 0.6 ns over every core register of both levels is shared as 0.15 ns of tap spread, 0.30 ns of skew inside a partition and 0.15 ns between the top's own tree and the partitions' registers. The top's registers hang from the root on a tree built by CTS and balanced to the H-tree latency plus the partitions' insertion delay from their timing views. Taps must arrive within 150 ps of each other, and insertion must not exceed 5.1 ns.
+The skew target of 0.6 ns over every sink of ``core_clk`` in both levels is split into 0.15 ns of tap spread, 0.30 ns of skew inside a partition and 0.15 ns between the top's own tree and the partitions' registers. The partition's SRAM clock pins stand inside its 0.30 ns and the top's inside the top's 0.15 ns, so each SRAM is balanced with the registers of its own level. The top's registers hang from the root on a tree built by CTS and balanced to the H-tree latency plus the partitions' insertion delay from their timing views. Taps must arrive within 150 ps of each other, and insertion must not exceed 5.1 ns.
 
 Power plan
 ----------

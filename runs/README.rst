@@ -318,5 +318,6 @@ Records
 * ``clean_run.rst``: the clean runs k1, k2 and k3 (release 1.0).
 * ``signoff.rst``: the whole sign-off runs of each level.
 * ``port_budgets.txt``: the partition port budgets in flat timing of b8 and h6.
+* ``clock_k3_every_sink.txt``: the clock arrivals over every ``core_clk`` sink of k3, registers and SRAM clock pins, which fail the skew limit at both corners.
 
 ``asi_top_plan.png`` is drawn by ``make top-picture`` (``flow/common/picture_plan.tcl`` and ``flow/common/picture_plan.py``) from the final databases of runs h6 and b8 (``make top-picture TOP_DB=.../asi_top/8_final.odb CORR=.../asi_corr``), and ``asi_top_routed.png`` by the GDS stage of h6.

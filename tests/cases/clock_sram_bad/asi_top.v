@@ -1,0 +1,37 @@
+module asi_top (core_clk, sample_clk, in_valid, out_valid);
+ input core_clk;
+ input sample_clk;
+ input in_valid;
+ output out_valid;
+ wire clk_root;
+ wire clk_delay_1;
+ wire clk_delay_2;
+ wire clk_late;
+ wire tie_high;
+ wire smp;
+ wire res_last;
+ wire ring_last;
+ wire res_q;
+ wire ring_q;
+ wire res_1;
+ wire res_2;
+ wire res_3;
+ wire ring_1;
+ wire ring_2;
+ wire ring_3;
+
+ sg13g2_buf_4 root (.A(core_clk), .X(clk_root));
+ sg13g2_dlygate4sd3_1 clock_delay_1 (.A(clk_root), .X(clk_delay_1));
+ sg13g2_dlygate4sd3_1 clock_delay_2 (.A(clk_delay_1), .X(clk_delay_2));
+ sg13g2_buf_4 branch (.A(clk_delay_2), .X(clk_late));
+ sg13g2_tiehi tie (.L_HI(tie_high));
+ sg13g2_dfrbpq_1 in_reg (.CLK(clk_late), .D(in_valid), .RESET_B(tie_high), .Q(smp));
+ asi_corr u_corr_sw (.core_clk(clk_late), .smp_valid(smp), .res_in_valid(smp), .res_out_valid(res_1), .ring_in_valid(smp), .ring_out_valid(ring_1));
+ asi_corr u_corr_se (.core_clk(clk_late), .smp_valid(smp), .res_in_valid(res_1), .res_out_valid(res_2), .ring_in_valid(ring_1), .ring_out_valid(ring_2));
+ asi_corr u_corr_ne (.core_clk(clk_late), .smp_valid(smp), .res_in_valid(res_2), .res_out_valid(res_3), .ring_in_valid(ring_2), .ring_out_valid(ring_3));
+ asi_corr u_corr_nw (.core_clk(clk_late), .smp_valid(smp), .res_in_valid(res_3), .res_out_valid(res_last), .ring_in_valid(ring_3), .ring_out_valid(ring_last));
+ sg13g2_dfrbpq_1 res_reg (.CLK(clk_late), .D(res_last), .RESET_B(tie_high), .Q(res_q));
+ sg13g2_dfrbpq_1 ring_reg (.CLK(clk_late), .D(ring_last), .RESET_B(tie_high), .Q(ring_q));
+ sg13g2_and2_1 out_gate (.A(res_q), .B(ring_q), .X(out_valid));
+ RM_IHPSG13_2P_256x32_c2_bm_bist u_snapshot (.A_CLK(sample_clk), .B_CLK(clk_root));
+endmodule
