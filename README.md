@@ -8,7 +8,7 @@ The picture is the assembled top of run h6, drawn by `make top-picture` from its
 
 ## Targets and results
 
-The figures come from the clean run k3: `make signoff` from a fresh clone of commit b9c4709, the commit of release 1.0 (`CHANGES.rst`, tag `v1.0`). Its layouts are byte-identical to those of the partition run b8 and the top run h6 (`runs/clean_run.rst`), which the other records name. Sign-off figures are those of the `signoff` command in k3. Flat timing, clock arrivals, port budgets, hold share and utilization come from the project's own scripts inside k3 (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
+The figures come from the clean run k3: `make signoff` from a fresh clone of commit b9c4709, the commit of release 1.0 (`CHANGES.rst`). Its layouts are byte-identical to those of the partition run b8 and the top run h6 (`runs/clean_run.rst`), which the other records name. Sign-off figures are those of the `signoff` command in k3. Flat timing, clock arrivals, port budgets, hold share and utilization come from the project's own scripts inside k3 (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -18,7 +18,7 @@ The figures come from the clean run k3: `make signoff` from a fresh clone of com
 | sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | k3 |
 | H-tree on Metal5 and TopMetal1 | trunk Metal5, feed and stubs TopMetal1 | met; the feed reaches the root's input by 28.5 um of Metal4 (pin access) | k3 |
 | tap arrivals of the H-tree | within 150 ps | 15 ps at slow, 7 ps at fast | k3 |
-| clock skew over every core register, flat | at most 0.6 ns | 0.461 ns at slow, 0.204 ns at fast | k3 |
+| clock skew over every `core_clk` sink, flat | at most 0.6 ns | missed: 2.745 ns at slow, 1.163 ns at fast with the 18 SRAM clock pins; 0.461 ns and 0.204 ns over the register clock pins alone | k3 |
 | insertion delay | at most 5.1 ns | 3.97 ns at slow, 1.66 ns at fast | k3 |
 | partition port budgets in all four placements | one set that holds | met in both modes at slow and fast; least margin 32 ps (`ring_out_*` minimum of `u_corr_nw`, fast) | k3 |
 | core cycles per pass, sustained | at most 2,048 | 2,048 | bench run workload |
@@ -39,7 +39,7 @@ The figures come from the clean run k3: `make signoff` from a fresh clone of com
 
 ## Closed and open
 
-The design is signed off: the clean run k3 (`make signoff` from a fresh clone of commit b9c4709) gives SIGNOFF PASS for `asi_corr` and `asi_top`, and `signoff run --release` on its build gives SIGNOFF PASS at both levels. Every own script passes in the same run: flat timing at both corners on every hop and on the whole design, the tap arrivals, skew and insertion, hold share, utilization at the floorplan and channels, the top's floorplan check, scan shift through every chain of both levels, the four-state reset simulation and the partition port budgets of both modes in all four placements. `make handoff` passed inside the run. This is release 1.0 (`CHANGES.rst`).
+The design is signed off: the clean run k3 (`make signoff` from a fresh clone of commit b9c4709) gives SIGNOFF PASS for `asi_corr` and `asi_top`, and `signoff run --release` on its build gives SIGNOFF PASS at both levels. Every own script of that commit passes in the same run: flat timing at both corners on every hop and on the whole design, the tap arrivals, skew and insertion, hold share, utilization at the floorplan and channels, the top's floorplan check, scan shift through every chain of both levels, the four-state reset simulation and the partition port budgets of both modes in all four placements. `make handoff` passed inside the run. This is release 1.0 (`CHANGES.rst`).
 
 Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree), global and detailed routing, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views of both levels. CI passed in 942 s on the last landing, and `make ci` from a fresh clone of commit 102ca95 passed in 14.6 minutes on an otherwise idle machine, within the 20-minute aim.
 
@@ -50,6 +50,7 @@ Changed after a failure was seen, and written down where it was made:
 - The tap report counts a drop of up to 40 um from a branch pin to another layer as pin access since commit 8876255; h6 and k3 have one, the feed's 28.5 um of Metal4 at the root (`doc/clock.rst`).
 
 Open:
+- Clock skew over every `core_clk` sink: release 1.0 clocks the top's six SRAMs about 2.3 ns (slow) ahead of the registers and each partition's three SRAMs up to 0.91 ns ahead of its latest register, so skew over every sink is 2.745 ns at slow and 1.163 ns at fast against 0.6 ns. The clock arrival check of commit b9c4709 counted register clock pins only and passed. The check now counts every sink and fails on k3 (`runs/clock_k3_every_sink.txt`). Release 1.0 misses this target.
 - The locked cell limits (36,000 per partition, 28,000 at the top) are twice the plan's estimates of 18,000 and 14,000; the design meets them, and the difference stays listed.
 - The top's power (224 mW) and IR drop count the partitions only as their views state them (estimates).
 - A stricter reading of the kit's antenna deck (no credit for a diode that only a higher metal joins), run once by hand on k3's top GDS, flags four gates at cumulative ratios of 200.9 to 205.8 against 200; the sign-off command's antenna check passes them, and they are not repaired (`runs/final_checks.rst`).
