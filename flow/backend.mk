@@ -22,7 +22,7 @@ endef
 CORR_BACKEND_ENV := SDC=constraints/asi_corr.func.sdc BUILD=$(CORR)
 CORR_BACKEND_SETTINGS := flow/corr/config.tcl $(BACKEND_COMMON)
 
-$(CORR)/6_cts.odb.inputs: $(CORR)/5_place_detail.odb flow/corr/cts.tcl flow/common/clock_fanout.tcl flow/common/clock_balance.tcl $(CORR_BACKEND_SETTINGS) FORCE
+$(CORR)/6_cts.odb.inputs: $(CORR)/5_place_detail.odb flow/corr/cts.tcl flow/common/clock_fanout.tcl flow/common/clock_balance.tcl flow/common/sram_clock.tcl $(CORR_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(CORR)/6_cts.odb: $(CORR)/6_cts.odb.inputs
@@ -94,7 +94,7 @@ $(TOP)/6_htree.odb.inputs: $(TOP)/5_place_detail.odb flow/top/htree.tcl flow/top
 $(TOP)/6_htree.odb: $(TOP)/6_htree.odb.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV),flow/top/htree.tcl)
 
-$(TOP)/6_cts.odb.inputs: $(TOP)/6_htree.odb flow/top/cts.tcl flow/top/budgets.tcl flow/common/clock_fanout.tcl flow/common/clock_balance.tcl $(TOP_BACKEND_SETTINGS) FORCE
+$(TOP)/6_cts.odb.inputs: $(TOP)/6_htree.odb flow/top/cts.tcl flow/top/budgets.tcl flow/common/clock_fanout.tcl flow/common/clock_balance.tcl flow/common/sram_clock.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/6_cts.odb: $(TOP)/6_cts.odb.inputs

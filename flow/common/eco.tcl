@@ -50,17 +50,17 @@ set max_utilization [expr {$::env(LEVEL) eq "top" ? 92 : 78}]
 global_route -start_incremental
 
 # SRAM clock pins into the registers' window
-# On placement estimates the tree step left them where routing made them 0.3 ns earlier than the
-# registers again (runs of release 1.0). Here the extracted parasitics time the tree, and chains
-# ahead of the SRAM clock pins bring them to the latest register less the advance. Registers are not
-# moved. The top's advance is shorter, because its registers end 0.2 ns before the partitions' do.
+# The tree step hangs each SRAM clock pin beside its output registers (flow/common/sram_clock.tcl),
+# so it arrives inside the registers' spread. Should an SRAM arrive earlier than the latest register
+# less the advance on the extracted layout, a chain ahead of its pin brings it there. Registers are
+# not moved. The top's advance is shorter, because its registers end 0.2 ns before the partitions'.
 set ::clock_balance::estimate 0
 if {$::env(LEVEL) eq "top"} {
     set clock_root htree_own_clk
-    set sram_advance 0.15
+    set sram_advance 0.3
 } else {
     set clock_root [[[$block findBTerm core_clk] getNet] getName]
-    set sram_advance 0.3
+    set sram_advance 0.45
 }
 balance_sram_clocks core_clk $clock_root slow 0.05 sg13g2_buf_2 0.15 $sram_advance
 

@@ -3,6 +3,7 @@ source $here/config.tcl
 source $here/../common/checks.tcl
 source $here/../common/clock_fanout.tcl
 source $here/../common/clock_balance.tcl
+source $here/../common/sram_clock.tcl
 
 source $here/../common/corners.tcl
 
@@ -19,6 +20,7 @@ file mkdir $reports
 # The kit's fanout limit of 8 holds on clock nets too, so clusters stay at 8 sinks and the root
 # is buffered every 100 um.
 repair_clock_inverters
+set sram_clock_pins [detach_sram_clocks [[[[ord::get_db_block] findBTerm core_clk] getNet] getName] 3]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -repair_clock_nets
@@ -28,15 +30,15 @@ estimate_parasitics -placement
 report_cts -out_file $reports/6_cts_tree.rpt
 
 # leaf buffers to their registers and clock slew repair (flow/common/clock_fanout.tcl), then the
-# gated and free branches and the SRAM clock pins balanced at slow by buffer chains
-# (flow/common/clock_balance.tcl): the register arrivals spread over 0.9 ns after the tree builder
-# and 0.18 ns after this, with no register clock pin over 0.15 ns of slew at slow on placement
-# parasitics (runs b6, b7). The SRAM clock pins aim 0.2 ns before the latest register, inside the
-# registers' spread, which leaves the reads a little of the cycle.
+# gated and free branches balanced at slow by buffer chains (flow/common/clock_balance.tcl): the
+# register arrivals spread over 0.9 ns after the tree builder and 0.18 ns after this, with no
+# register clock pin over 0.15 ns of slew at slow on placement parasitics (runs b6, b7). The SRAM
+# clock pins then join the tree beside their output registers (flow/common/sram_clock.tcl).
 move_clock_leaves
 detailed_placement
 repair_clock_slew 0.15
 balance_clock_tree core_clk [[[[ord::get_db_block] findBTerm core_clk] getNet] getName] slow 0.05 0.0 sg13g2_buf_2 0.15 0.2
+attach_sram_clocks $sram_clock_pins
 detailed_placement
 repair_clock_slew 0.15
 estimate_parasitics -placement

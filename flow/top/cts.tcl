@@ -3,6 +3,7 @@ source $here/config.tcl
 source $here/../common/checks.tcl
 source $here/../common/clock_fanout.tcl
 source $here/../common/clock_balance.tcl
+source $here/../common/sram_clock.tcl
 source $here/budgets.tcl
 
 source $here/../common/corners.tcl
@@ -29,6 +30,7 @@ foreach inst [$block getInsts] {
     if {$gated ne "NULL"} { lappend roots [$gated getName] }
 }
 puts "clock tree roots: [llength $roots]"
+set sram_clock_pins [detach_sram_clocks htree_own_clk 6]
 clock_tree_synthesis -clk_nets $roots -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100
@@ -80,13 +82,13 @@ proc balance_report {} {
 foreach corner {slow fast} { set insertion($corner) [view_insertion $::env(PARTITION_VIEWS)/asi_corr_$corner.lib] }
 puts [join [balance_report] "\n"]
 
-# The top's own core registers spread over 0.74 ns at slow in flat timing (run h2), and the tree
-# builder clocks the top's SRAMs 2.3 ns before them (release 1.0). Registers and SRAM clock pins
-# that arrive before the partitions' registers get buffer chains (flow/common/clock_balance.tcl),
-# with the partitions' arrival from the taps and views as the target, 0.1 ns less for the SRAMs.
-# Later ones stay as they are.
+# The top's own core registers spread over 0.74 ns at slow in flat timing (run h2): registers that
+# arrive before the partitions' registers get buffer chains (flow/common/clock_balance.tcl), with
+# the partitions' arrival from the taps and views as the target. Later ones stay as they are. The
+# SRAM clock pins then join the tree beside their output registers (flow/common/sram_clock.tcl).
 set partition_arrival [expr {[tap_arrival slow] + $insertion(slow)}]
 balance_clock_tree core_clk htree_own_clk slow 0.05 0.0 sg13g2_buf_2 0.15 0.1 $partition_arrival
+attach_sram_clocks $sram_clock_pins
 detailed_placement
 repair_clock_slew 0.15
 estimate_parasitics -placement
