@@ -89,7 +89,7 @@ The port, feed, trunk, stub and tap nets carry the non-default rule ``htree``, w
 Top's own trees
 ---------------
 
-``htree_own`` takes every load that the ``core_clk`` port had apart from the partitions: the top's registers, its clock gate and its SRAM clock pins. The tree builder then runs with the list of roots ``htree_own_clk``, ``sample_clk``, ``ring_clk`` and the output of every clock gate, so that it builds nothing above ``htree_own`` and leaves the H-tree as placed. Settings are those of the partition below, without clock-net repair, which put a repeater into the feed.
+``htree_own`` takes every load that the ``core_clk`` port had apart from the partitions: the top's registers, its clock gate and its SRAM clock pins. The six SRAM clock pins on ``core_clk`` (``B_CLK`` of the four snapshot SRAMs, ``A_CLK`` of the hypothesis and prediction tables) are taken off ``htree_own_clk`` before the tree is built and hung from the register tree after the balance, as in the partition (step 4 below). The snapshot SRAMs' write ports stay on the ``sample_clk`` tree. The tree builder then runs with the list of roots ``htree_own_clk``, ``sample_clk``, ``ring_clk`` and the output of every clock gate, so that it builds nothing above ``htree_own`` and leaves the H-tree as placed. Settings are those of the partition below, without clock-net repair, which put a repeater into the feed.
 
 The tree builder cannot see the H-tree latency or the partitions' trees. Its tree is therefore balanced afterwards, to a target that is the tap arrival plus the partitions' insertion delay at slow. That delay is taken from the partition's timing views as the mean of their minimum and maximum clock tree path. The branch balancing of the partition (``balance_clock_tree``, below) runs first with this fixed target and puts chains of ``sg13g2_buf_2`` ahead of every early subtree. ``sg13g2_buf_4`` buffers then go in at the root, one at a time, until the mean arrival at the top's core registers comes within 30 ps of the target. Buffers are used rather than delay cells so that the top follows the partitions' own buffers from slow to fast. The wire estimate for clock nets at this stage is that of Metal5, because the platform's clock wire has about 400 times the resistance of the double-width TopMetal1 feed and made the taps read 5 ns.
 
@@ -138,16 +138,19 @@ The kit's Liberty gives every cell a fanout limit of 8, which sign-off holds on 
    * - clock-net repair
      - on
 
-The tree has 8,701 registers below 105 clock gates and the root, and three SRAM clock pins. The builder puts the clock gates and SRAMs on a macro tree of its own and balances the register tree to it with delay buffers of its own.
+The tree has 8,701 registers below 105 clock gates and the root, and three SRAM clock pins. The builder puts the clock gates on a macro tree of its own and balances the register tree to it with delay buffers of its own. It did the same with the SRAM clock pins, which in release 1.0 then arrived 0.13 to 0.45 ns before the copy's earliest register and up to 0.91 ns before its latest at slow in flat timing, so the SRAM clock pins are now taken off the clock net before the builder runs (step 4).
 
 Repairs after the tree builder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three faults of the builder's tree stood in the sign-off run of b6, and a fourth in flat timing. Four scripted steps follow the builder in ``flow/corr/cts.tcl`` (the first two also in ``flow/top/cts.tcl``):
+Three faults of the builder's tree stood in the sign-off run of b6, a fourth in flat timing and a fifth in the clock arrivals of release 1.0. Scripted steps follow the builder in ``flow/corr/cts.tcl`` and ``flow/top/cts.tcl``:
 
 1. Fanout (``split_clock_fanout`` in ``flow/common/clock_fanout.tcl``). The builder stops its H-tree once a region holds no more sinks than the fanout limit, and a gated branch of a few clusters then gets one buffer that drives every cluster: 41 root buffers of the lanes' gated trees drove 16 loads (b6), and two buffers of the top's ring clock tree (h2). Each such buffer is cloned at the centre of the second half of its loads, cut along the longer side of their box, and fed from the same net, so that the branch keeps its number of levels.
 2. Leaf positions and slew (``move_clock_leaves``, ``repair_clock_slew``). A leaf buffer sits at its H-tree branch point, and where a gated branch's registers lie far apart that point was up to 500 um from them: 277 ps of clock slew at typical on nine registers in sign-off (b6), 0.33 ns at slow on placement parasitics. Each buffer that drives registers moves to the median of its loads, so that the long wire is the one into it from a larger buffer with one load, and drivers of register clock pins over 0.15 ns at slow are then sized up, to ``sg13g2_buf_16`` at most.
-3. Balance (``balance_clock_tree`` in ``flow/common/clock_balance.tcl``). The builder balances the gated branches against the free ones only coarsely: each gated group arrived within 30 ps, but the groups spread from 2.38 to 3.27 ns at slow, and the free registers alone over 0.61 ns. Each pass times the tree at slow, finds the earliest and latest register below every pin of a clock net, and walks down from the root: a pin whose whole subtree is early by more than 50 ps gets a chain of ``sg13g2_buf_2`` ahead of it, as many as fit in the gap by the upper quartile of one buffer's delay in the pass before; a pin whose subtree straddles the target is entered. Chains are cut short rather than run past the latest register, so the insertion delay stays where it was. A subtree with an SRAM clock pin is entered, never delayed.
+3. Balance (``balance_clock_tree`` in ``flow/common/clock_balance.tcl``). The builder balances the gated branches against the free ones only coarsely: each gated group arrived within 30 ps, but the groups spread from 2.38 to 3.27 ns at slow, and the free registers alone over 0.61 ns. Each pass times the tree at slow, finds the earliest and latest register below every pin of a clock net, and walks down from the root: a pin whose whole subtree is early by more than 50 ps gets a chain of ``sg13g2_buf_2`` ahead of it, as many as fit in the gap by the upper quartile of one buffer's delay in the pass before; a pin whose subtree straddles the target is entered. Chains are cut short rather than run past the latest register, so the insertion delay stays where it was. An SRAM clock pin still on the tree counts as a sink with its own target, the registers' target less an advance, but at this point no SRAM is on the tree.
+4. SRAM clock pins (``detach_sram_clocks`` and ``attach_sram_clocks`` in ``flow/common/sram_clock.tcl``). Before the builder runs, the SRAM clock pins on the core clock are disconnected. After the balance, each gets a buffer of its own, of the leaf buffer's type, placed at the pin and fed from the net that feeds the leaf of most of its output registers. The read's launch and capture clocks then part one buffer above the registers, so the SRAM arrives with its output registers and OCV costs the read little. Where that leaf lies behind a clock gate, the SRAM hangs from the gate's clock input instead, because a gated SRAM clock would stop its reads and writes. A first trial put chains of ``sg13g2_buf_2`` ahead of the SRAM clock pins and met the skew, but those chains had only the root in common with the output registers. On k3's routed top, 5% OCV on about 3 ns of unshared clock path on each side cut the snapshot read's slack at slow to 0.67 ns, against the plan's margin of 0.96 ns, so the chains were not kept.
+
+The ECO stage times the tree again on the extracted layout at slow (``balance_sram_clocks`` in ``flow/common/clock_balance.tcl``) and puts a chain of ``sg13g2_buf_2`` ahead of any SRAM clock pin that arrives more than 0.45 ns (partition) or 0.3 ns (top) before the level's latest register. Registers are not moved. On the extracted layouts of k3 the tree step's placement estimate had left the SRAM clock pins about 0.3 ns earlier against the registers than the routed layout did.
 
 The clones and balance buffers name their output nets after themselves. SPEF writes a net's inner nodes as ``net:index``, and the reader takes such a node for a pin of the instance of that name and drops it, so the extraction and ECO stages rename every net that shares its name with an instance (adding ``_net``) before any SPEF is written or read, and extraction stops if one is left. The first ECO of run b7 reached the reader's limit of 1,000 such warnings on 767 clock nets before the rename, and was stopped.
 

@@ -1,9 +1,9 @@
 Design review
 =============
 
-Each finding below is a concrete case in which the plan, as it then stood, failed. Rows R1 to R14 come from the review of the plan against the statement of work. Rows S1 to S5 come from the second review, which held the specification of ports, registers and resets against the plan. The plan and the specification have been corrected for every accepted finding.
+Each finding below is a concrete case in which the plan, as it then stood, failed. Rows R1 to R14 come from the review of the plan against the statement of work. Rows S1 to S5 come from the second review, which held the specification of ports, registers and resets against the plan. Row C1 is a fault of release 1.0 found after its sign-off. The plan and the specification have been corrected for every accepted finding.
 
-None of the covering runs exists yet. Each row names the bench run or flow run that will cover it, and a row is closed when that run passes.
+Each row names the bench run or flow run that covers it, and a row is closed when that run passes.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +109,8 @@ None of the covering runs exists yet. Each row names the bench run or flow run t
      - serious
      - The writer realigns on ``sample_tlast``. An early one restarts the same half, and after a missing one the writer drops words up to the next ``sample_tlast`` and then restarts the same half. A core reset empties both halves and restarts the writer at word 0 of half 0.
      - bench runs ``reset_ring`` (early, one-word and late ``sample_tlast``) and ``reset_core``
+   * - C1
+     - Release 1.0 met the skew target over the register clock pins only. Its SRAM clock pins arrived up to 2.3 ns (top) and 0.91 ns (partition) before the latest register at slow, which gives 2.745 ns of skew over every ``core_clk`` sink at slow and 1.163 ns at fast, against 0.6 ns (the clock arrival check on the clean run k3, ``runs/clock_k3_every_sink.txt``). The clock arrival check had left the SRAM clock pins out, and the tree builder's macro tree had clocked them early, so the SRAM inputs never needed the plan's hold delays.
+     - serious
+     - The clock arrival check counts every ``core_clk`` sink and fails on k3. The SRAM clock pins are taken off the clock net before the tree is built and hung beside the leaves of their output registers, and the ECO stage adds a chain ahead of any SRAM clock pin that routing leaves early. The SRAM inputs take their hold delays from hold repair.
+     - clean run k4, clock arrivals at slow and fast

@@ -422,7 +422,7 @@ Access times at slow are from the Liberty views, at 0.2 ns clock slew and 10 fF 
      - 0.83
      - 0.86
 
-A margin is the 7.142 ns period less 0.21 ns of uncertainty, the access time with 5% OCV, the setup and the wire. It must also hold the local skew between the SRAM clock pin and its output register, so every output pin drives a register within about 100 um with no logic between. A two-cycle read, proved by an assertion, is the fallback for the snapshot SRAMs.
+A margin is the 7.142 ns period less 0.21 ns of uncertainty, the access time with 5% OCV, the setup and the wire. It must also hold the local skew between the SRAM clock pin and its output register, so every output pin drives a register within about 100 um with no logic between, and the SRAM clock pin is fed from the net above the leaf buffer of its output registers, so that launch and capture share all but one buffer of the clock path. A two-cycle read, proved by an assertion, is the fallback for the snapshot SRAMs.
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
