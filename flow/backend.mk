@@ -167,3 +167,17 @@ top-route: $(TOP)/7_route.odb
 top-eco: $(TOP)/7_eco.odb
 top-finish: $(TOP)/final.gds
 top-views: $(TOP_HANDOFF)
+
+# arrival, read slack, input hold and output register distance of every SRAM clock pin on core_clk
+.PHONY: corr-sram-reads top-sram-reads
+corr-sram-reads: $(CORR)/8_final.odb $(CORR_HANDOFF)
+	@mkdir -p $(CORR)/reports
+	@$(CORR_BACKEND_ENV) LEVEL=corr $(OPENROAD) flow/common/sram_reads.tcl > $(CORR)/reports/sram_reads.log 2>&1 \
+	    || { tail -20 $(CORR)/reports/sram_reads.log; exit 1; }
+	@cat $(CORR)/reports/sram_reads.txt
+
+top-sram-reads: $(TOP)/8_final.odb $(TOP_HANDOFF) $(CORR_HANDOFF)
+	@mkdir -p $(TOP)/reports
+	@$(TOP_BACKEND_ENV) LEVEL=top $(OPENROAD) flow/common/sram_reads.tcl > $(TOP)/reports/sram_reads.log 2>&1 \
+	    || { tail -20 $(TOP)/reports/sram_reads.log; exit 1; }
+	@cat $(TOP)/reports/sram_reads.txt
