@@ -67,6 +67,7 @@ Every stage is a make target, run from the repository root. Outputs go to `build
 | `make corr-floorplan`, `make corr-place`, `make corr-floorplan-check` | partition floorplan, global placement and the check of both against the floorplan and scan targets |
 | `make corr-cts`, `make corr-route`, `make corr-eco`, `make corr-finish`, `make corr-views` | partition clock tree, routing, ECO on the extracted layout, fill and GDS, and the hand-off views (LEF, Liberty and SPEF for each corner, netlist, SDC) |
 | `make top-place`, `make top-htree`, `make top-cts`, `make top-route`, `make top-eco`, `make top-finish`, `make top-views`, `make top-taps` | the same for the top, with the H-tree, the assembled GDS and the tap arrival report |
+| `make corr-sram-reads`, `make top-sram-reads` | arrival, read slack, input hold and output register distance of each SRAM clock pin on the core clock, on the final layout |
 | `make corr-bench`, `make top-bench` | the testbench through the sign-off command at each level |
 | `make corr-early`, `make top-early` | the sign-off command's early checks on the placed partition and the synthesized top |
 | `make model-check` | the reference model's tests, and the cases regenerated to the same bytes |
