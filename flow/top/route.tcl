@@ -118,7 +118,10 @@ htree_guides
 detailed_route -output_drc $drc_report -output_maze $::env(BUILD)/7_maze.log -drc_report_iter_step 10 -verbose 1
 
 # antennas left after routing get diodes and one more routing pass each
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# Six rounds, not three: in clean run k4 one scan hop of the snapshot output registers
+# (u_replay.pins_data[1][5], Metal2 at a ratio of 398 against 200) took one diode a round and still
+# failed after the third.
+for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp
     htree_guides
     detailed_route -output_drc $drc_report -output_maze $::env(BUILD)/7_maze.log -verbose 1
