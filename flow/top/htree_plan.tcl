@@ -135,6 +135,46 @@ proc touches_pin {net x0 y0 x1 y1} {
     return ""
 }
 
+# segments of one layer that touch, as wires: each with its length and the pin it starts at
+# A drop that the router wrote as two segments with a jog between them is one wire: the west stub of
+# clean run k4 left its tap pin by 2.3 um and then 10.9 um of Metal2, which read as off plan.
+proc layer_wires {net segments} {
+    set wires {}
+    foreach segment $segments {
+        lassign $segment layer dx dy x0 y0 x1 y1
+        set joined {}
+        set kept {}
+        foreach wire $wires {
+            lassign $wire wire_layer members bx0 by0 bx1 by1
+            set touching 0
+            if {$wire_layer eq $layer} {
+                foreach member $members {
+                    lassign $member - - - mx0 my0 mx1 my1
+                    if {$x0 <= $mx1 && $x1 >= $mx0 && $y0 <= $my1 && $y1 >= $my0} { set touching 1; break }
+                }
+            }
+            if {$touching} { lappend joined $wire } else { lappend kept $wire }
+        }
+        set members [list $segment]
+        foreach wire $joined { lappend members {*}[lindex $wire 1] }
+        lappend kept [list $layer $members]
+        set wires $kept
+    }
+    set result {}
+    foreach wire $wires {
+        lassign $wire layer members
+        set length 0
+        set pin ""
+        foreach member $members {
+            lassign $member - dx dy x0 y0 x1 y1
+            set length [expr {$length + max($dx, $dy)}]
+            if {$pin eq ""} { set pin [touches_pin $net $x0 $y0 $x1 $y1] }
+        }
+        lappend result [list $layer $length $pin]
+    }
+    return $result
+}
+
 proc htree_layers {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -146,22 +186,25 @@ proc htree_layers {} {
         if {$net eq "NULL" || [$net getWire] eq "NULL"} { fail "$net_name has no routed wire" }
         set lengths [dict create]
         set rule_width [expr {2 * [[[ord::get_db_tech] findLayer $planned] getWidth]}]
-        foreach segment [wire_segments [$net getWire]] {
+        set segments [wire_segments [$net getWire]]
+        foreach segment $segments {
             lassign $segment layer dx dy x0 y0 x1 y1
             set length [expr {max($dx, $dy) / double($dbu)}]
             set width [expr {min($dx, $dy)}]
             dict set lengths $layer [expr {[dict exists $lengths $layer] ? [dict get $lengths $layer] + $length : $length}]
-            if {$length > 10.0 && $layer ne $planned} {
-                set pin [touches_pin $net $x0 $y0 $x1 $y1]
-                if {$pin ne "" && $length <= $::htree_pin_access} {
-                    lappend lines [format "  pin access: %s %.1f um on %s at %s" $net_name $length $layer $pin]
-                } else {
-                    lappend lines [format "  off plan: %s %.1f um on %s" $net_name $length $layer]
-                    incr misses
-                }
-            }
             if {$layer eq $planned && $length > 10.0 && $width < $rule_width} {
                 lappend lines [format "  narrow: %s %.1f um on %s, %.2f um wide" $net_name $length $layer [expr {$width / double($dbu)}]]
+                incr misses
+            }
+        }
+        foreach wire [layer_wires $net [lmap segment $segments { expr {[lindex $segment 0] eq $planned ? [continue] : $segment} }]] {
+            lassign $wire layer length pin
+            set length [expr {$length / double($dbu)}]
+            if {$length <= 10.0} continue
+            if {$pin ne "" && $length <= $::htree_pin_access} {
+                lappend lines [format "  pin access: %s %.1f um on %s at %s" $net_name $length $layer $pin]
+            } else {
+                lappend lines [format "  off plan: %s %.1f um on %s" $net_name $length $layer]
                 incr misses
             }
         }
