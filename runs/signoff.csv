@@ -16,7 +16,7 @@ asi_top,bench_pass_cycles,2048
 asi_top,cell_area_um2,406034
 asi_top,core_area_um2,9.35312e+06
 asi_top,die_area_um2,9.40015e+06
-asi_top,excepted_endpoints,1908
+asi_top,excepted_endpoints,1898
 asi_top,exceptions,24
 asi_top,hold_slack_ns,0.070002
 asi_top,max_delays_ns,47.142
