@@ -253,7 +253,7 @@ The reference was the mean of each register's early and late arrival until commi
 Results
 -------
 
-The checks ran inside the clean run k3 of release 1.0 (``make signoff`` from a fresh clone of commit b9c4709), whose layouts are byte-identical to the partition of run b8 and the top of run h6, with flat timing, clock arrivals and port budgets on the sign-off command's netlists and parasitics of both levels. Their figures equal those of the earlier runs of the same checks on b8 and h6. ``runs/final_checks.rst`` holds the report excerpts, and the records of b7 and h3 follow them there.
+The checks ran with ``make -k own-checks`` in the build of the clean run k4 of release 1.1 (``runs/clean_run.rst``), with flat timing, clock arrivals and port budgets on the sign-off command's netlists and parasitics of both levels. ``runs/final_checks.rst`` holds the report excerpts, followed by the records of release 1.0 (k3, b8 and h6) and of b7 and h3.
 
 .. list-table::
    :header-rows: 1
@@ -261,28 +261,28 @@ The checks ran inside the clean run k3 of release 1.0 (``make signoff`` from a f
    * - Check
      - Outcome
    * - flat timing, slow
-     - pass: whole design +0.054 ns, every hop and every top-to-partition path met
+     - pass: whole design +0.060 ns, every hop and every top-to-partition path met
    * - flat timing, fast
-     - pass: worst setup +2.315 ns, worst hold +0.060 ns
+     - pass: worst setup +2.399 ns, worst hold +0.053 ns
    * - clock arrivals, slow
-     - pass: skew 0.461 ns over 37,941 registers, taps within 15 ps, insertion 3.97 ns
+     - pass: skew 0.467 ns over 37,941 register and 18 SRAM clock pins, taps within 20 ps, insertion 3.95 ns
    * - clock arrivals, fast
-     - pass: skew 0.204 ns, taps within 7 ps, insertion 1.66 ns
-   * - tap report with branch layers (``make top-taps``, slow and fast)
-     - pass: every branch on its planned layer, the feed's 28.5 um on Metal4 at the root listed as pin access
+     - pass: skew 0.233 ns, taps within 6 ps, insertion 1.68 ns
+   * - tap report with branch layers (slow and fast)
+     - pass: every branch on its planned layer, with pin access of 13.8 um on Metal4 at the root and 13.2 um on Metal2 at ``htree_tap_sw`` (check of commit ac1a81d; the check before it failed on the second as 10.9 um off plan)
    * - hold share
-     - pass: partition 4.86%, top 3.69%
+     - pass: partition 5.47%, top 4.41%
    * - utilization at the floorplan and channels
      - pass: partition 55.9%, channels 39.84 um
    * - top floorplan check
-     - pass: keep-outs, macros, pins, layers, scan, channels (only port and repair buffers in the channels)
+     - still running when this was written
    * - scan shift
-     - pass at both levels: 8 chains and 8,701 scan flops in the partition, 37 chains and 38,197 scan flops at the top, each out after exactly its length
+     - partition: pass, 8 chains; top: still running when this was written
    * - reset simulation
      - pass: 47,088 cycles with no unknown control output
    * - port budgets, functional mode
-     - pass at slow and fast (the scan rows printed, not judged)
+     - still running when this was written
    * - port budgets, shift mode
-     - pass at slow and fast (check of commit b9c4709; until then it counted from the mean of early and late arrival and failed on ``scan_in`` of ``u_corr_ne`` by 46 ps and 24 ps)
+     - still running when this was written
 
-The clock arrival rows above come from the check of commit b9c4709, which counted register clock pins only. The check that counts every ``core_clk`` sink was run afterwards on the same sign-off netlists and parasitics of k3 and fails at both corners. The skew is 2.745 ns at slow and 1.163 ns at fast, from ``u_snapshot1.u_macro/B_CLK`` at 1.221 ns and 0.500 ns to the partitions' latest registers at 3.966 ns and 1.664 ns. At slow the top's six ``core_clk`` SRAM clock pins arrive about 2.3 ns ahead of the top's registers, and each copy's three SRAM clock pins 0.13 to 0.45 ns ahead of its earliest register.
+On the sign-off netlists and parasitics of release 1.0 (k3) the clock arrival check fails at both corners: 2.745 ns of skew at slow and 1.163 ns at fast, from ``u_snapshot1.u_macro/B_CLK`` at 1.221 ns and 0.500 ns to the partitions' latest registers at 3.966 ns and 1.664 ns (``runs/clock_k3_every_sink.txt``). The check of commit b9c4709, which counted register clock pins only, had passed there with 0.461 ns and 0.204 ns.

@@ -84,7 +84,7 @@ The segments below are measured between buffer centres on the current floorplan 
      - Metal2 to Metal5
      - about 15
 
-The port, feed, trunk, stub and tap nets carry the non-default rule ``htree``, which doubles the width and spacing of every layer from Metal2 to TopMetal1 (0.40 um wide at 0.42 um spacing on Metal2 to Metal5, 3.28 um at 3.28 um on TopMetal1). The route stage of the top keeps non-leaf clock nets on Metal4 and above (``set_routing_layers -clock``). Held to Metal5 and TopMetal1 as a whole, they overflowed global route and the router dropped the rule from every clock net (run h2). Allowed Metal4, the global router put the feed and the stubs on Metal4 (run h3), because its 7.2 um cells over a strap gap hold three TopMetal1 tracks and the rule takes three. Before detailed routing the route stage therefore replaces the global router's guides of the feed, the trunk and both stubs with guides of their own (``htree_guides`` in ``flow/top/htree_plan.tcl``): the planned layer along the branch, three cells wide, and a stack of every layer from Metal1 to the planned layer at each pin. Every other net keeps the global router's guides. The ECO stage does the same after its incremental global route. The tap nets end on a partition pin, count as leaf nets and route on the signal layers. The tap report reads each branch's wires from the routed database and fails if a wire longer than 10 um lies off the branch's planned layer or is narrower than the rule. A wire of up to 40 um that starts at a pin of the branch counts as pin access and is listed as such. Over the root, Metal5 is taken by the trunk and by the via stacks of the spine's grid every 7.56 um, so in runs h5 and h6 the feed reached the root's input on Metal4 from 28.5 um away. The check still fails on run h3, whose feed and stubs lie on Metal4 (11 wires off plan). The ECO stage routes every net with the ``htree`` rule again, since kept through its incremental routing the trunk, feed and west stub came out open.
+The port, feed, trunk, stub and tap nets carry the non-default rule ``htree``, which doubles the width and spacing of every layer from Metal2 to TopMetal1 (0.40 um wide at 0.42 um spacing on Metal2 to Metal5, 3.28 um at 3.28 um on TopMetal1). The route stage of the top keeps non-leaf clock nets on Metal4 and above (``set_routing_layers -clock``). Held to Metal5 and TopMetal1 as a whole, they overflowed global route and the router dropped the rule from every clock net (run h2). Allowed Metal4, the global router put the feed and the stubs on Metal4 (run h3), because its 7.2 um cells over a strap gap hold three TopMetal1 tracks and the rule takes three. Before detailed routing the route stage therefore replaces the global router's guides of the feed, the trunk and both stubs with guides of their own (``htree_guides`` in ``flow/top/htree_plan.tcl``): the planned layer along the branch, three cells wide, and a stack of every layer from Metal1 to the planned layer at each pin. Every other net keeps the global router's guides. The ECO stage does the same after its incremental global route. The tap nets end on a partition pin, count as leaf nets and route on the signal layers. The tap report reads each branch's wires from the routed database and fails if a wire longer than 10 um lies off the branch's planned layer or is narrower than the rule. A wire of up to 40 um that starts at a pin of the branch counts as pin access and is listed as such. Segments of one layer that touch are judged as one wire, because the router can write a pin drop as two segments with a jog: in clean run k4 the west stub left the pin of ``htree_tap_sw`` by 2.3 um and then 10.9 um of Metal2, and the report, which judged segments one by one, read the second as off plan. That rule dates from commit ac1a81d, after the failure was seen. Over the root, Metal5 is taken by the trunk and by the via stacks of the spine's grid every 7.56 um, so in runs h5 and h6 the feed reached the root's input on Metal4 from 28.5 um away. The check still fails on run h3, whose feed and stubs lie on Metal4 (11 wires off plan). The ECO stage routes every net with the ``htree`` rule again, since kept through its incremental routing the trunk, feed and west stub came out open.
 
 Top's own trees
 ---------------
@@ -173,6 +173,8 @@ The clones and balance buffers name their output nets after themselves. SPEF wri
      - 1,696 (b6)
      - 1,477
 
+In the clean run k4 the same steps gave 702 balance buffers in 8 passes and registers from 3.125 to 3.276 ns. The three SRAM clock pins then joined the tree at 3.186 to 3.244 ns, each beside the leaves of 8 to 15 of its output registers, and the tree stage added 1,575 hold buffers, 98 more than b7, for the SRAM inputs. On the extracted routed layout the ECO stage read the registers at 2.962 to 3.301 ns and the SRAM clock pins at 3.080 to 3.205 ns, so it added no chain.
+
 Two nets of the placed partition are repaired in the placement stage (``flow/common/fanout.tcl``), ahead of the tree, because both break the fanout limit and the first stalled the antenna checker for more than 15 minutes. Synthesis left one tie cell for every ``RESET_B`` of the flops without a reset (8,642 pins) and one for the unused SRAM inputs (443 pins). The loads are binned in squares of 40 um, each bin is cut into runs of at most eight, and each run gets a tie cell of its own at its centre (1,582 in the partition). Runs cut from 20 um bands across the whole core had put an SRAM's tied pins on one net with pins a millimetre away and the tie cell at the far side, 2.7 ns of slew after placement and 0.48 ns against the SRAM's 0.38 ns at fast in sign-off (b6). ``scan_en`` reached 8,806 scan enables unbuffered, because the functional constraints hold it by case analysis and repair skips such nets. It is buffered with the case analysis on ``scan_en`` and ``test_mode`` lifted for one ``repair_design``. The same repair runs at the top.
 
 After the tree the constraints are read again with ``::clock_tree_built`` set, so that the port budgets count from the built tree's mean arrival. Setup and hold are then repaired at both corners in one session: slow with the slow cell and SRAM views, fast with the fast cell views and the SRAMs' only fast view (1.32 V, -55 C).
@@ -199,18 +201,48 @@ Tap arrivals
      - Status
    * - tap spread (late arrivals), extracted
      - 150 ps
-     - 15 ps
-     - 7 ps
+     - 21 ps
+     - 6 ps
      - met
-   * - insertion, port to the latest register, flat
+   * - insertion, port to the latest sink, flat
      - 5.1 ns
-     - 3.97 ns
-     - 1.66 ns
+     - 3.95 ns
+     - 1.68 ns
      - met
-   * - skew over every core register of both levels, flat
+   * - skew over every ``core_clk`` sink of both levels (37,941 register and 18 SRAM clock pins), flat
      - 0.6 ns
-     - 0.461 ns
-     - 0.204 ns
+     - 0.467 ns
+     - 0.233 ns
      - met
 
-These are the figures of the partition of run b8 and the top of run h6, whose H-tree lies on its planned layers (``runs/final_checks.rst``). The clean run k3 of release 1.0 rebuilt both levels byte-identical to them, and its clock arrival and tap reports are identical. The partition's registers arrive between 3.51 and 3.97 ns at slow in flat timing and the top's between 3.53 and 3.77 ns. The top's own registers average 3.637 ns at slow, 95 ps earlier than the copies' 3.732 ns. A trial that balanced them to the copies' mean register arrival (run h7) overshot by 0.18 ns after extraction and was not kept (``runs/backend.rst``). In runs b7 and h3 (feed and stubs on Metal4) the taps spread by 5 ps and 1 ps, skew was 0.449 ns and 0.201 ns, and insertion 4.03 ns and 1.74 ns. In runs b6 and h2 the skew was 1.052 ns at slow, from the partition's gated branches, which the builder had balanced only coarsely (2.91 to 3.82 ns), and the top's registers, which only root buffers balanced. In h3 the extracted taps arrived at 0.89 ns at slow, 0.11 ns later than the placement estimate that the top's tree was balanced to, and in h6 at 0.81 to 0.83 ns.
+.. list-table:: Clock arrivals in flat timing of k4, ns (mean of early and late arrival)
+   :header-rows: 1
+
+   * - Sinks
+     - Slow
+     - Fast
+   * - top's registers
+     - 3.717 to 3.949
+     - 1.563 to 1.677
+   * - each copy's registers
+     - 3.482 to 3.859
+     - 1.444 to 1.626
+   * - top, ``A_CLK`` of the hypothesis and prediction tables
+     - 3.837, 3.847
+     - 1.607, 1.611
+   * - top, ``B_CLK`` of the snapshot SRAMs 0 to 3
+     - 3.849, 3.847, 3.828, 3.828
+     - 1.640, 1.638, 1.607, 1.606
+   * - ``u_code0`` in ``u_corr_sw``, ``se``, ``ne``, ``nw``
+     - 3.625, 3.644, 3.644, 3.623
+     - 1.539, 1.544, 1.544, 1.538
+   * - ``u_code1``
+     - 3.616, 3.635, 3.634, 3.614
+     - 1.551, 1.556, 1.556, 1.550
+   * - ``u_store``
+     - 3.747, 3.765, 3.765, 3.745
+     - 1.588, 1.593, 1.593, 1.587
+
+These are the figures of the clean run k4 of release 1.1 (``runs/final_checks.rst``), from ``checks/clock_report.tcl`` on the sign-off command's netlists and parasitics of both levels. Every SRAM clock pin arrives inside its level's register spread at both corners. The top's registers end 0.09 ns after the copies' latest at slow, because extraction made the top's tree about 0.1 ns later than the placement estimate that it was balanced to. In release 1.0 (k3) the register clock pins alone spread over 0.461 ns at slow and 0.204 ns at fast, but the SRAM clock pins arrived from 1.221 ns (top) at slow, 2.745 ns of skew over every sink (``runs/clock_k3_every_sink.txt``).
+
+In the partition of run b8 and the top of run h6, which k3 rebuilt byte-identical, the partition's registers arrive between 3.51 and 3.97 ns at slow in flat timing and the top's between 3.53 and 3.77 ns. The top's own registers average 3.637 ns at slow, 95 ps earlier than the copies' 3.732 ns. A trial that balanced them to the copies' mean register arrival (run h7) overshot by 0.18 ns after extraction and was not kept (``runs/backend.rst``). In runs b7 and h3 (feed and stubs on Metal4) the taps spread by 5 ps and 1 ps, skew was 0.449 ns and 0.201 ns, and insertion 4.03 ns and 1.74 ns. In runs b6 and h2 the skew was 1.052 ns at slow, from the partition's gated branches, which the builder had balanced only coarsely (2.91 to 3.82 ns), and the top's registers, which only root buffers balanced. In h3 the extracted taps arrived at 0.89 ns at slow, 0.11 ns later than the placement estimate that the top's tree was balanced to, and in h6 at 0.81 to 0.83 ns.

@@ -1,6 +1,73 @@
 Clean runs
 ==========
 
+Clean run k4
+------------
+
+Run k4 is ``make signoff`` from a fresh clone of commit 750e406 with an empty build folder, at eight threads (``THREADS=8``), started at 17:52 on the machine's clock. Commit 750e406 has the clock arrival check over every ``core_clk`` sink and the SRAM clock pins hung from the register tree at both levels. A first start at 17:40 from commit 27f566a, which put chains of buffers ahead of the SRAM clock pins instead, was stopped in its partition route once the chains' cost to the reads was known (``doc/clock.rst``). A partition build from the same placement at six threads (b9) was stopped after its ECO had read the same figures as k4's.
+
+The partition went through the whole flow and its sign-off run inside the target. The top's route stage stopped at 20:39 with one antenna violation left after its three rounds of diodes (``u_replay.pins_data[1][5]``, a scan hop between snapshot output registers, Metal2 at a cumulative ratio of 398 against 200, one more diode in each round). Commit 75250c9 allows six rounds, and ``make signoff`` was started again in the same build at 20:52 on that commit. Every stage whose inputs were unchanged was reused, and the partition's sign-off run was repeated with the same verdict. The top's route reached no violation after its fourth round. The tap report then failed on the west stub, whose drop from the tap pin ``htree_tap_sw/A`` the router had written as 2.3 um and then 10.9 um of Metal2 with a jog, judged as a 10.9 um wire off plan. Commit ac1a81d judges touching segments of one layer as one wire, and the report then passed at both corners with a 13.2 um pin-access drop. The same report still fails on the top of k1, whose feed and stubs lie on Metal4, with five wires off plan. Because ``make signoff`` runs the top's sign-off only after the tap report, the top's run (``signoff run signoff/asi_top.toml -j 8``) and the own checks (``make -k own-checks``) were then started by hand in the same build.
+
+.. list-table:: Stages of k4 (from each stage's input stamp to its database)
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Minutes
+   * - ``asi_corr``
+     - synthesis, floorplan, grid, global and detailed placement
+     - 4.4
+   * - ``asi_corr``
+     - clock tree
+     - 4.8
+   * - ``asi_corr``
+     - global and detailed route
+     - 60.3
+   * - ``asi_corr``
+     - extraction at slow and fast, ECO
+     - 3.4, 36.4
+   * - ``asi_corr``
+     - fill, GDS, timing views (slow, typical, fast)
+     - 8.4
+   * - ``asi_corr``
+     - ``signoff run`` (19:49 to 20:41, beside the top's build)
+     - 51
+   * - ``asi_top``
+     - floorplan, grid, global and detailed placement
+     - 5.2
+   * - ``asi_top``
+     - H-tree and clock tree
+     - 3.2
+   * - ``asi_top``
+     - global and detailed route, first start (stopped on one antenna violation)
+     - 41.6
+   * - ``asi_top``
+     - global and detailed route, second start (four rounds of diodes)
+     - 40.0
+   * - ``asi_top``
+     - extraction at slow and fast, ECO
+     - 5.1, 11.5
+   * - ``asi_top``
+     - fill, GDS, views
+     - 7.2
+   * - ``asi_top``
+     - ``signoff run`` by hand (21:59 to 22:44)
+     - 45
+
+The partition's databases up to the clock tree are byte-identical to those of k3 (synthesis and placement did not change), and its ``6_cts.odb`` to that of b9. The ECO stage read the registers at 2.962 to 3.301 ns and the SRAM clock pins at 3.080 to 3.205 ns at slow on the extracted layout and added no chain. The top's ECO read its registers at 3.719 to 3.955 ns and its SRAM clock pins at 3.828 to 3.849 ns and added none.
+
+The sign-off command passes for the partition:
+
+::
+
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_pass_cycles=2048 synth_cells=27975 die_area_um2=1.7996e+06 core_area_um2=1.7793e+06 cell_area_um2=9.754e+05 wire_length_um=2.7914e+06 power_mw=48.587 period_ns=7.142 setup_slack_ns=0.059599 hold_slack_ns=0.039897 timed_endpoints=36058 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's sign-off run passed 30 checks, levels among them, and failed the record on the excepted endpoints alone (``runs/signoff.rst``). After the record was renewed (commit e601eb8), the top's release-bar run (``signoff run --release``) on the renewed record was still running when this was written, so the top has no SIGNOFF PASS in these records yet.
+
+``make -k own-checks`` in the same build at commit e601eb8, after the top's sign-off run: flat timing at slow and fast, clock arrivals at slow and fast over every ``core_clk`` sink, the tap report, hold share of both levels, utilization at the floorplan and channels, the reset simulation and scan shift of the partition passed; scan shift of the top, the top's floorplan check and the port budgets were still running when this was written (``runs/final_checks.rst``). Flat timing on the sign-off netlists gives +0.060 ns of setup at slow and +0.053 ns of hold at fast on the whole design, and the clock arrivals 0.467 ns and 0.233 ns of skew over every ``core_clk`` sink.
+
 Clean run k3
 ------------
 

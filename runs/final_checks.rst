@@ -1,6 +1,140 @@
 Own checks on the routed design
 ===============================
 
+Clean run k4 (release 1.1)
+--------------------------
+
+The checks below ran with ``make -k own-checks`` in the build of the clean run k4 at commit e601eb8, after the top's sign-off run (``runs/clean_run.rst``). Flat timing, clock arrivals and port budgets read the sign-off command's netlists and extracted SPEF of both levels of k4, with 5% OCV and CRPR. The tap report is that of commit ac1a81d on k4's final database. The full reports are rebuilt by the same targets.
+
+.. list-table:: Own checks of k4
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, slow and fast
+     - pass: whole design setup +0.060 ns at slow, hold +0.131 ns at slow and +0.053 ns at fast, every hop met (worst hop setup +1.014 ns, top to ``u_corr_se`` at slow; worst hop hold +0.168 ns, ``u_corr_nw`` to top at fast)
+   * - clock arrivals over every ``core_clk`` sink, slow and fast
+     - pass: taps within 20 ps and 6 ps, skew 0.467 ns and 0.233 ns over 37,941 register and 18 SRAM clock pins, insertion 3.949 ns and 1.677 ns
+   * - tap report with branch layers, slow and fast
+     - pass: late arrivals within 21 ps and 6 ps, every branch on its planned layer, pin access of 13.8 um (feed, Metal4) and 13.2 um (west stub, Metal2)
+   * - hold share
+     - pass: partition 5.47%, top 4.41%
+   * - utilization at the floorplan, channels
+     - pass: 55.9%
+   * - four-state reset simulation
+     - pass: 47,088 cycles
+   * - scan shift
+     - partition: pass, 8 chains; top: still running when this was written
+   * - top floorplan check
+     - still running when this was written
+   * - port budgets, functional and shift mode
+     - still running when this was written
+
+Clock arrivals of k4, slow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    Clock arrivals of core_clk over asi_top and four asi_corr, corner slow
+    cells slow_1p08V_125C, SRAMs slow_1p08V_125C, max RC, latency as the mean of early and late arrival
+
+    tap                  ns
+    u_corr_sw         0.772
+    u_corr_se         0.790
+    u_corr_ne         0.790
+    u_corr_nw         0.770
+    spread            0.020   limit 0.150
+
+    level        registers   earliest     latest   latest register
+    top              3137      3.717      3.949   u_replay.pins_data[0][6]_reg/CLK
+    u_corr_sw        8701      3.483      3.840   u_corr_sw/g_lane[2].u_lane.info[0]_reg/CLK
+    u_corr_se        8701      3.502      3.859   u_corr_se/g_lane[2].u_lane.info[0]_reg/CLK
+    u_corr_ne        8701      3.502      3.859   u_corr_ne/g_lane[2].u_lane.info[0]_reg/CLK
+    u_corr_nw        8701      3.482      3.839   u_corr_nw/g_lane[2].u_lane.info[0]_reg/CLK
+
+    level                ns   SRAM clock pin
+    top               3.837   u_hyp_table.g_256x64.u_macro/A_CLK
+    top               3.847   u_pred_table.g_256x32.u_macro/A_CLK
+    top               3.849   u_snapshot0.u_macro/B_CLK
+    top               3.847   u_snapshot1.u_macro/B_CLK
+    top               3.828   u_snapshot2.u_macro/B_CLK
+    top               3.828   u_snapshot3.u_macro/B_CLK
+    u_corr_ne         3.644   u_corr_ne/u_code0.g_256x64.u_macro/A_CLK
+    u_corr_ne         3.634   u_corr_ne/u_code1.g_256x64.u_macro/A_CLK
+    u_corr_ne         3.765   u_corr_ne/u_store.g_64x64.u_macro/A_CLK
+    u_corr_nw         3.623   u_corr_nw/u_code0.g_256x64.u_macro/A_CLK
+    u_corr_nw         3.614   u_corr_nw/u_code1.g_256x64.u_macro/A_CLK
+    u_corr_nw         3.745   u_corr_nw/u_store.g_64x64.u_macro/A_CLK
+    u_corr_se         3.644   u_corr_se/u_code0.g_256x64.u_macro/A_CLK
+    u_corr_se         3.635   u_corr_se/u_code1.g_256x64.u_macro/A_CLK
+    u_corr_se         3.765   u_corr_se/u_store.g_64x64.u_macro/A_CLK
+    u_corr_sw         3.625   u_corr_sw/u_code0.g_256x64.u_macro/A_CLK
+    u_corr_sw         3.616   u_corr_sw/u_code1.g_256x64.u_macro/A_CLK
+    u_corr_sw         3.747   u_corr_sw/u_store.g_64x64.u_macro/A_CLK
+
+    earliest sink      3.482   u_corr_nw/g_lane[7].u_lane.word_0_odd[12]_reg/CLK
+    latest sink        3.949   u_replay.pins_data[0][6]_reg/CLK
+    skew 0.467 ns over 37959 sinks (registers 37941, SRAM clock pins 18), limit 0.600
+    insertion 3.949 ns (limit 5.100), at u_replay.pins_data[0][6]_reg/CLK
+
+    other clocks, not judged
+    clock           sinks   earliest     latest     spread
+    ring_clk          189      1.160      1.329      0.169
+    sample_clk         71      0.964      1.133      0.168
+
+Clock arrivals of k4, fast (summary)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    Clock arrivals of core_clk over asi_top and four asi_corr, corner fast
+    cells fast_1p32V_m40C, SRAMs fast_1p32V_m55C, min RC, latency as the mean of early and late arrival
+    
+    tap                  ns
+    u_corr_sw         0.325
+    u_corr_se         0.329
+    u_corr_ne         0.329
+    u_corr_nw         0.324
+    spread            0.006   limit 0.150
+    
+    level        registers   earliest     latest   latest register
+    top              3137      1.563      1.677   u_replay.pins_data[0][5]_reg/CLK
+    u_corr_sw        8701      1.445      1.621   u_corr_sw/g_lane[6].u_lane.outcome[28]_reg/CLK
+    u_corr_se        8701      1.449      1.626   u_corr_se/g_lane[6].u_lane.outcome[28]_reg/CLK
+    u_corr_ne        8701      1.449      1.626   u_corr_ne/g_lane[6].u_lane.outcome[28]_reg/CLK
+    u_corr_nw        8701      1.444      1.620   u_corr_nw/g_lane[6].u_lane.outcome[28]_reg/CLK
+    earliest sink      1.444   u_corr_nw/g_lane[7].u_lane.word_0_odd[12]_reg/CLK
+    latest sink        1.677   u_replay.pins_data[0][5]_reg/CLK
+    skew 0.233 ns over 37959 sinks (registers 37941, SRAM clock pins 18), limit 0.600
+    insertion 1.677 ns (limit 5.100), at u_replay.pins_data[0][5]_reg/CLK
+
+SRAM reads of k4
+~~~~~~~~~~~~~~~~
+
+``flow/common/sram_reads.tcl``, the script of ``make corr-sram-reads`` and ``make top-sram-reads``, run by hand on k4's final databases and the extracted parasitics of their views. Arrivals are those of each level alone (the partition's from its own ``core_clk`` pin), read and hold are the worst slack over both corners, and the distance runs from the SRAM's data output pin to the farthest register that it drives::
+
+    SRAM reads of asi_corr (8_final.odb of k4), extracted parasitics of its views
+    arrival at slow and fast in ns, worst read (setup) slack and worst input hold slack over both corners in ns, output loads and the farthest in um from its pin
+
+    SRAM                               clock      slow     fast     read     hold  loads farthest
+    u_code0.g_256x64.u_macro           A_CLK     3.093    1.302    0.826    0.099     64    256.9
+    u_code1.g_256x64.u_macro           A_CLK     3.084    1.314    0.955    0.045     64     64.4
+    u_store.g_64x64.u_macro            A_CLK     3.215    1.351    1.042    0.055     42     91.8
+
+    SRAM reads of asi_top (8_final.odb of k4), extracted parasitics of its views
+    arrival at slow and fast in ns, worst read (setup) slack and worst input hold slack over both corners in ns, output loads and the farthest in um from its pin
+
+    SRAM                               clock      slow     fast     read     hold  loads farthest
+    u_hyp_table.g_256x64.u_macro       A_CLK     3.837    1.607    0.977    0.062     64     60.4
+    u_pred_table.g_256x32.u_macro      A_CLK     3.847    1.611    1.169    0.090     32     60.7
+    u_snapshot0.u_macro                B_CLK     3.849    1.640    0.964    0.150     32     39.0
+    u_snapshot1.u_macro                B_CLK     3.847    1.638    0.955    0.173     32     48.6
+    u_snapshot2.u_macro                B_CLK     3.828    1.607    0.881    0.120     32     38.9
+    u_snapshot3.u_macro                B_CLK     3.828    1.606    0.874    0.099     32     48.6
+
+Release 1.0 (k3)
+----------------
+
 The clean run k3 of release 1.0 (``make signoff`` from a fresh clone of commit b9c4709, ``runs/clean_run.rst``) ran every check below inside the target, on layouts byte-identical to b8's and h6's, and every one passed with reports identical to those below apart from the paths in their header lines; the port budgets of both modes passed with the figures of ``runs/port_budgets.txt``.
 
 A probe outside the project's checks, run once by hand on k3's top GDS (``asi_top/final.gds``, the partitions merged in): the kit's ``antenna.drc`` with its diode credit removed, as the sign-off command's notes leave the antenna rule at the partition's inputs unchecked (no ``ANTENNAGATEAREA`` in the partition's LEF) and the kit's deck credits a diode that only a higher metal joins. ``klayout -b -r`` on a copy of the deck made with ``sed`` at run time (not kept in the repository) took 33 minutes and flagged four gates, each with two gate shapes, over the rule's cumulative ratio of 200: 202.5 and 204.8 (two gates near x = 2,599 and 2,368 um, y = 1,960 um), 205.8 (near x = 116, y = 652 um) and 200.9 (near x = 822, y = 541 um). The kit's deck as the sign-off command runs it passes them. They are listed here, not repaired.

@@ -8,52 +8,56 @@ The picture is the assembled top of run h6, drawn by `make top-picture` from its
 
 ## Targets and results
 
-The figures come from the clean run k3: `make signoff` from a fresh clone of commit b9c4709, the commit of release 1.0 (`CHANGES.rst`). Its layouts are byte-identical to those of the partition run b8 and the top run h6 (`runs/clean_run.rst`), which the other records name. Sign-off figures are those of the `signoff` command in k3. Flat timing, clock arrivals, port budgets, hold share and utilization come from the project's own scripts inside k3 (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
+The figures come from the clean run k4 of release 1.1 (`CHANGES.rst`, `runs/clean_run.rst`): `make signoff` from a fresh clone of commit 750e406, resumed twice in the same build after commits 75250c9 (antenna rounds of the top's route) and ac1a81d (tap report), with the top's sign-off run, its release-bar run and the own checks started by hand in that build. Sign-off figures are those of the `signoff` command in k4. Flat timing, clock arrivals, port budgets, hold share and utilization come from the project's own scripts on k4's sign-off netlists and parasitics (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition +0.054 ns, top +0.054 ns with the partition views, whole design flat +0.054 ns | k3 |
-| hold at slow and fast, 50 ps | met | partition +0.047 ns, top +0.070 ns (fast); whole design flat +0.150 ns (slow), +0.060 ns (fast) | k3 |
-| every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +0.938 ns (slow), worst hold +0.268 ns (fast) | k3 |
-| sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | k3 |
-| H-tree on Metal5 and TopMetal1 | trunk Metal5, feed and stubs TopMetal1 | met; the feed reaches the root's input by 28.5 um of Metal4 (pin access) | k3 |
-| tap arrivals of the H-tree | within 150 ps | 15 ps at slow, 7 ps at fast | k3 |
-| clock skew over every `core_clk` sink, flat | at most 0.6 ns | missed: 2.745 ns at slow, 1.163 ns at fast with the 18 SRAM clock pins; 0.461 ns and 0.204 ns over the register clock pins alone | k3 |
-| insertion delay | at most 5.1 ns | 3.97 ns at slow, 1.66 ns at fast | k3 |
-| partition port budgets in all four placements | one set that holds | met in both modes at slow and fast; least margin 32 ps (`ring_out_*` minimum of `u_corr_nw`, fast) | k3 |
+| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition +0.060 ns, top +0.080 ns with the partition views, whole design flat +0.060 ns | k4 |
+| hold at slow and fast, 50 ps | met | partition +0.040 ns, top +0.060 ns (fast); whole design flat +0.131 ns (slow), +0.053 ns (fast) | k4 |
+| every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +1.014 ns (slow, top to `u_corr_se`), worst hold +0.168 ns (fast, `u_corr_nw` to top) | k4 |
+| sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | k4 |
+| H-tree on Metal5 and TopMetal1 | trunk Metal5, feed and stubs TopMetal1 | met; the feed reaches the root's input by 13.8 um of Metal4 and the west stub its south tap by 13.2 um of Metal2 (pin access) | k4 |
+| tap arrivals of the H-tree | within 150 ps | 21 ps at slow, 6 ps at fast | k4 |
+| clock skew over every `core_clk` sink (37,941 register and 18 SRAM clock pins), flat | at most 0.6 ns | 0.467 ns at slow, 0.233 ns at fast; the SRAM clock pins lie inside the registers' spread at both corners | k4 |
+| insertion delay | at most 5.1 ns | 3.95 ns at slow, 1.68 ns at fast | k4 |
+| SRAM reads at slow | closed, output registers within about 100 um | snapshot SRAMs +0.874 to +0.964 ns with every output register within 49 um; tables +0.977 and +1.169 ns; partition SRAMs +0.826 to +1.042 ns (`u_code0` has output registers up to 257 um away) | k4 |
+| partition port budgets in all four placements | one set that holds | still running on k4 when this was written; release 1.0 met every budget (least margin 32 ps) | k4 |
 | core cycles per pass, sustained | at most 2,048 | 2,048 | bench run workload |
 | lanes per partition | 12 to 18, nearest 18,000 cells | 12 | first synthesis |
-| cells per partition | 18,000 planned | 27,975 synthesized (8,701 flops), 41,326 placed and routed | k3 |
-| partition outline | 1,800,000 um2 at most | 1,799,649 um2 | k3 |
-| top outline | 9,401,000 um2 at most | 9,400,147 um2 | k3 |
-| partition utilization at RTL freeze | 56% +/- 3 | 55.9% at the floorplan (58.9% placed, 67.9% routed) | k3 |
-| channel width, channels plain | at most 40 um | 39.84 um; only port and repair buffers stand in them at placement | k3 |
-| static IR drop | 1.0% top, 2.0% partition | partition 0.072% (0.86 mV), top 0.137% (1.64 mV, an estimate) | k3 |
-| hold buffers | under 10% of cell area | partition 4.86%, top 3.69% | k3 |
-| DRC, LVS | clean, no waiver | clean at both levels | k3 |
-| testbench at RTL and gate level, resets from a random start | passes | every run passes at both levels | k3 |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | k3 |
-| coverage | 90% of lines and branches | partition 100% and 98.3%, top 99.6% and 98.9% | k3 |
-| power in the sustained workload | reported | partition 49.3 mW, top 224.1 mW with the partitions' views (an estimate) | k3 |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels inside `make signoff` (30 and 31 checks); `signoff run --release`: SIGNOFF PASS at both levels (release 1.0) | k3 |
+| cells per partition | 18,000 planned | 27,975 synthesized (8,701 flops), 41,605 placed and routed | k4 |
+| partition outline | 1,800,000 um2 at most | 1,799,649 um2 | k4 |
+| top outline | 9,401,000 um2 at most | 9,400,147 um2 | k4 |
+| partition utilization at RTL freeze | 56% +/- 3 | 55.9% at the floorplan (68.1% routed) | k4 |
+| channel width, channels plain | at most 40 um | 39.84 um; only port and repair buffers stand in them at placement | k4 |
+| static IR drop | 1.0% top, 2.0% partition | partition 0.072% (0.87 mV), top 0.135% (1.62 mV, an estimate) | k4 |
+| hold buffers | under 10% of cell area | partition 5.47%, top 4.41% | k4 |
+| DRC, LVS | clean, no waiver | clean at both levels | k4 |
+| testbench at RTL and gate level, resets from a random start | passes | every run passes at both levels | k4 |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | k4 |
+| coverage | 90% of lines and branches | partition 100% and 98.3%, top 99.6% and 98.9% | k4 |
+| power in the sustained workload | reported | partition 48.6 mW, top 221.1 mW with the partitions' views (an estimate) | k4 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS inside `make signoff` and at the release bar; top: every check passed but the record (excepted endpoints, since renewed), release-bar run still running | k4 |
 
 ## Closed and open
 
-The design is signed off: the clean run k3 (`make signoff` from a fresh clone of commit b9c4709) gives SIGNOFF PASS for `asi_corr` and `asi_top`, and `signoff run --release` on its build gives SIGNOFF PASS at both levels. Every own script of that commit passes in the same run: flat timing at both corners on every hop and on the whole design, the tap arrivals, skew and insertion, hold share, utilization at the floorplan and channels, the top's floorplan check, scan shift through every chain of both levels, the four-state reset simulation and the partition port budgets of both modes in all four placements. `make handoff` passed inside the run. This is release 1.0 (`CHANGES.rst`).
+The partition is signed off: its sign-off run in k4 gives SIGNOFF PASS inside `make signoff` and at the release bar (`signoff run --release`). The top's sign-off run in k4's build passed every check but the record, which failed on the excepted endpoints alone (1,898 against the 1,908 recorded from k3; the layout moved the count, and its cause is not traced). The record was renewed with `signoff run --only exceptions --record` (commit e601eb8), and the top's release-bar run (`signoff run --release`) on the renewed record was still running when this was written, so the top has no SIGNOFF PASS in these records yet. Skew over every `core_clk` sink, the fault of release 1.0, is met at both corners. Own scripts on k4: flat timing at slow and fast, clock arrivals at slow and fast over every `core_clk` sink, the tap report, hold share of both levels, utilization at the floorplan and channels, the reset simulation and scan shift of the partition passed; scan shift of the top, the top's floorplan check and the port budgets were still running when this was written. This is release 1.1 (`CHANGES.rst`).
 
-Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree), global and detailed routing, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views of both levels. CI passed in 942 s on the last landing, and `make ci` from a fresh clone of commit 102ca95 passed in 14.6 minutes on an otherwise idle machine, within the 20-minute aim.
+Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree, and the SRAM clock pins of both levels on the register tree beside their output registers), global and detailed routing, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views of both levels. CI passed in 861 s on the last landing.
 
 Since RTL freeze the top's RTL changed once: `peak_tvalid`, `ring_out_valid` and `sample_tready` follow their domain's reset level as well as their registers, because from a random start the bench saw `peak_tvalid` high at 0.101 ns during a core reset (`runs/mutants.rst`). The partition's RTL is unchanged.
 
 Changed after a failure was seen, and written down where it was made:
 - The port-budget check counts min figures from each copy's early clock arrival and max figures from its late one since commit b9c4709, as the timer counts the constraints' reference pins. Until then it counted both from their mean and reported `scan_in` of `u_corr_ne` 46 ps short of its minimum in shift mode; outputs became stricter by the same amount (`doc/integration.rst`, Port budgets).
-- The tap report counts a drop of up to 40 um from a branch pin to another layer as pin access since commit 8876255; h6 and k3 have one, the feed's 28.5 um of Metal4 at the root (`doc/clock.rst`).
+- The tap report counts a drop of up to 40 um from a branch pin to another layer as pin access since commit 8876255, and since commit ac1a81d it judges touching segments of one layer as one wire. k4's west stub leaves its tap pin by 2.3 um and then 10.9 um of Metal2, which the report judged as 10.9 um off plan before that commit (`doc/clock.rst`).
+- The top's route stage repairs antennas in up to six rounds after detailed routing since commit 75250c9. With three, k4's route stopped on one scan hop at a ratio of 398 against 200.
+- The clock arrival check counts every `core_clk` sink since commit c9aa342. The check before it counted register clock pins only and passed release 1.0, which misses the target over every sink (2.745 ns at slow, 1.163 ns at fast, `runs/clock_k3_every_sink.txt`).
 
 Open:
-- Clock skew over every `core_clk` sink: release 1.0 clocks the top's six SRAMs about 2.3 ns (slow) ahead of the registers and each partition's three SRAMs up to 0.91 ns ahead of its latest register, so skew over every sink is 2.745 ns at slow and 1.163 ns at fast against 0.6 ns. The clock arrival check of commit b9c4709 counted register clock pins only and passed. The check now counts every sink and fails on k3 (`runs/clock_k3_every_sink.txt`). Release 1.0 misses this target.
+- No uninterrupted `make signoff` from a fresh clone of the release commit has been made: k4 was resumed twice in its build (`runs/clean_run.rst`), and its top was signed off by hand.
 - The locked cell limits (36,000 per partition, 28,000 at the top) are twice the plan's estimates of 18,000 and 14,000; the design meets them, and the difference stays listed.
-- The top's power (224 mW) and IR drop count the partitions only as their views state them (estimates).
-- A stricter reading of the kit's antenna deck (no credit for a diode that only a higher metal joins), run once by hand on k3's top GDS, flags four gates at cumulative ratios of 200.9 to 205.8 against 200; the sign-off command's antenna check passes them, and they are not repaired (`runs/final_checks.rst`).
+- The top's power (221 mW) and IR drop count the partitions only as their views state them (estimates).
+- `u_code0` of each partition drives output registers up to 257 um from its data pins, against the plan's rule of about 100 um. Its read keeps +0.826 ns at slow.
+- A stricter reading of the kit's antenna deck (no credit for a diode that only a higher metal joins), run once by hand on k3's top GDS, flagged four gates at cumulative ratios of 200.9 to 205.8 against 200; it has not been run on k4's GDS (`runs/final_checks.rst`).
 - Weaknesses: the bench run `sweep_ring` relies on fixed internal cycle counts of the sweep; the mutant runs have not yet drawn the sweep's `hyp_flight[1]`, whose directed run fails on a patched copy; the bench run `ring_fill` runs a core clock outside the specification.
 
 ## Build and test
