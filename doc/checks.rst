@@ -275,14 +275,14 @@ The checks ran with ``make -k own-checks`` in the build of the clean run k4 of r
    * - utilization at the floorplan and channels
      - pass: partition 55.9%, channels 39.84 um
    * - top floorplan check
-     - still running when this was written
+     - pass: keep-outs, macros, pins, layers, scan, channels
    * - scan shift
-     - partition: pass, 8 chains; top: still running when this was written
+     - pass at both levels: 8 chains of the partition and 37 chains of the top, each out after exactly its length
    * - reset simulation
      - pass: 47,088 cycles with no unknown control output
    * - port budgets, functional mode
-     - still running when this was written
+     - fail at slow and fast in both modes: ``res_out_*`` and ``ring_out_*`` minimums of ``u_corr_nw`` at -0.113 ns and -0.204 ns (slow), -0.042 ns and -0.078 ns (fast), against 0 ns; every other budget met in all four placements
    * - port budgets, shift mode
-     - still running when this was written
+     - fail at slow and fast in both modes: ``res_out_*`` and ``ring_out_*`` minimums of ``u_corr_nw`` at -0.113 ns and -0.204 ns (slow), -0.042 ns and -0.078 ns (fast), against 0 ns; every other budget met in all four placements
 
 On the sign-off netlists and parasitics of release 1.0 (k3) the clock arrival check fails at both corners: 2.745 ns of skew at slow and 1.163 ns at fast, from ``u_snapshot1.u_macro/B_CLK`` at 1.221 ns and 0.500 ns to the partitions' latest registers at 3.966 ns and 1.664 ns (``runs/clock_k3_every_sink.txt``). The check of commit b9c4709, which counted register clock pins only, had passed there with 0.461 ns and 0.204 ns.

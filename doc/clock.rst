@@ -91,7 +91,7 @@ Top's own trees
 
 ``htree_own`` takes every load that the ``core_clk`` port had apart from the partitions: the top's registers, its clock gate and its SRAM clock pins. The six SRAM clock pins on ``core_clk`` (``B_CLK`` of the four snapshot SRAMs, ``A_CLK`` of the hypothesis and prediction tables) are taken off ``htree_own_clk`` before the tree is built and hung from the register tree after the balance, as in the partition (step 4 below). The snapshot SRAMs' write ports stay on the ``sample_clk`` tree. The tree builder then runs with the list of roots ``htree_own_clk``, ``sample_clk``, ``ring_clk`` and the output of every clock gate, so that it builds nothing above ``htree_own`` and leaves the H-tree as placed. Settings are those of the partition below, without clock-net repair, which put a repeater into the feed.
 
-The tree builder cannot see the H-tree latency or the partitions' trees. Its tree is therefore balanced afterwards, to a target that is the tap arrival plus the partitions' insertion delay at slow. That delay is taken from the partition's timing views as the mean of their minimum and maximum clock tree path. The branch balancing of the partition (``balance_clock_tree``, below) runs first with this fixed target and puts chains of ``sg13g2_buf_2`` ahead of every early subtree. ``sg13g2_buf_4`` buffers then go in at the root, one at a time, until the mean arrival at the top's core registers comes within 30 ps of the target. Buffers are used rather than delay cells so that the top follows the partitions' own buffers from slow to fast. The wire estimate for clock nets at this stage is that of Metal5, because the platform's clock wire has about 400 times the resistance of the double-width TopMetal1 feed and made the taps read 5 ns.
+The tree builder cannot see the H-tree latency or the partitions' trees. Its tree is therefore balanced afterwards, to a target that is the tap arrival plus the partitions' insertion delay at slow. That delay is taken from the partition's timing views as the mean of their minimum and maximum clock tree path. The branch balancing of the partition (``balance_clock_tree``, below) runs first with this fixed target and puts chains of ``sg13g2_buf_2`` ahead of every early subtree. ``sg13g2_buf_4`` buffers then go in at the root, one at a time, until the mean arrival at the top's core registers comes within 30 ps of the target. Buffers are used rather than delay cells so that the top follows the partitions' own buffers from slow to fast. The mean of the views' clock tree paths stands for the copies' register arrival only while the extremes lie evenly about it. In release 1.0 the early SRAM clock pin set the minimum, and with the SRAMs on the register tree the minimum rose from 2.240 to 2.676 ns at slow, which moved the target from 3.477 to 3.644 ns in k4. The top's registers then came out later than the copies' registers, and the minimum port budgets of ``u_corr_nw``'s outputs into them are missed (``doc/integration.rst``). That target is still to be replaced by the copies' mean register arrival. The wire estimate for clock nets at this stage is that of Metal5, because the platform's clock wire has about 400 times the resistance of the double-width TopMetal1 feed and made the taps read 5 ns.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each finding below is a concrete case in which the plan, as it then stood, failed. Rows R1 to R14 come from the review of the plan against the statement of work. Rows S1 to S5 come from the second review, which held the specification of ports, registers and resets against the plan. Row C1 is a fault of release 1.0 found after its sign-off. The plan and the specification have been corrected for every accepted finding.
+Each finding below is a concrete case in which the plan, as it then stood, failed. Rows R1 to R14 come from the review of the plan against the statement of work. Rows S1 to S5 come from the second review, which held the specification of ports, registers and resets against the plan. Row C1 is a fault of release 1.0 found after its sign-off, and row C2 a fault that its fix brought with it. The plan and the specification have been corrected for every accepted finding.
 
 Each row names the bench run or flow run that covers it, and a row is closed when that run passes.
 
@@ -114,3 +114,8 @@ Each row names the bench run or flow run that covers it, and a row is closed whe
      - serious
      - The clock arrival check counts every ``core_clk`` sink and fails on k3. The SRAM clock pins are taken off the clock net before the tree is built and hung beside the leaves of their output registers, and the ECO stage adds a chain ahead of any SRAM clock pin that routing leaves early. The SRAM inputs take their hold delays from hold repair.
      - clean run k4, clock arrivals at slow and fast
+   * - C2
+     - The top balances its registers to the tap arrival plus the partition's insertion, read from the views as the mean of their minimum and maximum clock tree path. Once the SRAM clock pins joined the register tree, the views' minimum rose by 0.436 ns at slow and the target by 0.167 ns, and in clean run k4 the outputs of ``u_corr_nw`` into the top's registers missed their minimum port budgets by up to 0.204 ns (slow), although flat hold on those paths is met.
+     - serious
+     - Not fixed in release 1.1. The top's target should be the copies' mean register arrival, which the partition's own timing gives, not the extremes of its views.
+     - open: a rebuilt top with the port budgets met in all four placements

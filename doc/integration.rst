@@ -3,7 +3,7 @@ Trestle-ASI integration notes
 
 ``asi_top`` is the whole identifier on one die in IHP SG13G2: four mirrored copies of the hardened partition ``asi_corr`` around a horizontal spine that holds the snapshot SRAMs, the hypothesis and prediction tables, the sorter and the ring hub. The core clock runs at 140 MHz. The die is integrated as a hard block from the views of ``make handoff``, and the partition's views are handed over with it because the top's views and sign-off rest on them.
 
-Every figure below is in a table that names its run. The tables of port budgets, clocks and sign-off status come from the partition of run b8 and the top of run h6, and a flat figure (both levels together) names both. The clean run k3 of release 1.0 (``make signoff`` from a fresh clone of commit b9c4709) rebuilt both levels byte-identical to b8 and h6, so every such figure is also k3's, and its own checks and sign-off runs gave the same figures. The tables of outline and pins still name runs b7 and h3, whose outlines and pins b8 and h6 share. The top's grid of h6 has its TopMetal1 pairs placed mirror-symmetric about the die centre, which h3's had not. A newer run replaces the tables and nothing else.
+Every figure below is in a table that names its run. The tables of port budgets, clocks and sign-off status come from the clean run k4 of release 1.1 (``runs/clean_run.rst``), and a flat figure (both levels together) reads the sign-off command's netlists and parasitics of both levels of k4. The IR-drop figures and the tables of outline and pins still name the runs of release 1.0 (b7, h3, b8 and h6), whose outlines, pins and grids k4 shares. A newer run replaces the tables and nothing else.
 
 Outline and placement
 ---------------------
@@ -215,35 +215,42 @@ The three clocks are asynchronous to one another. Every clock carries 0.21 ns of
      - Limit
      - Run
    * - arrival at the four partition taps, flat (mean of early and late arrival)
-     - 0.778 to 0.793 ns
-     - 0.325 to 0.332 ns
+     - 0.770 to 0.790 ns
+     - 0.324 to 0.329 ns
      -
-     - h6
-   * - spread of the tap arrivals
-     - 15 ps
-     - 7 ps
+     - k4
+   * - spread of the tap arrivals (late arrivals, top alone)
+     - 21 ps
+     - 6 ps
      - 150 ps
-     - h6
-   * - mean arrival at the top's own core registers
-     - 3.637 ns
-     - 1.527 ns
+     - k4
+   * - mean arrival at the top's own core registers (top alone)
+     - 3.828 ns
+     - 1.605 ns
      -
-     - h6
+     - k4
    * - partition registers, flat (mean of early and late arrival)
-     - 3.51 to 3.97 ns
-     - 1.46 to 1.66 ns
+     - 3.48 to 3.86 ns
+     - 1.44 to 1.63 ns
      -
-     - b8 and h6
-   * - insertion, ``core_clk`` port to the latest register, flat
-     - 3.97 ns
-     - 1.66 ns
+     - k4
+   * - SRAM clock pins, flat, partition and top
+     - 3.61 to 3.77 ns, 3.83 to 3.85 ns
+     - 1.54 to 1.59 ns, 1.61 to 1.64 ns
+     -
+     - k4
+   * - insertion, ``core_clk`` port to the latest sink, flat
+     - 3.95 ns
+     - 1.68 ns
      - 5.1 ns
-     - b8 and h6
-   * - skew over all 37,941 core registers, flat
-     - 0.461 ns
-     - 0.204 ns
+     - k4
+   * - skew over every ``core_clk`` sink (37,941 register and 18 SRAM clock pins), flat
+     - 0.467 ns
+     - 0.233 ns
      - 0.6 ns
-     - b8 and h6
+     - k4
+
+The SRAM clock pins hang from the register tree beside their output registers, so an SRAM that takes its inputs from the partition's ports sees them with the registers' clock. Release 1.0 clocked the SRAMs early, up to 2.3 ns at the top (``CHANGES.rst``).
 
 Resets
 ------
@@ -357,7 +364,7 @@ Every port budget counts from the mean clock arrival at the registers of the lev
 
 ``make port-budgets`` (``checks/port_budgets.tcl``) times both levels flat with the sign-off command's netlists and extracted parasitics (``FLAT_FROM=views`` takes the flow's views instead), reads the budgets from the partition's constraints of each mode, and measures every port of every copy against its own copy's reference: the mean late clock arrival at the copy's registers for max figures and the mean early arrival for min figures. An input is measured at the first cells inside the copy, and an output by the delay that the outside takes after the copy's driver (the period less the setup uncertainty and the driver's required time after the late reference, or for hold the early reference and the hold uncertainty less the hold required time). The short route between a pin and that cell counts against the top. Only transitions that end in a timing check count.
 
-.. list-table:: Functional mode, worst copy, partition b8 and top h6
+.. list-table:: Functional mode, worst copy, clean run k4
    :header-rows: 1
 
    * - Ports
@@ -367,53 +374,53 @@ Every port budget counts from the mean clock arrival at the registers of the lev
      - Status
    * - ``smp_*``
      - 2.5, 0
-     - 1.705 (ne), 0.762 (se)
-     - 0.587 (ne), 0.260 (sw)
+     - 1.918 (ne), 0.688 (sw)
+     - 0.691 (ne), 0.276 (sw)
      - met
    * - ``hyp_*``
      - 2.5, 0
-     - 1.859 (nw), 0.297 (sw)
-     - 0.667 (nw), 0.103 (sw)
+     - 2.107 (sw), 0.499 (sw)
+     - 0.715 (sw), 0.185 (sw)
      - met
    * - ``rst_n``
      - 2.5, 0
-     - 1.703 (sw), 1.281 (nw)
-     - 0.617 (sw), 0.482 (nw)
+     - 1.569 (sw), 0.889 (nw)
+     - 0.596 (sw), 0.349 (nw)
      - met
    * - ``res_in_*``
      - 2.3, -0.45
-     - 1.400 (ne), 0.658 (se)
-     - 0.513 (ne), 0.255 (se)
+     - 1.467 (ne), 0.674 (nw)
+     - 0.544 (ne), 0.264 (nw)
      - met
    * - ``ring_in_*``
      - 2.3, -0.45
-     - 1.413 (ne), 0.328 (sw)
-     - 0.602 (ne), 0.100 (sw)
+     - 1.376 (ne), 0.535 (sw)
+     - 0.563 (ne), 0.185 (sw)
      - met
    * - ``res_out_*``
      - 5.7, 0
-     - 4.786 (nw), 0.158 (nw)
-     - 1.800 (se), 0.065 (nw)
-     - met
+     - 3.694 (se), -0.113 (nw)
+     - 1.472 (se), -0.042 (nw)
+     - missed, minimum of ``u_corr_nw``
    * - ``ring_out_*``
      - 5.7, 0
-     - 3.547 (se), 0.071 (nw)
-     - 1.396 (se), 0.032 (nw)
-     - met
+     - 3.431 (se), -0.204 (nw)
+     - 1.349 (se), -0.078 (nw)
+     - missed, minimum of ``u_corr_nw``
    * - ``scan_in``
      - 3.571, 0
-     - 3.725 (sw), 0.140 (ne)
-     - 3.164 (sw), 0.055 (ne)
+     - 3.762 (sw), 0.156 (ne)
+     - 3.174 (sw), 0.063 (ne)
      - not judged in functional mode
    * - ``scan_out``
      - 0.714, 0
-     - 1.306 (se), 0.289 (nw)
-     - 0.995 (se), 0.122 (nw)
+     - 1.400 (se), 0.266 (nw)
+     - 1.012 (se), 0.114 (nw)
      - not judged in functional mode
 
 In functional mode ``scan_en`` is held at 0, so the chains carry nothing, and the partition's functional scan budgets are token figures that only keep the ports timed. The check measures and prints them and judges the scan ports in shift mode. In shift mode the functional ports keep their functional budgets, except ``rst_n``, which follows ``core_rst_n`` through the bypass and is bounded only by the top's ``set_max_delay``.
 
-.. list-table:: Shift mode, worst copy, partition b8 and top h6
+.. list-table:: Shift mode, worst copy, clean run k4
    :header-rows: 1
 
    * - Ports
@@ -423,26 +430,26 @@ In functional mode ``scan_en`` is held at 0, so the chains carry nothing, and th
      - Status
    * - ``scan_in``
      - 20, 0
-     - 16.868 (sw), 0.140 (ne)
-     - 16.307 (sw), 0.055 (ne)
+     - 16.905 (sw), 0.156 (ne)
+     - 16.317 (sw), 0.063 (ne)
      - met
    * - ``scan_out``
      - 20, 0
-     - 16.592 (se), 0.289 (nw)
-     - 16.281 (se), 0.122 (nw)
+     - 16.686 (se), 0.266 (nw)
+     - 16.298 (se), 0.114 (nw)
      - met
    * - ``rst_n``
      - 2.5, 0
-     - -1.679 (sw), no hold check
-     - -0.779 (sw), no hold check
+     - -1.730 (sw), no hold check
+     - -0.809 (sw), no hold check
      - met
    * - other ports
      - as in functional mode
      - as in functional mode
      - as in functional mode
-     - met
+     - as in functional mode
 
-The figures come from ``checks/port_budgets.tcl`` of commit b9c4709, run on the sign-off command's netlists and parasitics of b8 and h6. The report of each mode and corner is rebuilt by the target, and an excerpt is kept in ``runs/port_budgets.txt``.
+The figures come from ``checks/port_budgets.tcl`` on the sign-off command's netlists and parasitics of the clean run k4 of release 1.1. The report of each mode and corner is rebuilt by the target, and an excerpt is kept in ``runs/port_budgets.txt``. In k4 the minimums of ``res_out_*`` and ``ring_out_*`` of ``u_corr_nw`` miss their budget of 0 ns by 0.113 ns and 0.204 ns at slow (0.042 ns and 0.078 ns at fast), because the top's registers, which capture them, were balanced 0.167 ns later than in release 1.0 (``runs/clean_run.rst``). The paths themselves meet hold in flat timing. In release 1.0 (partition b8, top h6) every budget was met, with a least margin of 32 ps on the ``ring_out_*`` minimum of ``u_corr_nw`` at fast. An integrator who places the partition against these budgets must allow for the miss until the top is rebalanced.
 
 Runs b7 and h3 missed the ``rst_n`` budget at slow in every copy, because the top timed each copy's ``rst_n`` only against the copy's timing model, which allows about 4 ns after the synchronizer's clock. The top's repair stages now hold the reset's data path to the budget less 0.3 ns (``flow/top/budgets.tcl``), which brought the worst copy to 1.703 ns after the late reference in h6.
 
@@ -518,29 +525,29 @@ Sign-off status
      - Value
      - Run
    * - partition setup slack, slow, its own sign-off run
-     - +0.054 ns
-     - b8, k2, k3
-   * - partition hold slack, fast, its own sign-off run
-     - +0.047 ns
-     - b8, k2, k3
-   * - partition utilization
-     - 67.9%
-     - b8, k2, k3
-   * - top setup and hold slack, with the partition's timing models
-     - +0.054 ns (slow), +0.070 ns (fast)
-     - h6, k3
-   * - flat setup slack, worst top-to-partition path, slow
-     - +0.938 ns (top to ``u_corr_sw``)
-     - b8 and h6
-   * - flat setup slack, whole design, slow
-     - +0.054 ns
-     - b8 and h6
-   * - flat hold slack, whole design, fast
      - +0.060 ns
-     - b8 and h6
+     - k4
+   * - partition hold slack, fast, its own sign-off run
+     - +0.040 ns
+     - k4
+   * - partition utilization
+     - 68.1%
+     - k4
+   * - top setup and hold slack, with the partition's timing models
+     - +0.080 ns (slow), +0.060 ns (fast)
+     - k4
+   * - flat setup slack, worst top-to-partition path, slow
+     - +1.014 ns (top to ``u_corr_se``)
+     - k4
+   * - flat setup slack, whole design, slow
+     - +0.060 ns
+     - k4
+   * - flat hold slack, whole design, fast
+     - +0.053 ns
+     - k4
    * - sign-off verdicts
-     - SIGNOFF PASS at both levels inside ``make signoff`` and in ``signoff run --release`` on its build (release 1.0)
-     - k3
+     - ``asi_corr``: SIGNOFF PASS inside ``make signoff`` and at the release bar. ``asi_top``: SIGNOFF PASS at the release bar after the record of its excepted endpoints was renewed (release 1.1)
+     - k4
 
 Caveats
 -------

@@ -281,7 +281,7 @@ The back-end rows (b1 to b7, and the top runs h1 to h3) give WNS, TNS and hold a
    * - k4
      - ``asi_top``
      - the same run, resumed at 75250c9 (antenna rounds) and judged by the tap report of ac1a81d
-     - GDS, views, whole sign-off run (record failed on excepted endpoints, renewed), release-bar run still running
+     - GDS, views, whole sign-off run (record failed on excepted endpoints, renewed), release-bar run after the renewal (PASS)
      - +0.080
      - 0.00
      - +0.060 (fast)

@@ -64,9 +64,11 @@ The sign-off command passes for the partition:
     figures: bench_pass_cycles=2048 synth_cells=27975 die_area_um2=1.7996e+06 core_area_um2=1.7793e+06 cell_area_um2=9.754e+05 wire_length_um=2.7914e+06 power_mw=48.587 period_ns=7.142 setup_slack_ns=0.059599 hold_slack_ns=0.039897 timed_endpoints=36058 exceptions=4 excepted_endpoints=0
     SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The top's sign-off run passed 30 checks, levels among them, and failed the record on the excepted endpoints alone (``runs/signoff.rst``). After the record was renewed (commit e601eb8), the top's release-bar run (``signoff run --release``) on the renewed record was still running when this was written, so the top has no SIGNOFF PASS in these records yet.
+The top's sign-off run passed 30 checks, levels among them, and failed the record on the excepted endpoints alone (``runs/signoff.rst``). After the record was renewed (commit e601eb8), ``signoff run --release`` on the same build with the renewed record then says SIGNOFF PASS for the top (31 passed, levels and record among them).
 
-``make -k own-checks`` in the same build at commit e601eb8, after the top's sign-off run: flat timing at slow and fast, clock arrivals at slow and fast over every ``core_clk`` sink, the tap report, hold share of both levels, utilization at the floorplan and channels, the reset simulation and scan shift of the partition passed; scan shift of the top, the top's floorplan check and the port budgets were still running when this was written (``runs/final_checks.rst``). Flat timing on the sign-off netlists gives +0.060 ns of setup at slow and +0.053 ns of hold at fast on the whole design, and the clock arrivals 0.467 ns and 0.233 ns of skew over every ``core_clk`` sink.
+``make -k own-checks`` in the same build at commit e601eb8, after the top's sign-off run: flat timing at slow and fast, clock arrivals at slow and fast over every ``core_clk`` sink, the tap report, hold share of both levels, utilization at the floorplan and channels, the top's floorplan check, the reset simulation and scan shift of both levels pass; the port budgets fail in both modes at slow and fast on the outputs of ``u_corr_nw``, whose ``res_out_*`` and ``ring_out_*`` minimums measure -0.113 ns and -0.204 ns at slow (-0.042 ns and -0.078 ns at fast) against 0 ns (``runs/final_checks.rst``). Flat timing on the sign-off netlists gives +0.060 ns of setup at slow and +0.053 ns of hold at fast on the whole design, and the clock arrivals 0.467 ns and 0.233 ns of skew over every ``core_clk`` sink.
+
+The port budgets fail on the outputs of ``u_corr_nw`` that the top's registers capture. The top's tree step balances the top's registers to the tap arrival plus the partition's insertion, the mean of the minimum and maximum clock tree path of the partition's views. The views' minimum at slow was 2.240 ns in k3, set by the early SRAM clock pin, and is 2.676 ns in k4, so the target rose from 3.477 to 3.644 ns and the top's registers came out at a mean of 3.828 ns against the copies' early reference of 3.490 to 3.509 ns and late one of 3.857 to 3.878 ns. That delay falls on the hold side of the copies' outputs into the top. The top's tree was not rebuilt in this session.
 
 Clean run k3
 ------------

@@ -24,11 +24,11 @@ The checks below ran with ``make -k own-checks`` in the build of the clean run k
    * - four-state reset simulation
      - pass: 47,088 cycles
    * - scan shift
-     - partition: pass, 8 chains; top: still running when this was written
+     - pass at both levels: 8 chains of the partition and 37 chains of the top, each out after exactly its length
    * - top floorplan check
-     - still running when this was written
+     - pass: keep-outs, macros, pins, layers, scan, channels
    * - port budgets, functional and shift mode
-     - still running when this was written
+     - fail at slow and fast in both modes: ``res_out_*`` and ``ring_out_*`` minimums of ``u_corr_nw`` at -0.113 ns and -0.204 ns (slow), -0.042 ns and -0.078 ns (fast), against 0 ns; every other budget met in all four placements
 
 Clock arrivals of k4, slow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -17,7 +17,7 @@ The top's run, started by hand in the same build with ``signoff run signoff/asi_
     figures: bench_pass_cycles=2048 synth_cells=15695 die_area_um2=9.4001e+06 core_area_um2=9.3531e+06 cell_area_um2=4.0886e+05 wire_length_um=1.9821e+06 power_mw=221.09 period_ns=7.142 setup_slack_ns=0.079684 hold_slack_ns=0.059775 timed_endpoints=17001 exceptions=24 excepted_endpoints=1898 max_delays_ns=47.142
     SIGNOFF FAIL asi_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
 
-Counts are recorded exactly. The top times 5 endpoints fewer than k3 (17,001 against 17,006) and excepts 10 fewer, each endpoint counting twice under the shift mode's reset bound; the netlist's logic is unchanged, so the difference comes from the clock tree and buffering around the SRAMs, but which endpoints they are was not traced. ``signoff run signoff/asi_top.toml --only exceptions --record`` renewed the three figures of that check in ``runs/signoff.csv`` (commit e601eb8). The top's release-bar run (``signoff run --release``) on the renewed record was still running when this was written, so the top has no SIGNOFF PASS in these records yet.
+Counts are recorded exactly. The top times 5 endpoints fewer than k3 (17,001 against 17,006) and excepts 10 fewer, each endpoint counting twice under the shift mode's reset bound; the netlist's logic is unchanged, so the difference comes from the clock tree and buffering around the SRAMs, but which endpoints they are was not traced. ``signoff run signoff/asi_top.toml --only exceptions --record`` renewed the three figures of that check in ``runs/signoff.csv`` (commit e601eb8). ``signoff run signoff/asi_top.toml --release -j 6`` on the same build with the renewed record then says SIGNOFF PASS (31 passed, levels and record among them, 34 minutes). At the release bar the mutant checks caught 28 of 30 and 18 of 20 at the top, with the survivors of release 1.0, and 29 of 30 and 19 of 20 in the partition.
 
 Clean run k3 (release 1.0)
 --------------------------

@@ -21,7 +21,7 @@ The figures come from the clean run k4 of release 1.1 (`CHANGES.rst`, `runs/clea
 | clock skew over every `core_clk` sink (37,941 register and 18 SRAM clock pins), flat | at most 0.6 ns | 0.467 ns at slow, 0.233 ns at fast; the SRAM clock pins lie inside the registers' spread at both corners | k4 |
 | insertion delay | at most 5.1 ns | 3.95 ns at slow, 1.68 ns at fast | k4 |
 | SRAM reads at slow | closed, output registers within about 100 um | snapshot SRAMs +0.874 to +0.964 ns with every output register within 49 um; tables +0.977 and +1.169 ns; partition SRAMs +0.826 to +1.042 ns (`u_code0` has output registers up to 257 um away) | k4 |
-| partition port budgets in all four placements | one set that holds | still running on k4 when this was written; release 1.0 met every budget (least margin 32 ps) | k4 |
+| partition port budgets in all four placements | one set that holds | missed: every budget holds in three placements, but the minimums of `res_out_*` and `ring_out_*` of `u_corr_nw` measure -0.113 ns and -0.204 ns at slow (-0.042 and -0.078 ns at fast) against 0 ns in both modes; flat hold on those paths is met (+0.489 ns slow, +0.168 ns fast) | k4 |
 | core cycles per pass, sustained | at most 2,048 | 2,048 | bench run workload |
 | lanes per partition | 12 to 18, nearest 18,000 cells | 12 | first synthesis |
 | cells per partition | 18,000 planned | 27,975 synthesized (8,701 flops), 41,605 placed and routed | k4 |
@@ -36,11 +36,11 @@ The figures come from the clean run k4 of release 1.1 (`CHANGES.rst`, `runs/clea
 | mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | k4 |
 | coverage | 90% of lines and branches | partition 100% and 98.3%, top 99.6% and 98.9% | k4 |
 | power in the sustained workload | reported | partition 48.6 mW, top 221.1 mW with the partitions' views (an estimate) | k4 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS inside `make signoff` and at the release bar; top: every check passed but the record (excepted endpoints, since renewed), release-bar run still running | k4 |
+| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS inside `make signoff` and at the release bar; top: every check passed but the record (excepted endpoints, since renewed), release-bar run after the renewal (PASS) | k4 |
 
 ## Closed and open
 
-The partition is signed off: its sign-off run in k4 gives SIGNOFF PASS inside `make signoff` and at the release bar (`signoff run --release`). The top's sign-off run in k4's build passed every check but the record, which failed on the excepted endpoints alone (1,898 against the 1,908 recorded from k3; the layout moved the count, and its cause is not traced). The record was renewed with `signoff run --only exceptions --record` (commit e601eb8), and the top's release-bar run (`signoff run --release`) on the renewed record was still running when this was written, so the top has no SIGNOFF PASS in these records yet. Skew over every `core_clk` sink, the fault of release 1.0, is met at both corners. Own scripts on k4: flat timing at slow and fast, clock arrivals at slow and fast over every `core_clk` sink, the tap report, hold share of both levels, utilization at the floorplan and channels, the reset simulation and scan shift of the partition passed; scan shift of the top, the top's floorplan check and the port budgets were still running when this was written. This is release 1.1 (`CHANGES.rst`).
+The partition is signed off: its sign-off run in k4 gives SIGNOFF PASS inside `make signoff` and at the release bar (`signoff run --release`). The top's sign-off run in k4's build passed every check but the record, which failed on the excepted endpoints alone (1,898 against the 1,908 recorded from k3; the layout moved the count, and its cause is not traced). The record was renewed with `signoff run --only exceptions --record` (commit e601eb8), and `signoff run --release` on the same build with the renewed record then says SIGNOFF PASS for the top (31 passed, levels and record among them). Skew over every `core_clk` sink, the fault of release 1.0, is met at both corners. Own scripts on k4: flat timing at slow and fast, clock arrivals at slow and fast over every `core_clk` sink, the tap report, hold share of both levels, utilization at the floorplan and channels, the top's floorplan check, the reset simulation and scan shift of both levels pass; the port budgets fail in both modes at slow and fast on the outputs of `u_corr_nw`, whose `res_out_*` and `ring_out_*` minimums measure -0.113 ns and -0.204 ns at slow (-0.042 ns and -0.078 ns at fast) against 0 ns. This is release 1.1 (`CHANGES.rst`).
 
 Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree, and the SRAM clock pins of both levels on the register tree beside their output registers), global and detailed routing, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views of both levels. CI passed in 861 s on the last landing.
 
@@ -53,6 +53,7 @@ Changed after a failure was seen, and written down where it was made:
 - The clock arrival check counts every `core_clk` sink since commit c9aa342. The check before it counted register clock pins only and passed release 1.0, which misses the target over every sink (2.745 ns at slow, 1.163 ns at fast, `runs/clock_k3_every_sink.txt`).
 
 Open:
+- Port budgets: the minimums of `res_out_*` and `ring_out_*` of `u_corr_nw`, which drive the top's registers, measure -0.113 ns and -0.204 ns at slow (-0.042 and -0.078 ns at fast) against 0 ns, in both modes. Release 1.0 met them (least margin 32 ps). The top balances its own registers to the tap arrival plus the partition's insertion, which its tree step takes from the partition's views as the mean of their minimum and maximum clock tree path. With the SRAM clock pins on the register tree the views' minimum rose from 2.240 to 2.676 ns at slow (in release 1.0 the early SRAM pin had set it), so the target rose by 0.167 ns and the top's registers came out later than the copies' (mean 3.828 ns against about 3.69 ns at slow). Flat hold on those paths is met (+0.489 ns at slow, +0.168 ns at fast), but the budgets, which must hold in any placement, do not. The fix, not made in this release, is to take the top's target from the copies' mean register arrival and rebuild the top from its clock tree. Release 1.1 misses this target.
 - No uninterrupted `make signoff` from a fresh clone of the release commit has been made: k4 was resumed twice in its build (`runs/clean_run.rst`), and its top was signed off by hand.
 - The locked cell limits (36,000 per partition, 28,000 at the top) are twice the plan's estimates of 18,000 and 14,000; the design meets them, and the difference stays listed.
 - The top's power (221 mW) and IR drop count the partitions only as their views state them (estimates).
