@@ -91,7 +91,7 @@ Top's own trees
 
 ``htree_own`` takes every load that the ``core_clk`` port had apart from the partitions: the top's registers, its clock gate and its SRAM clock pins. The six SRAM clock pins on ``core_clk`` (``B_CLK`` of the four snapshot SRAMs, ``A_CLK`` of the hypothesis and prediction tables) are taken off ``htree_own_clk`` before the tree is built and hung from the register tree after the balance, as in the partition (step 4 below). The snapshot SRAMs' write ports stay on the ``sample_clk`` tree. The tree builder then runs with the list of roots ``htree_own_clk``, ``sample_clk``, ``ring_clk`` and the output of every clock gate, so that it builds nothing above ``htree_own`` and leaves the H-tree as placed. Settings are those of the partition below, without clock-net repair, which put a repeater into the feed.
 
-The tree builder cannot see the H-tree latency or the partitions' trees. Its tree is therefore balanced afterwards, to a target that is the tap arrival plus the partitions' insertion delay at slow. That delay is taken from the partition's timing views as the mean of their minimum and maximum clock tree path. The branch balancing of the partition (``balance_clock_tree``, below) runs first with this fixed target and puts chains of ``sg13g2_buf_2`` ahead of every early subtree. ``sg13g2_buf_4`` buffers then go in at the root, one at a time, until the mean arrival at the top's core registers comes within 30 ps of the target. Buffers are used rather than delay cells so that the top follows the partitions' own buffers from slow to fast. The mean of the views' clock tree paths stands for the copies' register arrival only while the extremes lie evenly about it. In release 1.0 the early SRAM clock pin set the minimum, and with the SRAMs on the register tree the minimum rose from 2.240 to 2.676 ns at slow, which moved the target from 3.477 to 3.644 ns in k4. The top's registers then came out later than the copies' registers, and the minimum port budgets of ``u_corr_nw``'s outputs into them are missed (``doc/integration.rst``). That target is still to be replaced by the copies' mean register arrival. The wire estimate for clock nets at this stage is that of Metal5, because the platform's clock wire has about 400 times the resistance of the double-width TopMetal1 feed and made the taps read 5 ns.
+The tree builder cannot see the H-tree latency or the partitions' trees. Its tree is therefore balanced afterwards, to a target that is the tap arrival plus the partitions' insertion delay at slow. That delay is taken from the partition's timing views as the mean of their minimum and maximum clock tree path. The branch balancing of the partition (``balance_clock_tree``, below) runs first with this fixed target and puts chains of ``sg13g2_buf_2`` ahead of every early subtree. ``sg13g2_buf_4`` buffers then go in at the root, one at a time, until the mean arrival at the top's core registers comes within 30 ps of the target. Buffers are used rather than delay cells so that the top follows the partitions' own buffers from slow to fast. The mean of the views' clock tree paths is not the copies' mean register arrival, and the Metal5 estimate makes the top's tree early against extraction. In release 1.0 the two errors cancelled (the views' mean 0.25 ns low, extraction 0.15 ns late). With the SRAMs on the register tree the views' mean rose by 0.167 ns to within 0.04 ns of the copies', extraction again added 0.21 ns, and in k4 the top's registers came out 0.15 ns after the copies', so the minimum port budgets of ``u_corr_nw``'s outputs into them are missed (``doc/integration.rst``). Both figures are still to be corrected. The wire estimate for clock nets at this stage is that of Metal5, because the platform's clock wire has about 400 times the resistance of the double-width TopMetal1 feed and made the taps read 5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +243,6 @@ Tap arrivals
      - 3.747, 3.765, 3.765, 3.745
      - 1.588, 1.593, 1.593, 1.587
 
-These are the figures of the clean run k4 of release 1.1 (``runs/final_checks.rst``), from ``checks/clock_report.tcl`` on the sign-off command's netlists and parasitics of both levels. Every SRAM clock pin arrives inside its level's register spread at both corners. The top's registers end 0.09 ns after the copies' latest at slow, because extraction made the top's tree about 0.1 ns later than the placement estimate that it was balanced to. In release 1.0 (k3) the register clock pins alone spread over 0.461 ns at slow and 0.204 ns at fast, but the SRAM clock pins arrived from 1.221 ns (top) at slow, 2.745 ns of skew over every sink (``runs/clock_k3_every_sink.txt``).
+These are the figures of the clean run k4 of release 1.1 (``runs/final_checks.rst``), from ``checks/clock_report.tcl`` on the sign-off command's netlists and parasitics of both levels. Every SRAM clock pin arrives inside its level's register spread at both corners. The top's registers end 0.09 ns after the copies' latest at slow, because extraction made the top's tree about 0.2 ns later than the placement estimate that it was balanced to (see Top's own trees). In release 1.0 (k3) the register clock pins alone spread over 0.461 ns at slow and 0.204 ns at fast, but the SRAM clock pins arrived from 1.221 ns (top) at slow, 2.745 ns of skew over every sink (``runs/clock_k3_every_sink.txt``).
 
 In the partition of run b8 and the top of run h6, which k3 rebuilt byte-identical, the partition's registers arrive between 3.51 and 3.97 ns at slow in flat timing and the top's between 3.53 and 3.77 ns. The top's own registers average 3.637 ns at slow, 95 ps earlier than the copies' 3.732 ns. A trial that balanced them to the copies' mean register arrival (run h7) overshot by 0.18 ns after extraction and was not kept (``runs/backend.rst``). In runs b7 and h3 (feed and stubs on Metal4) the taps spread by 5 ps and 1 ps, skew was 0.449 ns and 0.201 ns, and insertion 4.03 ns and 1.74 ns. In runs b6 and h2 the skew was 1.052 ns at slow, from the partition's gated branches, which the builder had balanced only coarsely (2.91 to 3.82 ns), and the top's registers, which only root buffers balanced. In h3 the extracted taps arrived at 0.89 ns at slow, 0.11 ns later than the placement estimate that the top's tree was balanced to, and in h6 at 0.81 to 0.83 ns.

@@ -115,7 +115,7 @@ Each row names the bench run or flow run that covers it, and a row is closed whe
      - The clock arrival check counts every ``core_clk`` sink and fails on k3. The SRAM clock pins are taken off the clock net before the tree is built and hung beside the leaves of their output registers, and the ECO stage adds a chain ahead of any SRAM clock pin that routing leaves early. The SRAM inputs take their hold delays from hold repair.
      - clean run k4, clock arrivals at slow and fast
    * - C2
-     - The top balances its registers to the tap arrival plus the partition's insertion, read from the views as the mean of their minimum and maximum clock tree path. Once the SRAM clock pins joined the register tree, the views' minimum rose by 0.436 ns at slow and the target by 0.167 ns, and in clean run k4 the outputs of ``u_corr_nw`` into the top's registers missed their minimum port budgets by up to 0.204 ns (slow), although flat hold on those paths is met.
+     - The top balances its registers on placement parasitics to the tap arrival plus the mean of the partition views' minimum and maximum clock tree path. In release 1.0 the view's mean lay 0.25 ns under the copies' mean register arrival and extraction made the top 0.15 ns later than its estimate, errors that cancelled. Once the SRAM clock pins joined the register tree the views' mean rose to within 0.04 ns of the copies', and in clean run k4 the top's registers came out 0.15 ns after the copies'. The outputs of ``u_corr_nw`` into them then missed their minimum port budgets by up to 0.204 ns (slow), although flat hold on those paths is met.
      - serious
-     - Not fixed in release 1.1. The top's target should be the copies' mean register arrival, which the partition's own timing gives, not the extremes of its views.
+     - Not fixed in release 1.1. The top should be balanced to the copies' mean register arrival with a clock-wire estimate that matches its routed tree, or corrected on the extracted layout.
      - open: a rebuilt top with the port budgets met in all four placements

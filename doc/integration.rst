@@ -449,7 +449,7 @@ In functional mode ``scan_en`` is held at 0, so the chains carry nothing, and th
      - as in functional mode
      - as in functional mode
 
-The figures come from ``checks/port_budgets.tcl`` on the sign-off command's netlists and parasitics of the clean run k4 of release 1.1. The report of each mode and corner is rebuilt by the target, and an excerpt is kept in ``runs/port_budgets.txt``. In k4 the minimums of ``res_out_*`` and ``ring_out_*`` of ``u_corr_nw`` miss their budget of 0 ns by 0.113 ns and 0.204 ns at slow (0.042 ns and 0.078 ns at fast), because the top's registers, which capture them, were balanced 0.167 ns later than in release 1.0 (``runs/clean_run.rst``). The paths themselves meet hold in flat timing. In release 1.0 (partition b8, top h6) every budget was met, with a least margin of 32 ps on the ``ring_out_*`` minimum of ``u_corr_nw`` at fast. An integrator who places the partition against these budgets must allow for the miss until the top is rebalanced.
+The figures come from ``checks/port_budgets.tcl`` on the sign-off command's netlists and parasitics of the clean run k4 of release 1.1. The report of each mode and corner is rebuilt by the target, and an excerpt is kept in ``runs/port_budgets.txt``. In k4 the minimums of ``res_out_*`` and ``ring_out_*`` of ``u_corr_nw`` miss their budget of 0 ns by 0.113 ns and 0.204 ns at slow (0.042 ns and 0.078 ns at fast), because the top's registers, which capture them, came out 0.15 ns later than the copies' registers at slow, where in release 1.0 they were 0.08 ns earlier (``runs/clean_run.rst``). The paths themselves meet hold in flat timing. In release 1.0 (partition b8, top h6) every budget was met, with a least margin of 32 ps on the ``ring_out_*`` minimum of ``u_corr_nw`` at fast. An integrator who places the partition against these budgets must allow for the miss until the top is rebalanced.
 
 Runs b7 and h3 missed the ``rst_n`` budget at slow in every copy, because the top timed each copy's ``rst_n`` only against the copy's timing model, which allows about 4 ns after the synchronizer's clock. The top's repair stages now hold the reset's data path to the budget less 0.3 ns (``flow/top/budgets.tcl``), which brought the worst copy to 1.703 ns after the late reference in h6.
 

@@ -68,7 +68,7 @@ The top's sign-off run passed 30 checks, levels among them, and failed the recor
 
 ``make -k own-checks`` in the same build at commit e601eb8, after the top's sign-off run: flat timing at slow and fast, clock arrivals at slow and fast over every ``core_clk`` sink, the tap report, hold share of both levels, utilization at the floorplan and channels, the top's floorplan check, the reset simulation and scan shift of both levels pass; the port budgets fail in both modes at slow and fast on the outputs of ``u_corr_nw``, whose ``res_out_*`` and ``ring_out_*`` minimums measure -0.113 ns and -0.204 ns at slow (-0.042 ns and -0.078 ns at fast) against 0 ns (``runs/final_checks.rst``). Flat timing on the sign-off netlists gives +0.060 ns of setup at slow and +0.053 ns of hold at fast on the whole design, and the clock arrivals 0.467 ns and 0.233 ns of skew over every ``core_clk`` sink.
 
-The port budgets fail on the outputs of ``u_corr_nw`` that the top's registers capture. The top's tree step balances the top's registers to the tap arrival plus the partition's insertion, the mean of the minimum and maximum clock tree path of the partition's views. The views' minimum at slow was 2.240 ns in k3, set by the early SRAM clock pin, and is 2.676 ns in k4, so the target rose from 3.477 to 3.644 ns and the top's registers came out at a mean of 3.828 ns against the copies' early reference of 3.490 to 3.509 ns and late one of 3.857 to 3.878 ns. That delay falls on the hold side of the copies' outputs into the top. The top's tree was not rebuilt in this session.
+The port budgets fail on the outputs of ``u_corr_nw`` that the top's registers capture. The top balances its own registers at the tree step, on placement parasitics with its clock wires estimated as Metal5, to the tap arrival plus the partition's insertion, which it takes as the mean of the minimum and maximum clock tree path of the partition's views. Both figures are off, and in release 1.0 their errors cancelled: the views' mean lay 0.25 ns below the copies' mean register arrival, because the early SRAM clock pin set the minimum, and extraction made the top's registers 0.15 ns later than the estimate. With the SRAMs on the register tree the views' mean lies only 0.04 ns below the copies' (the target rose by 0.167 ns), extraction again added 0.21 ns, and the top's registers came out at a mean of 3.828 ns at slow against about 3.68 ns for the copies', 0.15 ns later instead of 0.08 ns earlier. The fix, not made in this release, is to balance the top to the copies' mean register arrival with a clock-wire estimate that matches the routed tree, or to correct the balance on the extracted layout, and to rebuild the top from its tree.
 
 Clean run k3
 ------------

@@ -53,7 +53,7 @@ Changed after a failure was seen, and written down where it was made:
 - The clock arrival check counts every `core_clk` sink since commit c9aa342. The check before it counted register clock pins only and passed release 1.0, which misses the target over every sink (2.745 ns at slow, 1.163 ns at fast, `runs/clock_k3_every_sink.txt`).
 
 Open:
-- Port budgets: the minimums of `res_out_*` and `ring_out_*` of `u_corr_nw`, which drive the top's registers, measure -0.113 ns and -0.204 ns at slow (-0.042 and -0.078 ns at fast) against 0 ns, in both modes. Release 1.0 met them (least margin 32 ps). The top balances its own registers to the tap arrival plus the partition's insertion, which its tree step takes from the partition's views as the mean of their minimum and maximum clock tree path. With the SRAM clock pins on the register tree the views' minimum rose from 2.240 to 2.676 ns at slow (in release 1.0 the early SRAM pin had set it), so the target rose by 0.167 ns and the top's registers came out later than the copies' (mean 3.828 ns against about 3.69 ns at slow). Flat hold on those paths is met (+0.489 ns at slow, +0.168 ns at fast), but the budgets, which must hold in any placement, do not. The fix, not made in this release, is to take the top's target from the copies' mean register arrival and rebuild the top from its clock tree. Release 1.1 misses this target.
+- Port budgets: the minimums of `res_out_*` and `ring_out_*` of `u_corr_nw`, which drive the top's registers, measure -0.113 ns and -0.204 ns at slow (-0.042 and -0.078 ns at fast) against 0 ns, in both modes. Release 1.0 met them (least margin 32 ps). The top balances its own registers at the tree step, on placement parasitics with its clock wires estimated as Metal5, to the tap arrival plus the partition's insertion, which it takes as the mean of the minimum and maximum clock tree path of the partition's views. Both figures are off, and in release 1.0 their errors cancelled: the views' mean lay 0.25 ns below the copies' mean register arrival, because the early SRAM clock pin set the minimum, and extraction made the top's registers 0.15 ns later than the estimate. With the SRAMs on the register tree the views' mean lies only 0.04 ns below the copies' (the target rose by 0.167 ns), extraction again added 0.21 ns, and the top's registers came out at a mean of 3.828 ns at slow against about 3.68 ns for the copies', 0.15 ns later instead of 0.08 ns earlier. Flat hold on those paths is met (+0.489 ns at slow, +0.168 ns at fast), but the budgets, which must hold in any placement, do not. The fix, not made in this release, is to balance the top to the copies' mean register arrival with a clock-wire estimate that matches the routed tree, or to correct the balance on the extracted layout, and to rebuild the top from its tree. Release 1.1 misses this target.
 - No uninterrupted `make signoff` from a fresh clone of the release commit has been made: k4 was resumed twice in its build (`runs/clean_run.rst`), and its top was signed off by hand.
 - The locked cell limits (36,000 per partition, 28,000 at the top) are twice the plan's estimates of 18,000 and 14,000; the design meets them, and the difference stays listed.
 - The top's power (221 mW) and IR drop count the partitions only as their views state them (estimates).
