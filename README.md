@@ -21,7 +21,7 @@ The figures come from the clean run k4 of release 1.1 (`CHANGES.rst`, `runs/clea
 | clock skew over every `core_clk` sink (37,941 register and 18 SRAM clock pins), flat | at most 0.6 ns | 0.467 ns at slow, 0.233 ns at fast; the SRAM clock pins lie inside the registers' spread at both corners | k4 |
 | insertion delay | at most 5.1 ns | 3.95 ns at slow, 1.68 ns at fast | k4 |
 | SRAM reads at slow | closed, output registers within about 100 um | snapshot SRAMs +0.874 to +0.964 ns with every output register within 49 um; tables +0.977 and +1.169 ns; partition SRAMs +0.826 to +1.042 ns (`u_code0` has output registers up to 257 um away) | k4 |
-| partition port budgets in all four placements | one set that holds | missed: every budget holds in three placements, but the minimums of `res_out_*` and `ring_out_*` of `u_corr_nw` measure -0.113 ns and -0.204 ns at slow (-0.042 and -0.078 ns at fast) against 0 ns in both modes; flat hold on those paths is met (+0.489 ns slow, +0.168 ns fast) | k4 |
+| partition port budgets in all four placements | one set that holds | missed: every other budget holds in all four placements, but the minimums of `res_out_*` and `ring_out_*` of `u_corr_nw` measure -0.113 ns and -0.204 ns at slow (-0.042 and -0.078 ns at fast) against 0 ns in both modes; flat hold on those paths is met (+0.489 ns slow, +0.168 ns fast) | k4 |
 | core cycles per pass, sustained | at most 2,048 | 2,048 | bench run workload |
 | lanes per partition | 12 to 18, nearest 18,000 cells | 12 | first synthesis |
 | cells per partition | 18,000 planned | 27,975 synthesized (8,701 flops), 41,605 placed and routed | k4 |
