@@ -76,6 +76,12 @@ $(CORR)/views/asi_corr_%.lib.inputs: $(CORR)/8_final.odb flow/corr/views.tcl flo
 $(CORR)/views/asi_corr_%.lib: $(CORR)/views/asi_corr_%.lib.inputs
 	$(call openroad_stage,$(CORR_BACKEND_ENV) CORNER=$*,flow/corr/views.tcl)
 
+# the partition's mean register clock arrival, written by its views stage with each corner's view
+CORR_CLOCKS := $(CORR)/views/asi_corr_slow.clock $(CORR)/views/asi_corr_fast.clock
+
+$(CORR)/views/asi_corr_%.clock: $(CORR)/views/asi_corr_%.lib
+	@test -s $@ || { echo "$@ was not written by the views stage"; exit 1; }
+
 .PHONY: corr-cts corr-groute corr-route corr-eco corr-finish corr-views
 corr-cts: $(CORR)/6_cts.odb
 corr-groute: $(CORR)/7_groute.odb
@@ -94,7 +100,7 @@ $(TOP)/6_htree.odb.inputs: $(TOP)/5_place_detail.odb flow/top/htree.tcl flow/top
 $(TOP)/6_htree.odb: $(TOP)/6_htree.odb.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV),flow/top/htree.tcl)
 
-$(TOP)/6_cts.odb.inputs: $(TOP)/6_htree.odb flow/top/cts.tcl flow/top/budgets.tcl flow/common/clock_fanout.tcl flow/common/clock_balance.tcl flow/common/sram_clock.tcl $(TOP_BACKEND_SETTINGS) FORCE
+$(TOP)/6_cts.odb.inputs: $(TOP)/6_htree.odb flow/top/cts.tcl flow/top/budgets.tcl flow/top/partition_clock.tcl $(CORR_CLOCKS) flow/common/clock_fanout.tcl flow/common/clock_balance.tcl flow/common/sram_clock.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/6_cts.odb: $(TOP)/6_cts.odb.inputs
@@ -118,7 +124,7 @@ $(TOP)/eco/%.spef.inputs: $(TOP)/7_route.odb flow/common/extract_stage.tcl flow/
 $(TOP)/eco/%.spef: $(TOP)/eco/%.spef.inputs
 	$(call openroad_stage,BUILD=$(TOP) CORNER=$*,flow/common/extract_stage.tcl)
 
-$(TOP)/7_eco.odb.inputs: $(TOP)/7_route.odb $(TOP)/eco/slow.spef $(TOP)/eco/fast.spef flow/common/eco.tcl flow/common/clock_balance.tcl flow/common/far_loads.tcl flow/top/htree_plan.tcl flow/common/extract.tcl $(TOP_BACKEND_SETTINGS) FORCE
+$(TOP)/7_eco.odb.inputs: $(TOP)/7_route.odb $(TOP)/eco/slow.spef $(TOP)/eco/fast.spef flow/common/eco.tcl flow/common/clock_balance.tcl flow/common/far_loads.tcl flow/top/htree_plan.tcl flow/top/partition_clock.tcl $(CORR_CLOCKS) flow/common/extract.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.odb.inputs

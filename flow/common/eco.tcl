@@ -8,6 +8,7 @@ source $here/corners.tcl
 source $here/extract.tcl
 source $here/far_loads.tcl
 source $here/clock_balance.tcl
+if {$::env(LEVEL) eq "top"} { source $here/../top/partition_clock.tcl }
 
 read_db $::env(BUILD)/7_route.odb
 rename_instance_named_nets
@@ -56,6 +57,11 @@ global_route -start_incremental
 # not moved. The top's advance is shorter, because its registers end 0.2 ns before the partitions'.
 set ::clock_balance::estimate 0
 if {$::env(LEVEL) eq "top"} {
+    # the top's registers to the copies' registers on the extracted layout (flow/top/partition_clock.tcl)
+    set trim_report [top_tree_report]
+    set trimmed [trim_top_tree htree_own_clk 0.05]
+    lappend trim_report "[llength $trimmed] buffers removed at the root of the top's tree: $trimmed" {*}[top_tree_report]
+    puts [join $trim_report "\n"]
     set clock_root htree_own_clk
     set sram_advance 0.3
 } else {
@@ -75,6 +81,21 @@ if {[buffer_far_loads 0.1 100 $failed sg13g2_buf_8]} {
     set failed [lsort -unique [concat $failed [repair_timing_logged {*}$setup_repair]]]
 }
 repair_timing -hold -hold_margin 0.05 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
+if {$::env(LEVEL) eq "top"} {
+    set figures [hold_partition_budgets 0.05 0.05 $max_utilization]
+    set file [open $reports/7_eco_clock_budgets.txt w]
+    puts $file "Top tree against the copies, before and after the trim (flow/top/partition_clock.tcl):"
+    puts $file [join $trim_report "\n"]
+    puts $file "\nMinimum port budgets at the copies' pins after the repair: worst figure less the budget, ns (repair margin 0.05):"
+    dict for {name corners} $figures {
+        set line [format "%-28s" $name]
+        foreach corner {slow fast} {
+            append line [expr {[dict exists $corners $corner] ? [format "  %s %7.3f" $corner [dict get $corners $corner]] : "  $corner untimed"}]
+        }
+        puts $file $line
+    }
+    close $file
+}
 set failed [lsort -unique [concat $failed [repair_timing_logged {*}$setup_repair]]]
 if {[report_failed_drivers $failed]} {
     write_db $::env(BUILD)/7_eco_failed.odb

@@ -39,6 +39,27 @@ report_tns -min
 if {![info exists ::env(PARTITION_VIEWS)]} {
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+    # Mean early and late arrival at the registers from the clock pin, SRAM clock pins left out, as
+    # the port budgets count the partition's clock: the top balances its tree and holds the outputs'
+    # budgets to it (flow/top/partition_clock.tcl).
+    sta::worst_slack_cmd max
+    set sums {early 0.0 late 0.0}
+    set count 0
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        foreach {kind property} {early arrival_min_rise late arrival_max_rise} {
+            set value [get_property $pin $property]
+            if {![string is double -strict $value] || abs($value) > 1e6} { fail "no core_clk arrival at [get_full_name $pin]" }
+            dict set sums $kind [expr {[dict get $sums $kind] + $value}]
+        }
+        incr count
+    }
+    if {!$count} { fail "no core_clk register" }
+    set file [open $views/${design}_$corner.clock w]
+    puts $file "# mean core_clk arrival at the registers of $design from its clock pin at $corner, ns; written by flow/corr/views.tcl"
+    puts $file "registers $count"
+    foreach kind {early late} { puts $file [format "%s %.4f" $kind [expr {[dict get $sums $kind] / $count}]] }
+    close $file
     if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $views/$design.lef }
 }
 

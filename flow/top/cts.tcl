@@ -5,6 +5,7 @@ source $here/../common/clock_fanout.tcl
 source $here/../common/clock_balance.tcl
 source $here/../common/sram_clock.tcl
 source $here/budgets.tcl
+source $here/partition_clock.tcl
 
 source $here/../common/corners.tcl
 
@@ -43,51 +44,14 @@ repair_clock_slew 0.15
 estimate_parasitics -placement
 report_cts -out_file $reports/6_cts_tree.rpt
 
-# the partitions' own insertion delay, midway between the bounds that their views give
-proc view_insertion {file} {
-    set text [read [open $file]]
-    set bounds {}
-    foreach kind {min max} {
-        set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.e]+)"\)}]
-        if {![regexp $pattern $text -> value]} {
-            fail "$file gives no ${kind}_clock_tree_path"
-        }
-        lappend bounds $value
-    }
-    return [expr {([lindex $bounds 0] + [lindex $bounds 1]) / 2.0}]
-}
-
-# arrival at the four taps and the mean over the top's own registers, in ns
-proc tap_arrival {corner} {
-    sta::worst_slack_cmd max
-    set times {}
-    foreach name {sw se nw ne} {
-        set vertex [lindex [[get_pins u_corr_$name/core_clk] vertices] 0]
-        lappend times [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner]
-    }
-    return [expr {1e9 * [tcl::mathop::+ {*}$times] / 4}]
-}
-
-proc balance_report {} {
-    set lines {}
-    foreach corner {slow fast} {
-        set target [expr {[tap_arrival $corner] + $::insertion($corner)}]
-        set own [mean_clock_arrival core_clk $corner]
-        lappend lines [format "%s: taps %.3f ns, partition insertion %.3f ns, target %.3f ns, top registers %.3f ns, offset %+.3f ns" \
-            $corner [tap_arrival $corner] $::insertion($corner) $target $own [expr {$own - $target}]]
-    }
-    return $lines
-}
-
-foreach corner {slow fast} { set insertion($corner) [view_insertion $::env(PARTITION_VIEWS)/asi_corr_$corner.lib] }
-puts [join [balance_report] "\n"]
+puts [join [top_tree_report] "\n"]
 
 # The top's own core registers spread over 0.74 ns at slow in flat timing (run h2): registers that
 # arrive before the partitions' registers get buffer chains (flow/common/clock_balance.tcl), with
-# the partitions' arrival from the taps and views as the target. Later ones stay as they are. The
+# the copies' mean register arrival from the taps and the partition's views stage as the target
+# (flow/top/partition_clock.tcl). Later ones stay as they are. The
 # SRAM clock pins then join the tree beside their output registers (flow/common/sram_clock.tcl).
-set partition_arrival [expr {[tap_arrival slow] + $insertion(slow)}]
-balance_clock_tree core_clk htree_own_clk slow 0.05 0.0 sg13g2_buf_2 0.15 0.1 $partition_arrival
+balance_clock_tree core_clk htree_own_clk slow 0.05 0.0 sg13g2_buf_2 0.15 0.1 [partition_arrival slow]
 attach_sram_clocks $sram_clock_pins
 detailed_placement
 repair_clock_slew 0.15
@@ -101,14 +65,14 @@ set root_box [[$block findInst htree_own] getBBox]
 set x [expr {[$root_box xMax] / double([$block getDbUnitsPerMicron])}]
 set y [expr {[$root_box yMin] / double([$block getDbUnitsPerMicron])}]
 for {set count 0} {$count < 40} {incr count} {
-    set short [expr {[tap_arrival slow] + $insertion(slow) - [mean_clock_arrival core_clk slow]}]
+    set short [expr {-[top_tree_offset slow]}]
     if {$short < $tolerance} break
     insert_buffer -buffer_cell sg13g2_buf_4 -net htree_own_clk -location [list [expr {$x + 6 * ($count % 8)}] [expr {$y - 4 * ($count / 8)}]] \
         -buffer_name htree_own_delay$count -net_name htree_own_delay
     estimate_parasitics -placement
 }
 puts "$count buffers balance the top's tree"
-set balance [balance_report]
+set balance [top_tree_report]
 puts [join $balance "\n"]
 set file [open $reports/6_cts_balance.txt w]
 puts $file "$count buffers at the root of the top's own tree"
@@ -130,6 +94,7 @@ report_worst_slack -min
 # its clock never reaches it.
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 1000 -max_utilization 90 -max_buffer_percent 10 -verbose
 repair_timing -hold -hold_margin 0.05 -max_utilization 90 -max_buffer_percent 10 -verbose
+hold_partition_budgets 0.05 0.05 90
 detailed_placement
 check_placement -verbose
 global_connect
