@@ -253,7 +253,7 @@ The reference was the mean of each register's early and late arrival until commi
 Results
 -------
 
-The checks ran with ``make -k own-checks`` in the build of the clean run k4 of release 1.1 (``runs/clean_run.rst``), with flat timing, clock arrivals and port budgets on the sign-off command's netlists and parasitics of both levels. ``runs/final_checks.rst`` holds the report excerpts, followed by the records of release 1.0 (k3, b8 and h6) and of b7 and h3.
+The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signoff`` of the clean run k5 of release 1.2 (``runs/clean_run.rst``), with flat timing, clock arrivals and port budgets on the sign-off command's netlists and parasitics of both levels. ``runs/final_checks.rst`` holds the report excerpts, followed by the records of release 1.1 (k4), of release 1.0 (k3, b8 and h6) and of b7 and h3.
 
 .. list-table::
    :header-rows: 1
@@ -263,15 +263,15 @@ The checks ran with ``make -k own-checks`` in the build of the clean run k4 of r
    * - flat timing, slow
      - pass: whole design +0.060 ns, every hop and every top-to-partition path met
    * - flat timing, fast
-     - pass: worst setup +2.399 ns, worst hold +0.053 ns
+     - pass: worst setup +2.355 ns, worst hold +0.053 ns
    * - clock arrivals, slow
-     - pass: skew 0.467 ns over 37,941 register and 18 SRAM clock pins, taps within 20 ps, insertion 3.95 ns
+     - pass: skew 0.375 ns over 37,941 register and 18 SRAM clock pins, taps within 19 ps, insertion 3.86 ns
    * - clock arrivals, fast
-     - pass: skew 0.233 ns, taps within 6 ps, insertion 1.68 ns
+     - pass: skew 0.181 ns, taps within 5 ps, insertion 1.63 ns
    * - tap report with branch layers (slow and fast)
-     - pass: every branch on its planned layer, with pin access of 13.8 um on Metal4 at the root and 13.2 um on Metal2 at ``htree_tap_sw`` (check of commit ac1a81d; the check before it failed on the second as 10.9 um off plan)
+     - pass: every branch on its planned layer, with pin access of 28.5 um on Metal4 at the root
    * - hold share
-     - pass: partition 5.47%, top 4.41%
+     - pass: partition 5.47%, top 5.11%
    * - utilization at the floorplan and channels
      - pass: partition 55.9%, channels 39.84 um
    * - top floorplan check
@@ -281,8 +281,10 @@ The checks ran with ``make -k own-checks`` in the build of the clean run k4 of r
    * - reset simulation
      - pass: 47,088 cycles with no unknown control output
    * - port budgets, functional mode
-     - fail at slow and fast in both modes: ``res_out_*`` and ``ring_out_*`` minimums of ``u_corr_nw`` at -0.113 ns and -0.204 ns (slow), -0.042 ns and -0.078 ns (fast), against 0 ns; every other budget met in all four placements
+     - pass at slow and fast in all four placements: least margin ``hyp_*`` minimum of ``u_corr_sw``, +0.305 ns (slow) and +0.104 ns (fast); ``res_out_*`` minimum of ``u_corr_nw`` +0.211 ns and +0.096 ns
    * - port budgets, shift mode
-     - fail at slow and fast in both modes: ``res_out_*`` and ``ring_out_*`` minimums of ``u_corr_nw`` at -0.113 ns and -0.204 ns (slow), -0.042 ns and -0.078 ns (fast), against 0 ns; every other budget met in all four placements
+     - pass at slow and fast in all four placements: least margin ``scan_in`` minimum of ``u_corr_ne``, +0.141 ns (slow) and +0.057 ns (fast)
+
+In the clean run k4 of release 1.1 every check passed but the port budgets, which failed at slow and fast in both modes on the ``res_out_*`` and ``ring_out_*`` minimums of ``u_corr_nw`` (-0.113 ns and -0.204 ns at slow, -0.042 ns and -0.078 ns at fast, against 0 ns).
 
 On the sign-off netlists and parasitics of release 1.0 (k3) the clock arrival check fails at both corners: 2.745 ns of skew at slow and 1.163 ns at fast, from ``u_snapshot1.u_macro/B_CLK`` at 1.221 ns and 0.500 ns to the partitions' latest registers at 3.966 ns and 1.664 ns (``runs/clock_k3_every_sink.txt``). The check of commit b9c4709, which counted register clock pins only, had passed there with 0.461 ns and 0.204 ns.

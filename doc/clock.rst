@@ -91,7 +91,11 @@ Top's own trees
 
 ``htree_own`` takes every load that the ``core_clk`` port had apart from the partitions: the top's registers, its clock gate and its SRAM clock pins. The six SRAM clock pins on ``core_clk`` (``B_CLK`` of the four snapshot SRAMs, ``A_CLK`` of the hypothesis and prediction tables) are taken off ``htree_own_clk`` before the tree is built and hung from the register tree after the balance, as in the partition (step 4 below). The snapshot SRAMs' write ports stay on the ``sample_clk`` tree. The tree builder then runs with the list of roots ``htree_own_clk``, ``sample_clk``, ``ring_clk`` and the output of every clock gate, so that it builds nothing above ``htree_own`` and leaves the H-tree as placed. Settings are those of the partition below, without clock-net repair, which put a repeater into the feed.
 
-The tree builder cannot see the H-tree latency or the partitions' trees. Its tree is therefore balanced afterwards, to a target that is the tap arrival plus the partitions' insertion delay at slow. That delay is taken from the partition's timing views as the mean of their minimum and maximum clock tree path. The branch balancing of the partition (``balance_clock_tree``, below) runs first with this fixed target and puts chains of ``sg13g2_buf_2`` ahead of every early subtree. ``sg13g2_buf_4`` buffers then go in at the root, one at a time, until the mean arrival at the top's core registers comes within 30 ps of the target. Buffers are used rather than delay cells so that the top follows the partitions' own buffers from slow to fast. The mean of the views' clock tree paths is not the copies' mean register arrival, and the Metal5 estimate makes the top's tree early against extraction. In release 1.0 the two errors cancelled (the views' mean 0.25 ns low, extraction 0.15 ns late). With the SRAMs on the register tree the views' mean rose by 0.167 ns to within 0.04 ns of the copies', extraction again added 0.21 ns, and in k4 the top's registers came out 0.15 ns after the copies', so the minimum port budgets of ``u_corr_nw``'s outputs into them are missed (``doc/integration.rst``). Both figures are still to be corrected. The wire estimate for clock nets at this stage is that of Metal5, because the platform's clock wire has about 400 times the resistance of the double-width TopMetal1 feed and made the taps read 5 ns.
+The tree builder cannot see the H-tree latency or the partitions' trees. Its tree is therefore balanced afterwards, to a target that is the tap arrival plus the copies' mean register arrival behind their clock pin at slow. The partition's views stage writes that mean for each corner, early and late, from the extracted partition (``build/asi_corr/views/asi_corr_CORNER.clock``), and ``flow/top/partition_clock.tcl`` reads it. The branch balancing of the partition (``balance_clock_tree``, below) runs first with this fixed target and puts chains of ``sg13g2_buf_2`` ahead of every early subtree. ``sg13g2_buf_4`` buffers then go in at the root, one at a time, until the mean arrival at the top's core registers comes within 30 ps of the target. Buffers are used rather than delay cells so that the top follows the partitions' own buffers from slow to fast. The wire estimate for clock nets at this stage is that of Metal5, because the platform's clock wire has about 400 times the resistance of the double-width TopMetal1 feed and made the taps read 5 ns. That estimate makes the top's tree early against extraction: it is some 30 buffers deep from the root to a register, and each short wire of its lower levels is estimated on Metal5. In clean run k4 the top's registers read 3.622 ns at slow on the estimate and 3.828 ns extracted, while the taps agreed within 20 ps. The ECO stage therefore measures the top against the copies again on the extracted layout, and while the top's registers arrive more than 50 ps after the copies' at slow, it removes one buffer from each single-fanout chain at the root of the top's tree (``trim_top_tree``), about 0.11 ns at slow and 0.04 ns at fast. Only delay is removed. Run on k4's routed top, the trim took four buffers off and brought the top from +0.185 ns to +0.006 ns after the copies at slow (+0.052 ns to -0.001 ns at fast). In the clean run k5 of release 1.2 it took four buffers off in two rounds (+0.192 ns to +0.015 ns at slow, +0.054 ns to +0.004 ns at fast), and in flat timing of k5 the top's registers lie inside the copies' spread at both corners (table below).
+
+Release 1.0 and release 1.1 took the partitions' insertion from the partition's timing views, as the mean of their minimum and maximum clock tree path, and used the placement estimate alone. In release 1.0 the two errors cancelled (the views' mean 0.25 ns low, extraction 0.15 ns late). With the SRAMs on the register tree the views' mean rose by 0.167 ns to within 0.04 ns of the copies', extraction again added 0.21 ns, and in k4 the top's registers came out 0.15 ns after the copies', so the minimum port budgets of ``u_corr_nw``'s outputs into them were missed (``doc/integration.rst``).
+
+The partition's mean register arrival is measured with the partition alone, whose clock pin has no driver in the views' constraints. In flat timing of k4 the copies' registers came 0.04 ns later than that mean plus the tap arrival, because the tap's slew is slower than an ideal edge, so the top is balanced about 0.04 ns early against the copies.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +177,7 @@ The clones and balance buffers name their output nets after themselves. SPEF wri
      - 1,696 (b6)
      - 1,477
 
-In the clean run k4 the same steps gave 702 balance buffers in 8 passes and registers from 3.125 to 3.276 ns. The three SRAM clock pins then joined the tree at 3.186 to 3.244 ns, each beside the leaves of 8 to 15 of its output registers, and the tree stage added 1,575 hold buffers, 98 more than b7, for the SRAM inputs. On the extracted routed layout the ECO stage read the registers at 2.962 to 3.301 ns and the SRAM clock pins at 3.080 to 3.205 ns, so it added no chain.
+In the clean run k4, and byte for byte in k5, the same steps gave 702 balance buffers in 8 passes and registers from 3.125 to 3.276 ns. The three SRAM clock pins then joined the tree at 3.186 to 3.244 ns, each beside the leaves of 8 to 15 of its output registers, and the tree stage added 1,575 hold buffers, 98 more than b7, for the SRAM inputs. On the extracted routed layout the ECO stage read the registers at 2.962 to 3.301 ns and the SRAM clock pins at 3.080 to 3.205 ns, so it added no chain.
 
 Two nets of the placed partition are repaired in the placement stage (``flow/common/fanout.tcl``), ahead of the tree, because both break the fanout limit and the first stalled the antenna checker for more than 15 minutes. Synthesis left one tie cell for every ``RESET_B`` of the flops without a reset (8,642 pins) and one for the unused SRAM inputs (443 pins). The loads are binned in squares of 40 um, each bin is cut into runs of at most eight, and each run gets a tie cell of its own at its centre (1,582 in the partition). Runs cut from 20 um bands across the whole core had put an SRAM's tied pins on one net with pins a millimetre away and the tie cell at the far side, 2.7 ns of slew after placement and 0.48 ns against the SRAM's 0.38 ns at fast in sign-off (b6). ``scan_en`` reached 8,806 scan enables unbuffered, because the functional constraints hold it by case analysis and repair skips such nets. It is buffered with the case analysis on ``scan_en`` and ``test_mode`` lifted for one ``repair_design``. The same repair runs at the top.
 
@@ -201,48 +205,48 @@ Tap arrivals
      - Status
    * - tap spread (late arrivals), extracted
      - 150 ps
-     - 21 ps
-     - 6 ps
+     - 19 ps
+     - 5 ps
      - met
    * - insertion, port to the latest sink, flat
      - 5.1 ns
-     - 3.95 ns
-     - 1.68 ns
+     - 3.86 ns
+     - 1.63 ns
      - met
    * - skew over every ``core_clk`` sink of both levels (37,941 register and 18 SRAM clock pins), flat
      - 0.6 ns
-     - 0.467 ns
-     - 0.233 ns
+     - 0.375 ns
+     - 0.181 ns
      - met
 
-.. list-table:: Clock arrivals in flat timing of k4, ns (mean of early and late arrival)
+.. list-table:: Clock arrivals in flat timing of k5, ns (mean of early and late arrival)
    :header-rows: 1
 
    * - Sinks
      - Slow
      - Fast
    * - top's registers
-     - 3.717 to 3.949
-     - 1.563 to 1.677
+     - 3.517 to 3.757
+     - 1.480 to 1.597
    * - each copy's registers
-     - 3.482 to 3.859
-     - 1.444 to 1.626
+     - 3.487 to 3.862
+     - 1.447 to 1.628
    * - top, ``A_CLK`` of the hypothesis and prediction tables
-     - 3.837, 3.847
-     - 1.607, 1.611
+     - 3.644, 3.635
+     - 1.527, 1.524
    * - top, ``B_CLK`` of the snapshot SRAMs 0 to 3
-     - 3.849, 3.847, 3.828, 3.828
-     - 1.640, 1.638, 1.607, 1.606
+     - 3.666, 3.664, 3.658, 3.659
+     - 1.563, 1.561, 1.534, 1.533
    * - ``u_code0`` in ``u_corr_sw``, ``se``, ``ne``, ``nw``
-     - 3.625, 3.644, 3.644, 3.623
-     - 1.539, 1.544, 1.544, 1.538
+     - 3.629, 3.647, 3.647, 3.628
+     - 1.542, 1.546, 1.546, 1.541
    * - ``u_code1``
-     - 3.616, 3.635, 3.634, 3.614
-     - 1.551, 1.556, 1.556, 1.550
+     - 3.620, 3.638, 3.638, 3.619
+     - 1.554, 1.558, 1.558, 1.553
    * - ``u_store``
-     - 3.747, 3.765, 3.765, 3.745
-     - 1.588, 1.593, 1.593, 1.587
+     - 3.751, 3.769, 3.768, 3.750
+     - 1.591, 1.595, 1.595, 1.590
 
-These are the figures of the clean run k4 of release 1.1 (``runs/final_checks.rst``), from ``checks/clock_report.tcl`` on the sign-off command's netlists and parasitics of both levels. Every SRAM clock pin arrives inside its level's register spread at both corners. The top's registers end 0.09 ns after the copies' latest at slow, because extraction made the top's tree about 0.2 ns later than the placement estimate that it was balanced to (see Top's own trees). In release 1.0 (k3) the register clock pins alone spread over 0.461 ns at slow and 0.204 ns at fast, but the SRAM clock pins arrived from 1.221 ns (top) at slow, 2.745 ns of skew over every sink (``runs/clock_k3_every_sink.txt``).
+These are the figures of the clean run k5 of release 1.2 (``runs/final_checks.rst``), from ``checks/clock_report.tcl`` on the sign-off command's netlists and parasitics of both levels. Every SRAM clock pin arrives inside its level's register spread at both corners, and the top's registers lie inside the copies' spread: the latest sink is a partition register at both corners. In k4 (release 1.1), before the top's tree was trimmed on the extracted layout, the top's registers ran from 3.717 to 3.949 ns at slow and ended 0.09 ns after the copies' latest, and skew over every sink was 0.467 ns at slow and 0.233 ns at fast. In release 1.0 (k3) the register clock pins alone spread over 0.461 ns at slow and 0.204 ns at fast, but the SRAM clock pins arrived from 1.221 ns (top) at slow, 2.745 ns of skew over every sink (``runs/clock_k3_every_sink.txt``).
 
 In the partition of run b8 and the top of run h6, which k3 rebuilt byte-identical, the partition's registers arrive between 3.51 and 3.97 ns at slow in flat timing and the top's between 3.53 and 3.77 ns. The top's own registers average 3.637 ns at slow, 95 ps earlier than the copies' 3.732 ns. A trial that balanced them to the copies' mean register arrival (run h7) overshot by 0.18 ns after extraction and was not kept (``runs/backend.rst``). In runs b7 and h3 (feed and stubs on Metal4) the taps spread by 5 ps and 1 ps, skew was 0.449 ns and 0.201 ns, and insertion 4.03 ns and 1.74 ns. In runs b6 and h2 the skew was 1.052 ns at slow, from the partition's gated branches, which the builder had balanced only coarsely (2.91 to 3.82 ns), and the top's registers, which only root buffers balanced. In h3 the extracted taps arrived at 0.89 ns at slow, 0.11 ns later than the placement estimate that the top's tree was balanced to, and in h6 at 0.81 to 0.83 ns.

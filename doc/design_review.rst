@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each finding below is a concrete case in which the plan, as it then stood, failed. Rows R1 to R14 come from the review of the plan against the statement of work. Rows S1 to S5 come from the second review, which held the specification of ports, registers and resets against the plan. Row C1 is a fault of release 1.0 found after its sign-off, and row C2 a fault that its fix brought with it. The plan and the specification have been corrected for every accepted finding.
+Each finding below is a concrete case in which the plan, as it then stood, failed. Rows R1 to R14 come from the review of the plan against the statement of work. Rows S1 to S5 come from the second review, which held the specification of ports, registers and resets against the plan. Row C1 is a fault of release 1.0 found after its sign-off, and row C2 a fault that its fix brought with it in release 1.1. The plan and the specification have been corrected for every accepted finding.
 
 Each row names the bench run or flow run that covers it, and a row is closed when that run passes.
 
@@ -117,5 +117,5 @@ Each row names the bench run or flow run that covers it, and a row is closed whe
    * - C2
      - The top balances its registers on placement parasitics to the tap arrival plus the mean of the partition views' minimum and maximum clock tree path. In release 1.0 the view's mean lay 0.25 ns under the copies' mean register arrival and extraction made the top 0.15 ns later than its estimate, errors that cancelled. Once the SRAM clock pins joined the register tree the views' mean rose to within 0.04 ns of the copies', and in clean run k4 the top's registers came out 0.15 ns after the copies'. The outputs of ``u_corr_nw`` into them then missed their minimum port budgets by up to 0.204 ns (slow), although flat hold on those paths is met.
      - serious
-     - Not fixed in release 1.1. The top should be balanced to the copies' mean register arrival with a clock-wire estimate that matches its routed tree, or corrected on the extracted layout.
-     - open: a rebuilt top with the port budgets met in all four placements
+     - Fixed in release 1.2 (commit cc373bd). The partition's views stage writes the copies' mean register arrival for each corner, and the top's tree step balances to it. The ECO stage measures the top against the copies on the extracted layout and takes delay buffers off the root of the top's tree while the top is more than 50 ps late (four buffers, from 0.192 ns to 0.015 ns late at slow on the extracted route, in k5). The top's tree and ECO stages repair hold to the copies' minimum port budgets, with more hold uncertainty at the registers behind a pin short of its budget, for the repair only.
+     - closed: clean run k5, port budgets met in both modes at slow and fast in all four placements (least margin +0.057 ns; ``res_out_*`` and ``ring_out_*`` minimums of ``u_corr_nw`` +0.096 ns and +0.287 ns at fast)

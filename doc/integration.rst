@@ -3,7 +3,7 @@ Trestle-ASI integration notes
 
 ``asi_top`` is the whole identifier on one die in IHP SG13G2: four mirrored copies of the hardened partition ``asi_corr`` around a horizontal spine that holds the snapshot SRAMs, the hypothesis and prediction tables, the sorter and the ring hub. The core clock runs at 140 MHz. The die is integrated as a hard block from the views of ``make handoff``, and the partition's views are handed over with it because the top's views and sign-off rest on them.
 
-Every figure below is in a table that names its run. The tables of port budgets, clocks and sign-off status come from the clean run k4 of release 1.1 (``runs/clean_run.rst``), and a flat figure (both levels together) reads the sign-off command's netlists and parasitics of both levels of k4. The IR-drop figures and the tables of outline and pins still name the runs of release 1.0 (b7, h3, b8 and h6), whose outlines, pins and grids k4 shares. A newer run replaces the tables and nothing else.
+Every figure below is in a table that names its run. The tables of port budgets, clocks and sign-off status come from the clean run k5 of release 1.2 (``runs/clean_run.rst``), and a flat figure (both levels together) reads the sign-off command's netlists and parasitics of both levels of k5. The IR-drop figures and the tables of outline and pins still name the runs of release 1.0 (b7, h3, b8 and h6), whose outlines, pins and grids k5 shares. A newer run replaces the tables and nothing else.
 
 Outline and placement
 ---------------------
@@ -215,40 +215,45 @@ The three clocks are asynchronous to one another. Every clock carries 0.21 ns of
      - Limit
      - Run
    * - arrival at the four partition taps, flat (mean of early and late arrival)
-     - 0.770 to 0.790 ns
-     - 0.324 to 0.329 ns
+     - 0.775 to 0.793 ns
+     - 0.327 to 0.331 ns
      -
-     - k4
+     - k5
    * - spread of the tap arrivals (late arrivals, top alone)
-     - 21 ps
-     - 6 ps
+     - 19 ps
+     - 5 ps
      - 150 ps
-     - k4
+     - k5
    * - mean arrival at the top's own core registers (top alone)
-     - 3.828 ns
-     - 1.605 ns
+     - 3.632 ns
+     - 1.523 ns
      -
-     - k4
+     - k5
+   * - top's own registers, flat (mean of early and late arrival)
+     - 3.52 to 3.76 ns
+     - 1.48 to 1.60 ns
+     -
+     - k5
    * - partition registers, flat (mean of early and late arrival)
-     - 3.48 to 3.86 ns
-     - 1.44 to 1.63 ns
+     - 3.49 to 3.86 ns
+     - 1.45 to 1.63 ns
      -
-     - k4
+     - k5
    * - SRAM clock pins, flat, partition and top
-     - 3.61 to 3.77 ns, 3.83 to 3.85 ns
-     - 1.54 to 1.59 ns, 1.61 to 1.64 ns
+     - 3.62 to 3.77 ns, 3.64 to 3.67 ns
+     - 1.54 to 1.60 ns, 1.52 to 1.56 ns
      -
-     - k4
+     - k5
    * - insertion, ``core_clk`` port to the latest sink, flat
-     - 3.95 ns
-     - 1.68 ns
+     - 3.86 ns
+     - 1.63 ns
      - 5.1 ns
-     - k4
+     - k5
    * - skew over every ``core_clk`` sink (37,941 register and 18 SRAM clock pins), flat
-     - 0.467 ns
-     - 0.233 ns
+     - 0.375 ns
+     - 0.181 ns
      - 0.6 ns
-     - k4
+     - k5
 
 The SRAM clock pins hang from the register tree beside their output registers, so an SRAM that takes its inputs from the partition's ports sees them with the registers' clock. Release 1.0 clocked the SRAMs early, up to 2.3 ns at the top (``CHANGES.rst``).
 
@@ -364,7 +369,7 @@ Every port budget counts from the mean clock arrival at the registers of the lev
 
 ``make port-budgets`` (``checks/port_budgets.tcl``) times both levels flat with the sign-off command's netlists and extracted parasitics (``FLAT_FROM=views`` takes the flow's views instead), reads the budgets from the partition's constraints of each mode, and measures every port of every copy against its own copy's reference: the mean late clock arrival at the copy's registers for max figures and the mean early arrival for min figures. An input is measured at the first cells inside the copy, and an output by the delay that the outside takes after the copy's driver (the period less the setup uncertainty and the driver's required time after the late reference, or for hold the early reference and the hold uncertainty less the hold required time). The short route between a pin and that cell counts against the top. Only transitions that end in a timing check count.
 
-.. list-table:: Functional mode, worst copy, clean run k4
+.. list-table:: Functional mode, worst copy, clean run k5
    :header-rows: 1
 
    * - Ports
@@ -374,53 +379,53 @@ Every port budget counts from the mean clock arrival at the registers of the lev
      - Status
    * - ``smp_*``
      - 2.5, 0
-     - 1.918 (ne), 0.688 (sw)
-     - 0.691 (ne), 0.276 (sw)
+     - 1.856 (ne), 0.489 (sw)
+     - 0.648 (ne), 0.191 (sw)
      - met
    * - ``hyp_*``
      - 2.5, 0
-     - 2.107 (sw), 0.499 (sw)
-     - 0.715 (sw), 0.185 (sw)
+     - 1.723 (sw), 0.305 (sw)
+     - 0.592 (nw), 0.104 (sw)
      - met
    * - ``rst_n``
      - 2.5, 0
-     - 1.569 (sw), 0.889 (nw)
-     - 0.596 (sw), 0.349 (nw)
+     - 1.392 (sw), 0.721 (nw)
+     - 0.523 (sw), 0.281 (nw)
      - met
    * - ``res_in_*``
      - 2.3, -0.45
-     - 1.467 (ne), 0.674 (nw)
-     - 0.544 (ne), 0.264 (nw)
+     - 1.389 (ne), 0.677 (se)
+     - 0.518 (ne), 0.268 (se)
      - met
    * - ``ring_in_*``
      - 2.3, -0.45
-     - 1.376 (ne), 0.535 (sw)
-     - 0.563 (ne), 0.185 (sw)
+     - 1.357 (ne), 0.329 (sw)
+     - 0.559 (ne), 0.100 (sw)
      - met
    * - ``res_out_*``
      - 5.7, 0
-     - 3.694 (se), -0.113 (nw)
-     - 1.472 (se), -0.042 (nw)
-     - missed, minimum of ``u_corr_nw``
+     - 3.911 (nw), 0.211 (nw)
+     - 1.479 (se), 0.096 (nw)
+     - met
    * - ``ring_out_*``
      - 5.7, 0
-     - 3.431 (se), -0.204 (nw)
-     - 1.349 (se), -0.078 (nw)
-     - missed, minimum of ``u_corr_nw``
+     - 3.464 (se), 0.646 (nw)
+     - 1.364 (se), 0.287 (nw)
+     - met
    * - ``scan_in``
      - 3.571, 0
-     - 3.762 (sw), 0.156 (ne)
-     - 3.174 (sw), 0.063 (ne)
+     - 3.739 (nw), 0.141 (ne)
+     - 3.164 (nw), 0.057 (ne)
      - not judged in functional mode
    * - ``scan_out``
      - 0.714, 0
-     - 1.400 (se), 0.266 (nw)
-     - 1.012 (se), 0.114 (nw)
+     - 1.416 (se), 0.274 (ne)
+     - 1.018 (se), 0.115 (ne)
      - not judged in functional mode
 
 In functional mode ``scan_en`` is held at 0, so the chains carry nothing, and the partition's functional scan budgets are token figures that only keep the ports timed. The check measures and prints them and judges the scan ports in shift mode. In shift mode the functional ports keep their functional budgets, except ``rst_n``, which follows ``core_rst_n`` through the bypass and is bounded only by the top's ``set_max_delay``.
 
-.. list-table:: Shift mode, worst copy, clean run k4
+.. list-table:: Shift mode, worst copy, clean run k5
    :header-rows: 1
 
    * - Ports
@@ -430,18 +435,18 @@ In functional mode ``scan_en`` is held at 0, so the chains carry nothing, and th
      - Status
    * - ``scan_in``
      - 20, 0
-     - 16.905 (sw), 0.156 (ne)
-     - 16.317 (sw), 0.063 (ne)
+     - 16.882 (nw), 0.141 (ne)
+     - 16.307 (nw), 0.057 (ne)
      - met
    * - ``scan_out``
      - 20, 0
-     - 16.686 (se), 0.266 (nw)
-     - 16.298 (se), 0.114 (nw)
+     - 16.702 (se), 0.274 (ne)
+     - 16.304 (se), 0.115 (ne)
      - met
    * - ``rst_n``
      - 2.5, 0
-     - -1.730 (sw), no hold check
-     - -0.809 (sw), no hold check
+     - -1.983 (sw), no hold check
+     - -0.891 (sw), no hold check
      - met
    * - other ports
      - as in functional mode
@@ -449,7 +454,9 @@ In functional mode ``scan_en`` is held at 0, so the chains carry nothing, and th
      - as in functional mode
      - as in functional mode
 
-The figures come from ``checks/port_budgets.tcl`` on the sign-off command's netlists and parasitics of the clean run k4 of release 1.1. The report of each mode and corner is rebuilt by the target, and an excerpt is kept in ``runs/port_budgets.txt``. In k4 the minimums of ``res_out_*`` and ``ring_out_*`` of ``u_corr_nw`` miss their budget of 0 ns by 0.113 ns and 0.204 ns at slow (0.042 ns and 0.078 ns at fast), because the top's registers, which capture them, came out 0.15 ns later than the copies' registers at slow, where in release 1.0 they were 0.08 ns earlier (``runs/clean_run.rst``). The paths themselves meet hold in flat timing. In release 1.0 (partition b8, top h6) every budget was met, with a least margin of 32 ps on the ``ring_out_*`` minimum of ``u_corr_nw`` at fast. An integrator who places the partition against these budgets must allow for the miss until the top is rebalanced.
+The figures come from ``checks/port_budgets.tcl`` on the sign-off command's netlists and parasitics of the clean run k5 of release 1.2, run inside its ``make signoff``. The report of each mode and corner is rebuilt by the target, and an excerpt is kept in ``runs/port_budgets.txt``. In k5 every budget is met in both modes at slow and fast in all four placements. The least margin is that of ``scan_in`` of ``u_corr_ne`` in shift mode, +0.141 ns at slow and +0.057 ns at fast; the minimums of ``res_out_*`` and ``ring_out_*`` of ``u_corr_nw``, which release 1.1 missed, keep +0.211 ns and +0.646 ns at slow (+0.096 ns and +0.287 ns at fast).
+
+Since release 1.2 the top's repair holds these minimums itself (``hold_partition_budgets`` in ``flow/top/partition_clock.tcl``). The top times a copy's outputs against the copy's timing view, whose clock-to-output starts at the copy's own output register, later than the copy's mean, and its inputs against the view's hold checks at the copy's clock pin, so a top that meets hold can still miss a budget. The tree and ECO stages therefore measure each budget at the copy's pins, with the copy's mean early register arrival taken from the tap and from the partition's views stage, and raise the hold uncertainty, for the repair only, at the top's registers behind an output pin short of its budget by 50 ps, or at the clock pin of a copy with such an input pin, and repair hold again. Sign-off reads the constraints in ``constraints/`` unchanged. In release 1.1 (k4) the minimums of ``res_out_*`` and ``ring_out_*`` of ``u_corr_nw`` missed their budget of 0 ns by 0.113 ns and 0.204 ns at slow (0.042 ns and 0.078 ns at fast), because the top's registers, which capture them, came out 0.15 ns later than the copies' registers at slow, and the top's repair did not see the budgets; the paths met hold in flat timing. In release 1.0 (partition b8, top h6) every budget was met, with a least margin of 32 ps on the ``ring_out_*`` minimum of ``u_corr_nw`` at fast.
 
 Runs b7 and h3 missed the ``rst_n`` budget at slow in every copy, because the top timed each copy's ``rst_n`` only against the copy's timing model, which allows about 4 ns after the synchronizer's clock. The top's repair stages now hold the reset's data path to the budget less 0.3 ns (``flow/top/budgets.tcl``), which brought the worst copy to 1.703 ns after the late reference in h6.
 
@@ -526,28 +533,28 @@ Sign-off status
      - Run
    * - partition setup slack, slow, its own sign-off run
      - +0.060 ns
-     - k4
+     - k5
    * - partition hold slack, fast, its own sign-off run
      - +0.040 ns
-     - k4
+     - k5
    * - partition utilization
      - 68.1%
-     - k4
+     - k5
    * - top setup and hold slack, with the partition's timing models
-     - +0.080 ns (slow), +0.060 ns (fast)
-     - k4
+     - +0.068 ns (slow), +0.055 ns (fast)
+     - k5
    * - flat setup slack, worst top-to-partition path, slow
-     - +1.014 ns (top to ``u_corr_se``)
-     - k4
+     - +1.028 ns (top to ``u_corr_se``)
+     - k5
    * - flat setup slack, whole design, slow
      - +0.060 ns
-     - k4
+     - k5
    * - flat hold slack, whole design, fast
      - +0.053 ns
-     - k4
+     - k5
    * - sign-off verdicts
-     - ``asi_corr``: SIGNOFF PASS inside ``make signoff`` and at the release bar. ``asi_top``: SIGNOFF PASS at the release bar after the record of its excepted endpoints was renewed (release 1.1)
-     - k4
+     - SIGNOFF PASS at both levels inside one uninterrupted ``make signoff``, and at the release bar (``asi_corr`` 30 passed, ``asi_top`` 31 passed)
+     - k5
 
 Caveats
 -------

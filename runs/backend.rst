@@ -812,3 +812,18 @@ Run h7 tried a cause of the shift-mode port-budget miss of h6. The partition's v
 * A new miss: ``ring_out_*`` of ``u_corr_nw``, which feeds the top's ring hub, reaches its minimum 79 ps short at slow, and ``hyp_*`` keeps only 67 ps of its maximum. The tap report also finds 10.1 um of the east stub on Metal2 away from any pin.
 
 The change stays out of the main flow, and h6 remains the top of record.
+
+Top trimmed to the copies on the extracted layout, trials (h8, h9)
+------------------------------------------------------------------
+
+Runs h8 and h9 tried the fix of the port-budget miss of the clean run k4 (``doc/clock.rst``, Top's own trees), on four threads in scratch builds outside the clean runs, with the partition of k4. Its views stage, run again with the new file, gave byte-identical timing views and abstract, and a mean register arrival of 2.7216 ns early and 3.0081 ns late at slow (1.1750 and 1.2987 ns at fast) from the partition's clock pin.
+
+Run h8 is the ECO stage of commit cc373bd on k4's routed top (``7_route.odb`` and its extraction). Before the repair the top's registers arrived 0.185 ns after the copies' at slow and 0.052 ns at fast. The trim took one buffer off each of two root chains in its first round and off two more in its second (``clkbal_48``, ``clkbal_21``, ``clkbal_22``, ``clkbal_17``), which left the top +0.006 ns after the copies at slow and -0.001 ns at fast. The budget repair then found 19 copy pins short of the 50 ps margin (worst -0.039 ns), raised the hold uncertainty of 19 clock pins by up to 0.363 ns and met the margin in its second round (+0.052 ns). Detailed routing ended with no router or antenna violation. On the extracted result the top arrived 0.015 ns before the copies at slow and 0.048 ns before them at fast, and the least budget figure at the pins was +0.087 ns (``res_out_*`` of ``u_corr_nw`` at fast), as the flow measures it.
+
+Run h9 builds the top again from its H-tree. Its tree stage ran the balance to the new target (3.655 ns at slow, the top's registers 3.626 ns on the estimate) and the output budgets of a working copy of ``flow/top/partition_clock.tcl`` that held output pins only: 17 pins short (worst -0.013 ns), 29 hold buffers beside the stage's 304. Its ECO, with the code of cc373bd, removed four root buffers (+0.192 ns to +0.015 ns at slow, +0.054 ns to +0.004 ns at fast) and found every budget met (+0.051 ns), and added 141 hold buffers in its ordinary repair. Detailed routing ended with no router or antenna violation. The own checks on the flow's views of h9's top and k4's partition (``make -k port-budgets clock-report flat-timing FLAT_FROM=views``) all passed:
+
+* port budgets in both modes at slow and fast: least margin ``scan_in`` of ``u_corr_ne`` in shift mode, +0.141 ns at slow and +0.057 ns at fast; ``res_out_*`` of ``u_corr_nw`` +0.211 ns and +0.096 ns, ``ring_out_*`` +0.646 ns and +0.287 ns;
+* skew over every ``core_clk`` sink 0.375 ns at slow and 0.181 ns at fast, insertion 3.862 ns and 1.628 ns;
+* flat timing: whole design setup +0.060 ns at slow, hold +0.131 ns at slow and +0.053 ns at fast.
+
+These figures rest on the flow's own extraction and views, not on the sign-off command's netlists and parasitics, and they are of a top at four threads; the release figures are those of the clean run k5 (``runs/clean_run.rst``).

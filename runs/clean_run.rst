@@ -1,6 +1,77 @@
 Clean runs
 ==========
 
+Clean run k5
+------------
+
+Run k5 is ``make signoff`` from a fresh clone of commit cc373bd with an empty build folder, at eight threads (``THREADS=8``), started at 01:14 on the machine's clock and run to its end without a stop or a change in its build. Commit cc373bd balances the top's tree to the copies' mean register arrival, trims the top's tree on the extracted layout in the ECO stage and repairs hold to the copies' minimum port budgets (``doc/clock.rst``). Release 1.2 is this commit and this run.
+
+.. list-table:: Stages of k5 (from each stage's input stamp to its database)
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Minutes
+   * - ``asi_corr``
+     - synthesis, floorplan, grid, global and detailed placement
+     - 3.2
+   * - ``asi_corr``
+     - clock tree
+     - 4.5
+   * - ``asi_corr``
+     - global and detailed route
+     - 57.3
+   * - ``asi_corr``
+     - extraction at slow and fast, ECO
+     - 3.2, 27.9
+   * - ``asi_corr``
+     - fill, GDS, timing views (slow, typical, fast)
+     - 8.6
+   * - ``asi_corr``
+     - ``signoff run`` (02:59 to 03:42, beside the top's build)
+     - 43
+   * - ``asi_top``
+     - floorplan, grid, global and detailed placement
+     - 4.9
+   * - ``asi_top``
+     - H-tree and clock tree
+     - 4.9
+   * - ``asi_top``
+     - global and detailed route
+     - 25.1
+   * - ``asi_top``
+     - extraction at slow and fast, ECO
+     - 6.8, 14.1
+   * - ``asi_top``
+     - fill, GDS, views, tap report
+     - 8.1
+   * - ``asi_top``
+     - ``signoff run`` (04:03 to 04:48)
+     - 45
+   * - both
+     - own checks (``make -k own-checks``)
+     - 34
+
+The partition's databases, GDS aside, and its timing views are byte-identical to those of k4: the partition's flow changed only where the ECO stage acts at the top and where the views stage writes its mean register arrival (2.7216 ns early and 3.0081 ns late at slow, 1.1750 ns and 1.2987 ns at fast). The top's databases are byte-identical to those of the trial h9 (``runs/backend.rst``), which ran on four threads.
+
+The top's tree stage balanced its registers to 3.655 ns at slow on the placement estimate (3.626 ns reached) and added 304 hold buffers, and 29 more for the copies' output budgets (17 pins short by up to 0.063 ns of the 50 ps margin before, none after). On the extracted route, the ECO stage read the top's registers 0.192 ns after the copies' at slow (0.054 ns at fast), took four buffers off the root chains in two rounds (``clkbal_22``, ``clkbal_17``, ``clkbal_18``, ``clkbal_23``) and left the top 0.015 ns and 0.004 ns late. It added 141 hold buffers, and every budget figure at the copies' pins then kept the margin (least +0.051 ns). Detailed routing ended with no router or antenna violation. The tap report passed at both corners: late arrivals within 19 ps at slow and 5 ps at fast, every branch on its planned layer, the feed reaching the root's input by 28.5 um of Metal4 (pin access), and the top's own registers at a mean of 3.632 ns at slow and 1.523 ns at fast.
+
+The sign-off command passes at both levels inside the target, each record within 2% of ``runs/signoff.csv``:
+
+::
+
+    PASS  record       15 of 15 items passed, 0 s
+    figures: bench_pass_cycles=2048 synth_cells=27975 die_area_um2=1.7996e+06 core_area_um2=1.7793e+06 cell_area_um2=9.754e+05 wire_length_um=2.7914e+06 power_mw=48.587 period_ns=7.142 setup_slack_ns=0.059599 hold_slack_ns=0.039897 timed_endpoints=36058 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_pass_cycles=2048 synth_cells=15695 die_area_um2=9.4001e+06 core_area_um2=9.3531e+06 cell_area_um2=4.1163e+05 wire_length_um=1.9859e+06 power_mw=221 period_ns=7.142 setup_slack_ns=0.067915 hold_slack_ns=0.054819 timed_endpoints=17001 exceptions=24 excepted_endpoints=1898 max_delays_ns=47.142
+    SIGNOFF PASS asi_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's excepted endpoints stay at 1,898, the count of k4; the change of that count from k3's 1,908 in k4 is still not traced.
+
+``make -k own-checks`` then ran inside the target, 04:48 to 05:22, and every check passed: flat timing at slow and fast on the whole design and every hop, clock arrivals at slow and fast over every ``core_clk`` sink (skew 0.375 ns and 0.181 ns, insertion 3.862 ns and 1.628 ns), hold share of both levels (5.47% and 5.11%), utilization at the floorplan and channels, the reset simulation, scan shift of both levels, the top's floorplan check, and the port budgets of both modes at slow and fast in all four placements (least margin +0.057 ns, ``scan_in`` of ``u_corr_ne`` in shift mode at fast) (``runs/final_checks.rst``). The target ended at 05:22, 4 hours and 8 minutes after its start, with both sign-off runs at exit status 0. ``signoff run --release`` on the same build, with its own output folders, then gave SIGNOFF PASS for ``asi_corr`` (30 passed, 04:07 to 04:42, beside the top's sign-off run) and ``asi_top`` (31 passed, 04:53 to 05:22, beside the own checks).
+
 Clean run k4
 ------------
 

@@ -1,6 +1,216 @@
 Own checks on the routed design
 ===============================
 
+Clean run k5 (release 1.2)
+--------------------------
+
+The checks below ran with ``make -k own-checks`` inside the uninterrupted ``make signoff`` of the clean run k5 at commit cc373bd, after both sign-off runs (``runs/clean_run.rst``). Flat timing, clock arrivals and port budgets read the sign-off command's netlists and extracted parasitics of both levels, with 5% OCV and CRPR. Excerpts follow as the scripts printed them, and the full reports are rebuilt by those targets.
+
+.. list-table:: Own checks of k5
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, slow and fast
+     - pass: whole design setup +0.060 ns at slow, hold +0.131 ns at slow and +0.053 ns at fast, every hop met (worst hop setup +1.028 ns, top to ``u_corr_se`` at slow; worst hop hold +0.182 ns, top to ``u_corr_ne`` at fast)
+   * - clock arrivals over every ``core_clk`` sink, slow and fast
+     - pass: taps within 19 ps and 5 ps, skew 0.375 ns and 0.181 ns over 37,941 register and 18 SRAM clock pins, insertion 3.862 ns and 1.628 ns
+   * - tap report with branch layers, slow and fast
+     - pass: late arrivals within 19 ps and 5 ps, every branch on its planned layer, pin access of 28.5 um (feed, Metal4 at the root's input)
+   * - hold share
+     - pass: partition 5.47%, top 5.11%
+   * - utilization at the floorplan, channels
+     - pass: 55.9%
+   * - four-state reset simulation
+     - pass: 47,088 cycles
+   * - scan shift
+     - pass at both levels: 8 chains of the partition and 37 chains of the top, each out after exactly its length (38,197 scan flops of the top on intact chains)
+   * - top floorplan check
+     - pass: keep-outs, macros, pins, layers, scan, channels
+   * - port budgets, functional and shift mode
+     - pass at slow and fast in both modes, in all four placements: least margin ``scan_in`` of ``u_corr_ne`` in shift mode, +0.141 ns at slow and +0.057 ns at fast; ``res_out_*`` and ``ring_out_*`` minimums of ``u_corr_nw`` +0.211 ns and +0.646 ns at slow, +0.096 ns and +0.287 ns at fast (``runs/port_budgets.txt``)
+
+Flat timing of k5
+~~~~~~~~~~~~~~~~~
+
+::
+
+    slow
+    group                        setup ns  failing    hold ns  failing
+    u_corr_sw -> u_corr_se res      2.522        0      2.327        0
+    u_corr_sw -> u_corr_se ring      2.665        0      2.305        0
+    u_corr_se -> u_corr_ne res      2.155        0      2.560        0
+    u_corr_se -> u_corr_ne ring      2.306        0      2.416        0
+    u_corr_ne -> u_corr_nw res      2.412        0      2.347        0
+    u_corr_ne -> u_corr_nw ring      2.651        0      2.347        0
+    top -> u_corr_sw                1.283        0      0.894        0
+    u_corr_sw -> top                3.173        0      1.598        0
+    top -> u_corr_se                1.028        0      0.903        0
+    u_corr_se -> top                2.751        0      1.800        0
+    top -> u_corr_ne                1.293        0      0.721        0
+    u_corr_ne -> top                3.351        0      1.652        0
+    top -> u_corr_nw                1.297        0      0.914        0
+    u_corr_nw -> top                1.839        0      0.855        0
+    whole design                    0.060        0      0.131        0
+
+    fast
+    group                        setup ns  failing    hold ns  failing
+    u_corr_sw -> u_corr_se res      5.195        0      0.891        0
+    u_corr_sw -> u_corr_se ring      5.275        0      0.885        0
+    u_corr_se -> u_corr_ne res      5.072        0      0.972        0
+    u_corr_se -> u_corr_ne ring      5.155        0      0.988        0
+    u_corr_ne -> u_corr_nw res      5.161        0      0.895        0
+    u_corr_ne -> u_corr_nw ring      5.274        0      0.897        0
+    top -> u_corr_sw                3.030        0      0.245        0
+    u_corr_sw -> top                5.116        0      0.551        0
+    top -> u_corr_se                2.949        0      0.259        0
+    u_corr_se -> top                4.967        0      0.618        0
+    top -> u_corr_ne                3.038        0      0.182        0
+    u_corr_ne -> top                5.158        0      0.560        0
+    top -> u_corr_nw                3.032        0      0.245        0
+    u_corr_nw -> top                5.026        0      0.322        0
+    whole design                    2.355        0      0.053        0
+
+Clock arrivals of k5, slow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    Clock arrivals of core_clk over asi_top and four asi_corr, corner slow
+    cells slow_1p08V_125C, SRAMs slow_1p08V_125C, max RC, latency as the mean of early and late arrival
+
+    tap                  ns
+    u_corr_sw         0.776
+    u_corr_se         0.793
+    u_corr_ne         0.793
+    u_corr_nw         0.775
+    spread            0.019   limit 0.150
+
+    level        registers   earliest     latest   latest register
+    top              3137      3.517      3.757   u_replay.pins_data[0][6]_reg/CLK
+    u_corr_sw        8701      3.488      3.845   u_corr_sw/g_lane[2].u_lane.info[0]_reg/CLK
+    u_corr_se        8701      3.505      3.862   u_corr_se/g_lane[2].u_lane.info[0]_reg/CLK
+    u_corr_ne        8701      3.505      3.862   u_corr_ne/g_lane[2].u_lane.info[0]_reg/CLK
+    u_corr_nw        8701      3.487      3.843   u_corr_nw/g_lane[2].u_lane.info[0]_reg/CLK
+
+    level                ns   SRAM clock pin
+    top               3.644   u_hyp_table.g_256x64.u_macro/A_CLK
+    top               3.635   u_pred_table.g_256x32.u_macro/A_CLK
+    top               3.666   u_snapshot0.u_macro/B_CLK
+    top               3.664   u_snapshot1.u_macro/B_CLK
+    top               3.658   u_snapshot2.u_macro/B_CLK
+    top               3.659   u_snapshot3.u_macro/B_CLK
+    u_corr_ne         3.647   u_corr_ne/u_code0.g_256x64.u_macro/A_CLK
+    u_corr_ne         3.638   u_corr_ne/u_code1.g_256x64.u_macro/A_CLK
+    u_corr_ne         3.768   u_corr_ne/u_store.g_64x64.u_macro/A_CLK
+    u_corr_nw         3.628   u_corr_nw/u_code0.g_256x64.u_macro/A_CLK
+    u_corr_nw         3.619   u_corr_nw/u_code1.g_256x64.u_macro/A_CLK
+    u_corr_nw         3.750   u_corr_nw/u_store.g_64x64.u_macro/A_CLK
+    u_corr_se         3.647   u_corr_se/u_code0.g_256x64.u_macro/A_CLK
+    u_corr_se         3.638   u_corr_se/u_code1.g_256x64.u_macro/A_CLK
+    u_corr_se         3.769   u_corr_se/u_store.g_64x64.u_macro/A_CLK
+    u_corr_sw         3.629   u_corr_sw/u_code0.g_256x64.u_macro/A_CLK
+    u_corr_sw         3.620   u_corr_sw/u_code1.g_256x64.u_macro/A_CLK
+    u_corr_sw         3.751   u_corr_sw/u_store.g_64x64.u_macro/A_CLK
+
+    earliest sink      3.487   u_corr_nw/g_lane[7].u_lane.word_0_odd[12]_reg/CLK
+    latest sink        3.862   u_corr_se/g_lane[2].u_lane.info[0]_reg/CLK
+    skew 0.375 ns over 37959 sinks (registers 37941, SRAM clock pins 18), limit 0.600
+    insertion 3.862 ns (limit 5.100), at u_corr_se/g_lane[2].u_lane.info[0]_reg/CLK
+
+    other clocks, not judged
+    clock           sinks   earliest     latest     spread
+    ring_clk          189      1.184      1.340      0.155
+    sample_clk         71      0.969      1.135      0.166
+
+Clock arrivals of k5, fast (summary)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    Clock arrivals of core_clk over asi_top and four asi_corr, corner fast
+    cells fast_1p32V_m40C, SRAMs fast_1p32V_m55C, min RC, latency as the mean of early and late arrival
+
+    tap                  ns
+    u_corr_sw         0.328
+    u_corr_se         0.331
+    u_corr_ne         0.331
+    u_corr_nw         0.327
+    spread            0.005   limit 0.150
+
+    level        registers   earliest     latest   latest register
+    top              3137      1.480      1.597   u_replay.pins_data[0][6]_reg/CLK
+    u_corr_sw        8701      1.448      1.624   u_corr_sw/g_lane[6].u_lane.outcome[28]_reg/CLK
+    u_corr_se        8701      1.451      1.628   u_corr_se/g_lane[6].u_lane.outcome[28]_reg/CLK
+    u_corr_ne        8701      1.451      1.628   u_corr_ne/g_lane[6].u_lane.outcome[28]_reg/CLK
+    u_corr_nw        8701      1.447      1.623   u_corr_nw/g_lane[6].u_lane.outcome[28]_reg/CLK
+
+    earliest sink      1.447   u_corr_nw/g_lane[7].u_lane.word_0_odd[12]_reg/CLK
+    latest sink        1.628   u_corr_se/g_lane[6].u_lane.outcome[28]_reg/CLK
+    skew 0.181 ns over 37959 sinks (registers 37941, SRAM clock pins 18), limit 0.600
+    insertion 1.628 ns (limit 5.100), at u_corr_se/g_lane[6].u_lane.outcome[28]_reg/CLK
+
+Antenna probe on k5's top GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe outside the project's checks, started by hand at 04:03 on k5's top GDS (``asi_top/final.gds``, the partitions merged in): the kit's ``antenna.drc`` with its diode credit removed, as for k3 below (the copy made with ``sed`` at run time, not kept in the repository). At this record the run had written its cumulative-ratio rules (Ant.b) and was still in rule Ant.i, so its result is partial. The Ant.b rules flag seven gates, each with two gate shapes, over the cumulative ratio of 200:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Near (um)
+     - Inside
+     - Cumulative ratio
+   * - x = 88, y = 1,719
+     - ``u_snapshot0.u_macro`` (snapshot SRAM), ratio up to Metal2
+     - 232.3
+   * - x = 115, y = 832
+     - ``u_corr_sw``
+     - 206.8
+   * - x = 115, y = 652
+     - ``u_corr_sw``
+     - 206.2
+   * - x = 2,001, y = 1,482
+     - ``u_hyp_table.g_256x64.u_macro`` (hypothesis table)
+     - 204.7
+   * - x = 1,031, y = 1,234
+     - ``u_corr_sw``
+     - 202.8
+   * - x = 88, y = 1,720
+     - ``u_snapshot0.u_macro``
+     - 200.9
+   * - x = 675, y = 471
+     - ``u_corr_sw``
+     - 200.5
+
+The first stands above the 220 that may stand. The sign-off command's antenna check, which runs the kit's deck, passes all seven. They are listed here, not repaired. The instances were read from the gates' positions in the final database; the nets were not traced.
+
+SRAM reads of k5
+~~~~~~~~~~~~~~~~
+
+``make corr-sram-reads top-sram-reads`` in k5's build after its ``make signoff``, on the final databases and the extracted parasitics of their views. The partition's figures are those of k4, whose partition k5 repeats byte for byte::
+
+    SRAM reads of asi_corr (8_final.odb of k5), extracted parasitics of its views
+    arrival at slow and fast in ns, worst read (setup) slack and worst input hold slack over both corners in ns, output loads and the farthest in um from its pin
+
+    SRAM                               clock      slow     fast     read     hold  loads farthest
+    u_code0.g_256x64.u_macro           A_CLK     3.093    1.302    0.826    0.099     64    256.9
+    u_code1.g_256x64.u_macro           A_CLK     3.084    1.314    0.955    0.045     64     64.4
+    u_store.g_64x64.u_macro            A_CLK     3.215    1.351    1.042    0.055     42     91.8
+
+    SRAM reads of asi_top (8_final.odb of k5), extracted parasitics of its views
+    arrival at slow and fast in ns, worst read (setup) slack and worst input hold slack over both corners in ns, output loads and the farthest in um from its pin
+
+    SRAM                               clock      slow     fast     read     hold  loads farthest
+    u_hyp_table.g_256x64.u_macro       A_CLK     3.644    1.527    0.951    0.060     64     60.4
+    u_pred_table.g_256x32.u_macro      A_CLK     3.635    1.524    1.171    0.100     32     60.7
+    u_snapshot0.u_macro                B_CLK     3.666    1.563    0.937    0.146     32     39.0
+    u_snapshot1.u_macro                B_CLK     3.664    1.561    0.930    0.159     32     48.6
+    u_snapshot2.u_macro                B_CLK     3.658    1.534    0.890    0.120     32     38.9
+    u_snapshot3.u_macro                B_CLK     3.659    1.533    0.876    0.096     32     48.6
+
+The top's SRAMs arrive 0.18 to 0.21 ns earlier than in k4 at slow, with the top's tree, and keep their reads within 0.03 ns of k4's.
+
 Clean run k4 (release 1.1)
 --------------------------
 

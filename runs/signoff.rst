@@ -3,6 +3,11 @@ Sign-off runs
 
 Both levels were run whole through ``signoff run signoff/NAME.toml --record`` on the final databases and GDS of runs b7 and h3, built from commit 5352811, and before them on those of runs b6 and h2, built from commit 0672398. ``runs/signoff.csv`` is the command's own record of each run's figures.
 
+Clean run k5 (release 1.2)
+--------------------------
+
+Both sign-off runs inside the uninterrupted ``make signoff`` of k5 (``runs/clean_run.rst``) say SIGNOFF PASS, each with its record within 2% of ``runs/signoff.csv`` and the counts equal: ``asi_corr`` 30 passed in 43 minutes (setup +0.060 ns at slow, hold +0.040 ns at fast, cell area 975,398 um\ :sup:`2`, power 48.59 mW, the figures of k4, whose partition k5 repeats byte for byte), ``asi_top`` 31 passed, levels among them, in 45 minutes (setup +0.068 ns at slow, hold +0.055 ns at fast, cell area 411,631 um\ :sup:`2`, power 221.0 mW with the partitions' views, 1,898 excepted and 17,001 timed endpoints). ``signoff run --release`` on k5's build gives SIGNOFF PASS for ``asi_corr`` (30 passed, 04:07 to 04:42) and SIGNOFF PASS (31 passed, levels and record among them, 04:53 to 05:22) for ``asi_top``.
+
 Clean run k4 (release 1.1)
 --------------------------
 

@@ -4,61 +4,62 @@ Trestle-ASI is the adjacent-satellite interference identifier of the carrier-mon
 
 ![Assembled top, plan view](runs/asi_top_plan.png)
 
-The picture is the assembled top of run h6, drawn by `make top-picture` from its final database: the four partition copies with their SRAMs, the top's six SRAMs, the top's cells in the spine between the copies, and the H-tree (feed and stubs on TopMetal1, trunk on Metal5) with its four taps at the copies' clock pins. `runs/asi_corr_routed.png` shows the routed partition (run b8) and `runs/asi_top_routed.png` the top's GDS (run h6).
+The picture is the assembled top of run h6, drawn by `make top-picture` from its final database: the four partition copies with their SRAMs, the top's six SRAMs, the top's cells in the spine between the copies, and the H-tree (feed and stubs on TopMetal1, trunk on Metal5) with its four taps at the copies' clock pins. Its floorplan, SRAMs and H-tree are those of release 1.2. `runs/asi_corr_routed.png` shows the routed partition and `runs/asi_top_routed.png` the top's GDS, both drawn by the GDS stage of the clean run k5.
 
 ## Targets and results
 
-The figures come from the clean run k4 of release 1.1 (`CHANGES.rst`, `runs/clean_run.rst`): `make signoff` from a fresh clone of commit 750e406, resumed twice in the same build after commits 75250c9 (antenna rounds of the top's route) and ac1a81d (tap report), with the top's sign-off run, its release-bar run and the own checks started by hand in that build. Sign-off figures are those of the `signoff` command in k4. Flat timing, clock arrivals, port budgets, hold share and utilization come from the project's own scripts on k4's sign-off netlists and parasitics (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
+The figures come from the clean run k5 of release 1.2 (`CHANGES.rst`, `runs/clean_run.rst`): one uninterrupted `make signoff` from a fresh clone of commit cc373bd at eight threads. Sign-off figures are those of the `signoff` command in k5. Flat timing, clock arrivals, port budgets, hold share and utilization come from the project's own scripts on k5's sign-off netlists and parasitics, run inside that `make signoff` (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition +0.060 ns, top +0.080 ns with the partition views, whole design flat +0.060 ns | k4 |
-| hold at slow and fast, 50 ps | met | partition +0.040 ns, top +0.060 ns (fast); whole design flat +0.131 ns (slow), +0.053 ns (fast) | k4 |
-| every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +1.014 ns (slow, top to `u_corr_se`), worst hold +0.168 ns (fast, `u_corr_nw` to top) | k4 |
-| sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | k4 |
-| H-tree on Metal5 and TopMetal1 | trunk Metal5, feed and stubs TopMetal1 | met; the feed reaches the root's input by 13.8 um of Metal4 and the west stub its south tap by 13.2 um of Metal2 (pin access) | k4 |
-| tap arrivals of the H-tree | within 150 ps | 21 ps at slow, 6 ps at fast | k4 |
-| clock skew over every `core_clk` sink (37,941 register and 18 SRAM clock pins), flat | at most 0.6 ns | 0.467 ns at slow, 0.233 ns at fast; the SRAM clock pins lie inside the registers' spread at both corners | k4 |
-| insertion delay | at most 5.1 ns | 3.95 ns at slow, 1.68 ns at fast | k4 |
-| SRAM reads at slow | closed, output registers within about 100 um | snapshot SRAMs +0.874 to +0.964 ns with every output register within 49 um; tables +0.977 and +1.169 ns; partition SRAMs +0.826 to +1.042 ns (`u_code0` has output registers up to 257 um away) | k4 |
-| partition port budgets in all four placements | one set that holds | missed: every other budget holds in all four placements, but the minimums of `res_out_*` and `ring_out_*` of `u_corr_nw` measure -0.113 ns and -0.204 ns at slow (-0.042 and -0.078 ns at fast) against 0 ns in both modes; flat hold on those paths is met (+0.489 ns slow, +0.168 ns fast) | k4 |
+| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition +0.060 ns, top +0.068 ns with the partition views, whole design flat +0.060 ns | k5 |
+| hold at slow and fast, 50 ps | met | partition +0.040 ns, top +0.055 ns (fast); whole design flat +0.131 ns (slow), +0.053 ns (fast) | k5 |
+| every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +1.028 ns (slow, top to `u_corr_se`), worst hold +0.182 ns (fast, top to `u_corr_ne`) | k5 |
+| sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | k5 |
+| H-tree on Metal5 and TopMetal1 | trunk Metal5, feed and stubs TopMetal1 | met; the feed reaches the root's input by 28.5 um of Metal4 (pin access) | k5 |
+| tap arrivals of the H-tree | within 150 ps | 19 ps at slow, 5 ps at fast | k5 |
+| clock skew over every `core_clk` sink (37,941 register and 18 SRAM clock pins), flat | at most 0.6 ns | 0.375 ns at slow, 0.181 ns at fast; the SRAM clock pins and the top's registers lie inside the copies' spread at both corners | k5 |
+| insertion delay | at most 5.1 ns | 3.86 ns at slow, 1.63 ns at fast | k5 |
+| SRAM reads at slow | closed, output registers within about 100 um | snapshot SRAMs +0.876 to +0.937 ns with every output register within 49 um; tables +0.951 and +1.171 ns; partition SRAMs +0.826 to +1.042 ns (`u_code0` has output registers up to 257 um away) | k5 |
+| partition port budgets in all four placements | one set that holds | met in both modes at slow and fast in all four placements; least margin `scan_in` of `u_corr_ne` in shift mode, +0.141 ns (slow) and +0.057 ns (fast); the minimums of `res_out_*` and `ring_out_*` of `u_corr_nw`, which release 1.1 missed, keep +0.211 and +0.646 ns (slow), +0.096 and +0.287 ns (fast) | k5 |
 | core cycles per pass, sustained | at most 2,048 | 2,048 | bench run workload |
 | lanes per partition | 12 to 18, nearest 18,000 cells | 12 | first synthesis |
-| cells per partition | 18,000 planned | 27,975 synthesized (8,701 flops), 41,605 placed and routed | k4 |
-| partition outline | 1,800,000 um2 at most | 1,799,649 um2 | k4 |
-| top outline | 9,401,000 um2 at most | 9,400,147 um2 | k4 |
-| partition utilization at RTL freeze | 56% +/- 3 | 55.9% at the floorplan (68.1% routed) | k4 |
-| channel width, channels plain | at most 40 um | 39.84 um; only port and repair buffers stand in them at placement | k4 |
-| static IR drop | 1.0% top, 2.0% partition | partition 0.072% (0.87 mV), top 0.135% (1.62 mV, an estimate) | k4 |
-| hold buffers | under 10% of cell area | partition 5.47%, top 4.41% | k4 |
-| DRC, LVS | clean, no waiver | clean at both levels | k4 |
-| testbench at RTL and gate level, resets from a random start | passes | every run passes at both levels | k4 |
-| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | k4 |
-| coverage | 90% of lines and branches | partition 100% and 98.3%, top 99.6% and 98.9% | k4 |
-| power in the sustained workload | reported | partition 48.6 mW, top 221.1 mW with the partitions' views (an estimate) | k4 |
-| sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS inside `make signoff` and at the release bar; top: every check passed but the record (excepted endpoints, since renewed), release-bar run after the renewal (PASS) | k4 |
+| cells per partition | 18,000 planned | 27,975 synthesized (8,701 flops), 41,605 placed and routed | k5 |
+| partition outline | 1,800,000 um2 at most | 1,799,649 um2 | k5 |
+| top outline | 9,401,000 um2 at most | 9,400,147 um2 | k5 |
+| partition utilization at RTL freeze | 56% +/- 3 | 55.9% at the floorplan (68.1% routed) | k5 |
+| channel width, channels plain | at most 40 um | 39.84 um; only port and repair buffers stand in them at placement | k5 |
+| static IR drop | 1.0% top, 2.0% partition | partition 0.072% (0.87 mV), top 0.136% (1.63 mV, an estimate) | k5 |
+| hold buffers | under 10% of cell area | partition 5.47%, top 5.11% | k5 |
+| DRC, LVS | clean, no waiver | clean at both levels | k5 |
+| testbench at RTL and gate level, resets from a random start | passes | every run passes at both levels | k5 |
+| mutants | 26 of 30, 14 of 20 | partition 29 of 30 and 19 of 20, top 29 of 30 (one more proved equivalent) and 18 of 20 | k5 |
+| coverage | 90% of lines and branches | partition 100% and 98.3%, top 99.6% and 98.9% | k5 |
+| power in the sustained workload | reported | partition 48.6 mW, top 221.0 mW with the partitions' views (an estimate) | k5 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels inside one uninterrupted `make signoff`, and at the release bar (`signoff run --release`: `asi_corr` 30 passed, `asi_top` 31 passed) | k5 |
 
 ## Closed and open
 
-The partition is signed off: its sign-off run in k4 gives SIGNOFF PASS inside `make signoff` and at the release bar (`signoff run --release`). The top's sign-off run in k4's build passed every check but the record, which failed on the excepted endpoints alone (1,898 against the 1,908 recorded from k3; the layout moved the count, and its cause is not traced). The record was renewed with `signoff run --only exceptions --record` (commit e601eb8), and `signoff run --release` on the same build with the renewed record then says SIGNOFF PASS for the top (31 passed, levels and record among them). Skew over every `core_clk` sink, the fault of release 1.0, is met at both corners. Own scripts on k4: flat timing at slow and fast, clock arrivals at slow and fast over every `core_clk` sink, the tap report, hold share of both levels, utilization at the floorplan and channels, the top's floorplan check, the reset simulation and scan shift of both levels pass; the port budgets fail in both modes at slow and fast on the outputs of `u_corr_nw`, whose `res_out_*` and `ring_out_*` minimums measure -0.113 ns and -0.204 ns at slow (-0.042 ns and -0.078 ns at fast) against 0 ns. This is release 1.1 (`CHANGES.rst`).
+Both levels are signed off: inside one uninterrupted `make signoff` from a fresh clone of commit cc373bd (clean run k5), the sign-off command gives SIGNOFF PASS for `asi_corr` (30 passed) and `asi_top` (31 passed, levels among them), each record within 2% of `runs/signoff.csv`, and `signoff run --release` on the same build gives SIGNOFF PASS at both levels. Every own check passes inside the same target: flat timing at slow and fast on the whole design and every hop, clock arrivals over every `core_clk` sink (0.375 ns and 0.181 ns of skew), the tap report, hold share of both levels, utilization at the floorplan and channels, the top's floorplan check, the reset simulation, scan shift of both levels, and the partition port budgets of both modes at slow and fast in all four placements. This is release 1.2 (`CHANGES.rst`). Release 1.1 (commit e601eb8) met skew over every sink but missed the minimum port budgets of `u_corr_nw`'s outputs; release 1.0 (commit b9c4709) missed skew over every sink.
 
-Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree, and the SRAM clock pins of both levels on the register tree beside their output registers), global and detailed routing, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views of both levels. CI passed in 861 s on the last landing.
+Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree, and the SRAM clock pins of both levels on the register tree beside their output registers), global and detailed routing, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views of both levels. CI passed in 920 s on the last landing.
 
 Since RTL freeze the top's RTL changed once: `peak_tvalid`, `ring_out_valid` and `sample_tready` follow their domain's reset level as well as their registers, because from a random start the bench saw `peak_tvalid` high at 0.101 ns during a core reset (`runs/mutants.rst`). The partition's RTL is unchanged.
 
 Changed after a failure was seen, and written down where it was made:
+- The top's tree is balanced to the copies' mean register arrival, which the partition's views stage writes, since commit cc373bd. Its ECO stage takes delay buffers off the root of the top's tree on the extracted layout, and its tree and ECO stages repair hold to the copies' minimum port budgets. Release 1.1 (k4) balanced to the mean of the views' clock tree paths on placement estimates alone, and its top's registers came out 0.15 ns after the copies'; the minimums of `res_out_*` and `ring_out_*` of `u_corr_nw` then missed their budget by up to 0.204 ns (`doc/clock.rst`, `doc/design_review.rst` finding C2).
 - The port-budget check counts min figures from each copy's early clock arrival and max figures from its late one since commit b9c4709, as the timer counts the constraints' reference pins. Until then it counted both from their mean and reported `scan_in` of `u_corr_ne` 46 ps short of its minimum in shift mode; outputs became stricter by the same amount (`doc/integration.rst`, Port budgets).
 - The tap report counts a drop of up to 40 um from a branch pin to another layer as pin access since commit 8876255, and since commit ac1a81d it judges touching segments of one layer as one wire. k4's west stub leaves its tap pin by 2.3 um and then 10.9 um of Metal2, which the report judged as 10.9 um off plan before that commit (`doc/clock.rst`).
 - The top's route stage repairs antennas in up to six rounds after detailed routing since commit 75250c9. With three, k4's route stopped on one scan hop at a ratio of 398 against 200.
 - The clock arrival check counts every `core_clk` sink since commit c9aa342. The check before it counted register clock pins only and passed release 1.0, which misses the target over every sink (2.745 ns at slow, 1.163 ns at fast, `runs/clock_k3_every_sink.txt`).
 
 Open:
-- Port budgets: the minimums of `res_out_*` and `ring_out_*` of `u_corr_nw`, which drive the top's registers, measure -0.113 ns and -0.204 ns at slow (-0.042 and -0.078 ns at fast) against 0 ns, in both modes. Release 1.0 met them (least margin 32 ps). The top balances its own registers at the tree step, on placement parasitics with its clock wires estimated as Metal5, to the tap arrival plus the partition's insertion, which it takes as the mean of the minimum and maximum clock tree path of the partition's views. Both figures are off, and in release 1.0 their errors cancelled: the views' mean lay 0.25 ns below the copies' mean register arrival, because the early SRAM clock pin set the minimum, and extraction made the top's registers 0.15 ns later than the estimate. With the SRAMs on the register tree the views' mean lies only 0.04 ns below the copies' (the target rose by 0.167 ns), extraction again added 0.21 ns, and the top's registers came out at a mean of 3.828 ns at slow against about 3.68 ns for the copies', 0.15 ns later instead of 0.08 ns earlier. Flat hold on those paths is met (+0.489 ns at slow, +0.168 ns at fast), but the budgets, which must hold in any placement, do not. The fix, not made in this release, is to balance the top to the copies' mean register arrival with a clock-wire estimate that matches the routed tree, or to correct the balance on the extracted layout, and to rebuild the top from its tree. Release 1.1 misses this target.
-- No uninterrupted `make signoff` from a fresh clone of the release commit has been made: k4 was resumed twice in its build (`runs/clean_run.rst`), and its top was signed off by hand.
+- The top's excepted endpoints moved from 1,908 (k3) to 1,898 (k4) with the SRAM clock pins' move onto the register tree, and stay at 1,898 in k5; which endpoints changed was not traced.
+- The partition's mean register arrival that the top balances to is measured on the partition alone, with an ideal edge at its clock pin; in flat timing of k4 the copies' registers came 0.04 ns later than that mean plus the tap, so the top is balanced about 0.04 ns early against the copies, and the flow's budget figures for inputs read about 0.04 ns better than the flat check's (`doc/clock.rst`). The flat check judges the result.
 - The locked cell limits (36,000 per partition, 28,000 at the top) are twice the plan's estimates of 18,000 and 14,000; the design meets them, and the difference stays listed.
 - The top's power (221 mW) and IR drop count the partitions only as their views state them (estimates).
 - `u_code0` of each partition drives output registers up to 257 um from its data pins, against the plan's rule of about 100 um. Its read keeps +0.826 ns at slow.
-- A stricter reading of the kit's antenna deck (no credit for a diode that only a higher metal joins), run once by hand on k3's top GDS, flagged four gates at cumulative ratios of 200.9 to 205.8 against 200; it has not been run on k4's GDS (`runs/final_checks.rst`).
+- A stricter reading of the kit's antenna deck (no credit for a diode that only a higher metal joins), started by hand on k5's top GDS, had finished its cumulative-ratio rules (Ant.b) and was still in rule Ant.i at this commit. It flags seven gates, each with two gate shapes, over the cumulative ratio of 200: 232.3 (ratio up to Metal2) at a gate inside `u_snapshot0.u_macro` near x = 88 um, y = 1,719 um, above the 220 that may stand, and 200.5 to 206.8 at six others: four inside `u_corr_sw`, one inside `u_hyp_table` and one more inside `u_snapshot0`. The sign-off command's antenna check passes them. They are not repaired; on k3's GDS the same reading flagged four gates at 200.9 to 205.8 (`runs/final_checks.rst`).
 - Weaknesses: the bench run `sweep_ring` relies on fixed internal cycle counts of the sweep; the mutant runs have not yet drawn the sweep's `hyp_flight[1]`, whose directed run fails on a patched copy; the bench run `ring_fill` runs a core clock outside the specification.
 
 ## Build and test
