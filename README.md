@@ -54,7 +54,7 @@ Changed after a failure was seen, and written down where it was made:
 - The clock arrival check counts every `core_clk` sink since commit c9aa342. The check before it counted register clock pins only and passed release 1.0, which misses the target over every sink (2.745 ns at slow, 1.163 ns at fast, `runs/clock_k3_every_sink.txt`).
 
 Open:
-- The top's excepted endpoints moved from 1,908 (k3) to 1,898 (k4) with the SRAM clock pins' move onto the register tree, and stay at 1,898 in k5; which endpoints changed was not traced.
+- The top's excepted endpoints moved from 1,908 (k3) to 1,898 (k4), the first layout with the SRAM clock pins on the register tree, and stay at 1,898 in k5; which endpoints changed, and why, was not traced.
 - The partition's mean register arrival that the top balances to is measured on the partition alone, with an ideal edge at its clock pin; in flat timing of k4 the copies' registers came 0.04 ns later than that mean plus the tap, so the top is balanced about 0.04 ns early against the copies, and the flow's budget figures for inputs read about 0.04 ns better than the flat check's (`doc/clock.rst`). The flat check judges the result.
 - The locked cell limits (36,000 per partition, 28,000 at the top) are twice the plan's estimates of 18,000 and 14,000; the design meets them, and the difference stays listed.
 - The top's power (221 mW) and IR drop count the partitions only as their views state them (estimates).
