@@ -260,7 +260,7 @@ The SRAM clock pins hang from the register tree beside their output registers, s
 Resets
 ------
 
-Each domain has its own active-low reset pin. A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, and with ``test_mode`` at 1 every reset follows its pin. The partition's ``rst_n`` is the top's synchronized core reset, so it is not a pin of the die. What each reset alone clears, what the other domains see and when the first transfer is accepted are given in Trestle-ASI interface, section Resets.
+Each domain has its own active-low reset pin. A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, and with ``test_mode`` at 1 every reset follows its pin. The partition's ``rst_n`` is the top's synchronized core reset, so it is not a pin of the die. What each reset alone clears, what the other domains see, which ring bytes are lost and when the first transfer may follow the release are given in Trestle-ASI interface, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +282,7 @@ Each domain has its own active-low reset pin. A reset is asserted asynchronously
      - 320 ns
      - the outer sides of both ring FIFOs and the ring output, and in the core both FIFOs with a partial packet
 
-The 320 ns cover the synchronizers of every domain that a reset clears, as Trestle-ASI design plan derives under Reset length. Ring bytes sent during a ring or core reset, or within 16 ``ring_clk`` cycles after its release, are lost.
+The 320 ns cover the synchronizers of every domain that a reset clears, as Trestle-ASI design plan derives under Reset length.
 
 Scan and test mode
 ------------------

@@ -26,7 +26,7 @@ Clocks and resets
      - ``ring_rst_n``
      - ring input and output ports, ring FIFO outer sides
 
-The three clocks are asynchronous to one another. Every reset is active low, asserted asynchronously and released through a two-stage synchronizer in its own domain. With ``test_mode`` at 1 the synchronizers are bypassed and every reset follows its pin.
+The three clocks are asynchronous to one another. ``sample_clk`` and ``ring_clk`` may run slower than their nominal periods, and every reset must then be held low for at least 8 periods of the slowest clock that it clears. Every reset is active low, asserted asynchronously and released through a two-stage synchronizer in its own domain. With ``test_mode`` at 1 the synchronizers are bypassed and every reset follows its pin.
 
 Data formats
 ------------
@@ -158,7 +158,7 @@ For each sample n from 0 to 2,047 of a pass, the lane of a row with code c, phas
 Non-coherent store
 ~~~~~~~~~~~~~~~~~~
 
-Each partition keeps one row per hypothesis, row ``index`` mod 64 of its 64x64 store, with a row-valid bit cleared by reset.
+Each partition keeps one row per hypothesis, row ``index`` mod 64 of its 64x64 store, with a row-valid bit cleared by reset. A ring read of a row that is not valid returns free data.
 
 .. list-table::
    :header-rows: 1
@@ -181,14 +181,14 @@ The lane then sends a result. When the new count equals D, the magnitude is the 
 Ranking and peak list
 ~~~~~~~~~~~~~~~~~~~~~
 
-A result is ranked when its magnitude exceeds THRESHOLD. Ranked results are ordered by mismatch (smaller first), then magnitude (larger first), then hypothesis index (smaller first). The working list keeps the first 16 of that order. A table's list is complete when all 256 results of the table have reached the sorter. The complete list is then copied into the output buffer and the working list is cleared. The peak stream sends the 16 entries of the buffer, best first, empty entries last, with ``peak_tlast`` on the sixteenth.
+A result is ranked when its magnitude exceeds the value that THRESHOLD holds when the result reaches the sorter. Ranked results are ordered by mismatch (smaller first), then magnitude (larger first), then hypothesis index (smaller first). The working list keeps the first 16 of that order. A table's list is complete when all 256 results of the table have reached the sorter. The complete list is then copied into the output buffer, the working list is cleared, and the list's first word is on ``peak_tdata`` within 8 cycles. The peak stream sends the 16 entries of the buffer, best first, empty entries last, with ``peak_tlast`` on the sixteenth.
 
 A table starts only when its snapshot half is full. Its last pass is dispatched only when the output buffer holds no unsent list. The previous table's list is complete long before that point, so the table's own list finds the buffer free when it completes, and a list never holds results of two tables. With the host stalled, the replay holds before the last pass of the table.
 
 Mismatch sweep
 ~~~~~~~~~~~~~~
 
-The scheduler rewrites the mismatch of every row, row after row, in the hypothesis table cycles that dispatch and the ring leave free. A sweep of 256 rows takes 512 table cycles and runs continuously from reset, also while CONTROL.run is 0. When run is set, the first dispatch waits until one whole sweep has ended after the set. A ring write to either table reaches the dispatched mismatch within two sweeps, so within two passes.
+The scheduler rewrites the mismatch of every row, row after row, in the hypothesis table cycles that dispatch and the ring leave free. A sweep of 256 rows takes 512 table cycles and runs continuously from reset, also while CONTROL.run is 0. When run is set, the first pass of the next table is dispatched only after one whole sweep has ended after the set, also when a table is still completing. A ring write to either table reaches the dispatched mismatch within two sweeps, so within two passes.
 
 Top ports
 ---------
@@ -245,7 +245,7 @@ Top ports
      - out
      - 1
      - ``sample_clk``
-     - 0 while either the sample or the core domain is in reset
+     - 0 while ``sample_rst_n`` is low, and during a core reset (see Resets)
    * - ``sample_tlast``
      - in
      - 1
@@ -323,7 +323,7 @@ So the writer realigns to the host's snapshot boundaries within one snapshot of 
 Peak stream
 ~~~~~~~~~~~
 
-One list is 16 words in a row, best entry first. A core reset in the middle of a list ends it without ``peak_tlast``, and the host discards such a list.
+A list is sent best entry first, and ``peak_tvalid`` stays 1 from its first word to its sixteenth. A core reset in the middle of a list ends it without ``peak_tlast``, and the host discards such a list.
 
 Register ring
 -------------
@@ -361,7 +361,7 @@ Every packet is 10 bytes, sent in order on ``ring_in``:
    * - 7
      - zero
 
-The bytes of a packet leave on ``ring_out`` in the same order, one packet for each packet sent. A write's data comes back unchanged. A read's data bytes are replaced by the data read. Bytes are counted into packets from the end of the last reset of the ring or core domain, so the host must send whole packets.
+The bytes of a packet leave on ``ring_out`` in the same order, one packet for each packet sent. The last byte of an echo leaves within 40 ``ring_clk`` cycles of the packet's last byte. A write's data comes back unchanged. A read's data bytes are replaced by the data read. Bytes are counted into packets from the end of the last reset of the ring or core domain, so the host must send whole packets.
 
 The ring passes ``u_corr_sw``, ``u_corr_se``, ``u_corr_ne`` and ``u_corr_nw`` in that order and ends at the top node. A partition node that receives node 2, 3 or 4 passes the packet on with node one less. One that receives node 1 with acted 0 acts, sets acted and passes node 0 on. One that receives node 7 acts, sets acted and passes node 7 on, so the data of a broadcast read is that of ``u_corr_nw``. The top node acts on node 0 with acted 0. A partition passes every other packet on unchanged (node 0, 5 or 6, and node 1 with acted already set). The host therefore sees node 0 with acted 1 for every packet to a top or single partition, node 7 with acted 1 for a broadcast, and acted 0 where no node acted.
 
@@ -390,7 +390,7 @@ Top node
      - 2
      - STATUS
      - read
-     - bits 11:0 tables completed modulo 4,096 (an abandoned table is not counted), bit 12 table running, bit 13 half 0 full, bit 14 half 1 full, bit 15 output buffer holds a list
+     - bits 11:0 tables completed modulo 4,096, bit 12 table running, bit 13 half 0 full, bit 14 half 1 full, bit 15 output buffer holds a list. The count steps when a table's list is copied into the output buffer, and an abandoned table is not counted. Table running is 1 from the dispatch of a table's first pass until the last sample of its last pass, a hold before the last pass included, and 0 once the replay has stopped.
    * - 0
      - 3
      - SIZE
@@ -407,7 +407,7 @@ Top node
      - read, write
      - bits 31:0; bits 63:32 read as 0
 
-Other indexes of target 0 and target 3 read as 0 and ignore writes. Writes to STATUS and SIZE are ignored.
+Other indexes of target 0 and target 3, and bits outside a register's fields, read as 0 and ignore writes. Writes to STATUS and SIZE are ignored.
 
 With CONTROL.run at 1 the replay runs table after table. When run is cleared the table in progress completes and the replay stops.
 
@@ -442,7 +442,7 @@ Partition node
      - non-coherent store row
      - read
 
-The index of a code word is code times 8 plus the word number halved. Chip k of a word is bit k. Writes to target 3 and to other indexes of target 0 are ignored, and other indexes of target 0 read 0. The host writes DWELL by broadcast, and a new dwell applies from the next row update. A broadcast write (node 7) loads the same code into all four partitions.
+The index of a code word is code times 8 plus the word number halved. Chip k of a word is bit k. Other indexes of target 0 and bits outside a register's fields read as 0 and ignore writes, and writes to target 3 are ignored. The host writes DWELL by broadcast, and a new dwell applies from the next row update. A broadcast write (node 7) loads the same code into all four partitions.
 
 Where requests meet
 -------------------
@@ -544,7 +544,7 @@ Every port of ``asi_corr`` is in ``core_clk``.
 Dispatch and replay
 ~~~~~~~~~~~~~~~~~~~
 
-A dispatch word loads the shadow hypothesis of its lane. ``smp_first`` moves every lane's shadow hypothesis and its first two code words into the active registers in the same cycle, and a lane that got no dispatch since the last ``smp_first`` is idle for that pass. The top dispatches the rows of pass k+1 during pass k, starting 16 cycles after the first sample of pass k, one word a cycle. Before the first pass after an idle replay it dispatches, then waits at least 512 cycles before the first sample. Samples of a pass arrive in 2,048 consecutive cycles. A pass that the replay abandons stops without ``smp_last`` and gives no results.
+A dispatch word loads the shadow hypothesis of its lane. ``smp_first`` moves every lane's shadow hypothesis and its first two code words into the active registers in the same cycle, and a lane that got no dispatch since the last ``smp_first`` is idle for that pass. The top dispatches the rows of pass k+1 during pass k, starting 16 cycles after the first sample of pass k, one word a cycle. Every dispatch word of a pass arrives at least 512 cycles before that pass's ``smp_first``. Samples of a pass arrive in 2,048 consecutive cycles. A pass that the replay abandons stops without ``smp_last`` and gives no results. The partition takes a dispatch word and a ring byte from the first cycle after ``rst_n`` rises, and a ring byte in any cycle.
 
 Results
 ~~~~~~~
@@ -565,15 +565,15 @@ A reset on either side of a crossing clears both sides of it. The domain that ke
      - First transfer after release
    * - ``core_rst_n``
      - all core logic, both tables' control (not their contents), the code SRAMs' and store's control, row-valid bits, the sorter, the output buffer and registers
-     - sample: both halves emptied, writer back to word 0 of half 0, ``sample_tready`` 0 from at most 3 ``sample_clk`` cycles after the assertion; ring: both FIFOs emptied, partial packets dropped
-     - sample word: when ``sample_tready`` rises; ring byte: 16 ``ring_clk`` cycles after release; peak word: after the next completed table
+     - sample: both halves emptied, writer back to word 0 of half 0, ``sample_tready`` 0 from at most 3 ``sample_clk`` cycles after the assertion, and a word taken before it falls is dropped with the halves; ring: both FIFOs emptied, partial packets dropped
+     - sample word: when ``sample_tready`` rises, within 8 ``sample_clk`` cycles of the release; ring byte: at the 17th ``ring_clk`` edge after release; peak word: after the next completed table
    * - ``sample_rst_n``
      - the writer and its side of the snapshot handshake
      - core: both halves emptied; a running table is abandoned, its working list cleared, results in flight dropped, every row's next dispatch restarts its sums, and the replay restarts at pass 0 of a table on the next full half 0
      - sample word: when ``sample_tready`` rises, within 8 ``sample_clk`` cycles
    * - ``ring_rst_n``
      - both ring FIFOs' outer sides and the ring output
-     - core: both FIFOs emptied, a partial input packet dropped, an echo not yet written to the output FIFO dropped; a packet already past the hub completes its action
-     - ring byte: 16 ``ring_clk`` cycles after release
+     - core: both FIFOs emptied, a partial input packet dropped, an echo not yet written to the output FIFO dropped; a packet already past the hub completes its action and a whole packet not yet past it is dropped
+     - ring byte: at the 17th ``ring_clk`` edge after release
 
-Every reset must be held low for at least 320 ns (8 ``sample_clk`` cycles), which covers the two-stage synchronizers of every domain that it clears. Ring bytes sent during a reset of the ring or core domain, or within 16 ``ring_clk`` cycles after its release, are lost. A table abandoned by a sample reset leaves no entry in any list. A core reset also clears the partitions, whose store rows are invalid afterwards.
+At the nominal periods every reset must be held low for at least 320 ns (8 ``sample_clk`` cycles), which covers the two-stage synchronizers of every domain that it clears. Ring bytes sent during a reset of the ring or core domain are lost. The host sends no ring byte for the first 16 rising ``ring_clk`` edges after the release of either reset, and the 17th edge may take its first byte. A byte sent earlier can be counted into a packet and misalign every later packet until the next reset. A table abandoned by a sample reset leaves no entry in any list. A core reset also clears the partitions, whose store rows are invalid afterwards.
