@@ -41,8 +41,8 @@ endef
 
 # top-floorplan-check (flow/pnr.mk) holds the placed top to the floorplan targets and keeps logic
 # out of the channels; it builds the top's placement if that is missing or out of date
-.PHONY: own-checks flat-timing clock-report hold-share floorplan-final xreset scan-shift
-own-checks: flat-timing clock-report hold-share floorplan-final xreset scan-shift top-floorplan-check port-budgets
+.PHONY: own-checks flat-timing clock-report hold-share floorplan-final xreset sram-pins scan-shift
+own-checks: flat-timing clock-report hold-share floorplan-final xreset sram-pins scan-shift top-floorplan-check port-budgets
 
 flat-timing: flat-timing-slow flat-timing-fast
 clock-report: clock-report-slow clock-report-fast
@@ -73,6 +73,12 @@ floorplan-final:
 
 xreset:
 	$(call check,xreset,python3 checks/xreset/xreset.py --design design.json --out $(CHECKS_OUT)/xreset)
+
+# single-port SRAMs: the two tables, and the code SRAMs and store of each of four partitions
+SRAM_PINS_MONITORS := 14
+
+sram-pins:
+	$(call check,sram_pins,python3 checks/sram_pins/sram_pins.py --design design.json --monitors $(SRAM_PINS_MONITORS) --out $(CHECKS_OUT)/sram_pins)
 
 .PHONY: scan-shift-corr scan-shift-top
 scan-shift-corr:
@@ -133,9 +139,9 @@ flat_case = CORNER=$(2) TOP_NETLIST=$(CASES)/$(1)/asi_top.v TOP_SPEF=$(CASES)/$(
     CORR_NETLIST=$(CASES)/flat_base/asi_corr.v CORR_SPEF=$(CASES)/flat_base/asi_corr.spef \
     SDC=$(or $(4),$(CASES)/flat_base/flat.sdc) REPORT=$(CASES_OUT)/$(3)_$(1)_$(2).txt
 
-.PHONY: own-checks-bad flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad scan-shift-bad \
-    top-floorplan-check-bad clock-report-release-bad
-own-checks-bad: flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad scan-shift-bad \
+.PHONY: own-checks-bad flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad sram-pins-bad \
+    scan-shift-bad top-floorplan-check-bad clock-report-release-bad
+own-checks-bad: flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad sram-pins-bad scan-shift-bad \
     top-floorplan-check-bad port-budgets-bad handoff-bad
 
 flat-timing-bad:
@@ -187,6 +193,10 @@ floorplan-final-bad: $(FLOORPLAN_FINAL_CASES)
 
 xreset-bad:
 	$(call expect_fail,xreset_no_reset,python3 checks/xreset/xreset.py --design $(CASES)/xreset_bad/design.json --out $(CASES_OUT)/xreset_bad,unknown control outputs)
+
+sram-pins-bad:
+	$(call expect_fail,sram_pins_reset_between_edges,python3 checks/sram_pins/sram_pins.py --design $(CASES)/sram_pins_bad/design.json \
+	    --monitors $(SRAM_PINS_MONITORS) --runs reset_sram --out $(CASES_OUT)/sram_pins_bad,u_pins: SRAM pin changed at)
 
 scan-shift-bad:
 	$(call expect_pass,scan_shift_base,python3 checks/scan_shift/scan_shift.py --level corr --netlist $(CASES)/scan_shift_base.v --out $(CASES_OUT)/scan_shift_base)

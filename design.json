@@ -88,7 +88,8 @@
       "+test=tables",
       "+test=longdwell",
       "+test=allrows",
-      "+test=sweep_ring"
+      "+test=sweep_ring",
+      "+test=reset_sram"
     ]
   },
   "spec": "doc/interface.rst",

@@ -65,7 +65,8 @@
       "+test=reset_ring",
       "+test=reset_min",
       "+test=tables",
-      "+test=longdwell"
+      "+test=longdwell",
+      "+test=reset_sram"
     ]
   },
   "spec": "doc/interface.rst",

@@ -49,6 +49,7 @@ corr_lane() {
 top_lane() {
     step top "$bench_threads" top-bench
     step top "$bench_threads" top-mutants top-bench
+    step top "$bench_threads" sram-pins top-bench
 }
 
 flow_lane() {

@@ -1,6 +1,7 @@
 module asi_peak_stream (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
   input  logic        load,
   input  logic [15:0] list_valid,
@@ -23,10 +24,10 @@ module asi_peak_stream (
   logic [47:0]     entry_data [LIST];
   logic            tvalid_q;
 
-  // TVALID follows the reset level as well as its register. A simulation that starts with the
-  // synchronized reset already low never fires the register's asynchronous clear, and TVALID must be
-  // low from the reset's assertion.
-  assign peak_tvalid = tvalid_q && rst_n;
+  // TVALID follows the core reset from its assertion, which reaches the domain's registers only at
+  // a later core_clk edge. A simulation that starts with the reset already low never fires the
+  // register's asynchronous clear either.
+  assign peak_tvalid = tvalid_q && port_rst_n;
   assign advance = (remaining != 5'd0) && (!peak_tvalid || peak_tready);
   assign busy = (remaining != 5'd0) || peak_tvalid;
 

@@ -7,6 +7,7 @@ module asi_reset_ctrl (
   input  logic ring_rst_n,
   input  logic test_mode,
   output logic core_reset_n,
+  output logic core_port_reset_n,
   output logic sample_reset_n,
   output logic ring_reset_n,
   output logic sample_clear_core,
@@ -19,14 +20,26 @@ module asi_reset_ctrl (
   logic ring_running_core;
   logic core_running_sample;
   logic core_running_ring;
+  logic core_held_n;
 
   // own domain resets
   asi_reset_sync u_core_reset (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
-    .sync_rst_n(core_reset_n)
+    .sync_rst_n(core_port_reset_n)
   );
+
+  // The core domain also enters its reset at a core_clk edge. The tables and code SRAMs keep their
+  // contents through a core reset, and a clear between edges would move their pins inside setup.
+  asi_sync #(.STAGES(2)) u_core_hold (
+    .clk(core_clk),
+    .rst_n(1'b1),
+    .d(core_rst_n),
+    .q(core_held_n)
+  );
+
+  assign core_reset_n = test_mode ? core_rst_n : core_held_n;
 
   asi_reset_sync u_sample_reset (
     .clk(sample_clk),

@@ -26,6 +26,7 @@ module asi_top (
   localparam int CHAINS = asi_pkg::PARTITION_CHAINS;
 
   logic        core_reset_n;
+  logic        core_port_reset_n;
   logic        sample_reset_n;
   logic        ring_reset_n;
   logic        sample_clear_core;
@@ -127,6 +128,7 @@ module asi_top (
     .ring_rst_n(ring_rst_n),
     .test_mode(test_mode),
     .core_reset_n(core_reset_n),
+    .core_port_reset_n(core_port_reset_n),
     .sample_reset_n(sample_reset_n),
     .ring_reset_n(ring_reset_n),
     .sample_clear_core(sample_clear_core),
@@ -488,6 +490,7 @@ module asi_top (
   asi_peak_stream u_peak_stream (
     .core_clk(core_clk),
     .rst_n(core_reset_n),
+    .port_rst_n(core_port_reset_n),
     .scan_en(scan_en),
     .load(list_done),
     .list_valid(list_valid),

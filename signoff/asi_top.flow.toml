@@ -96,8 +96,8 @@ reason = "FIFO words are written before the write pointer moves and read only be
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "sample_rst_n", "ring_rst_n"]
-to = ["u_reset_ctrl.u_core_reset.*", "u_reset_ctrl.u_sample_reset.*", "u_reset_ctrl.u_ring_reset.*"]
-reason = "each reset pin is asserted asynchronously and released through the two-stage reset synchronizer of its own domain"
+to = ["u_reset_ctrl.u_core_reset.*", "u_reset_ctrl.u_core_hold.*", "u_reset_ctrl.u_sample_reset.*", "u_reset_ctrl.u_ring_reset.*"]
+reason = "each reset pin is released through the two-stage reset synchronizer of its own domain; core_rst_n reaches the core domain's registers through a two-stage synchronizer of both edges, so that they enter the reset at a core_clk edge, and asynchronously only the peak stream's valid"
 
 [[crossing]]
 scheme = "reset"

@@ -238,6 +238,7 @@ module asi_tb;
       "allrows": run_allrows();
       "ring_fill": run_ring_fill();
       "sweep_ring": run_sweep_ring();
+      "reset_sram": run_reset_sram();
       default: fail($sformatf("unknown run %s", test));
     endcase
     if (u_ring.busy()) begin
@@ -1339,6 +1340,180 @@ module asi_tb;
       u_ring.write(partition_node(p), TARGET_STORE, index, ~value);
       u_ring.read_check(partition_node(p), TARGET_STORE, index, value, '1);
     end
+    u_ring.drain();
+  endtask
+
+  // core resets at offsets across a core_clk period, the last just before an edge, while ring writes
+  // reach both tables and the code SRAMs, the sweep runs and a pass fetches codes; every row and
+  // code word must then read back as written, and the pin monitors judge each reset
+  task automatic run_reset_sram();
+    localparam int OFFSETS = 6;
+    localparam int WRITES = 12;
+    logic [63:0] hyp_written[ROWS];
+    logic [31:0] pred_written[ROWS];
+    logic [63:0] even_written[4][CODE_INDEXES];
+    logic [63:0] odd_written[4][CODE_INDEXES];
+    logic [63:0] hyp_other[ROWS];
+    logic [31:0] pred_other[ROWS];
+    logic [63:0] even_other[4][CODE_INDEXES];
+    logic [63:0] odd_other[4][CODE_INDEXES];
+    bit          hyp_open[ROWS];
+    bit          pred_open[ROWS];
+    bit          even_open[4][CODE_INDEXES];
+    bit          odd_open[4][CODE_INDEXES];
+    bit          all_rows[ROWS];
+    int          ids[WRITES];
+    int          kinds[WRITES];
+    int          places[WRITES];
+    int          indexes[WRITES];
+    logic [63:0] values[WRITES];
+    int          reads[4][2][CODE_INDEXES];
+    int          table_reads[2][ROWS];
+    logic [63:0] value;
+    logic [63:0] data;
+    real         offset;
+    bit          ok;
+    load_case("workload");
+    power_up();
+    read_size();
+
+    // every row and code word, codes by broadcast
+    for (int index = 0; index < CODE_INDEXES; index++) begin
+      data = random64();
+      value = random64();
+      for (int p = 0; p < 4; p++) begin
+        even_written[p][index] = data;
+        odd_written[p][index] = value;
+        even_open[p][index] = 1'b0;
+        odd_open[p][index] = 1'b0;
+      end
+      u_ring.write(NODE_BROADCAST, TARGET_CODE_EVEN, 8'(index), data);
+      u_ring.write(NODE_BROADCAST, TARGET_CODE_ODD, 8'(index), value);
+    end
+    for (int row = 0; row < ROWS; row++) begin
+      hyp_written[row] = hyp_rows[row];
+      pred_written[row] = pred_rows[row];
+      hyp_open[row] = 1'b0;
+      pred_open[row] = 1'b0;
+      all_rows[row] = 1'b1;
+      u_ring.write(NODE_TOP, TARGET_HYPOTHESIS, 8'(row), hyp_written[row]);
+      u_ring.write(NODE_TOP, TARGET_PREDICTION, 8'(row), {32'h0, pred_written[row]});
+    end
+    u_ring.drain();
+
+    for (int trial = 0; trial < OFFSETS; trial++) begin
+      // a pass under way on a fresh snapshot
+      start_replay(case_dwell, case_threshold);
+      stream_snapshot(trial % case_snapshots);
+      wait_sample_idle();
+      wait_core(1200 + $urandom_range(200));
+      u_ring.read_check(NODE_TOP, TARGET_REGISTERS, REG_STATUS, 64'h1000, 64'h1000);
+      u_ring.drain();
+
+      // writes to both tables and to code words of every partition, partition 1 among them
+      for (int i = 0; i < WRITES; i++) begin
+        kinds[i] = i % 4;
+        places[i] = i % 4 == 3 ? 1 : $urandom_range(3);
+        indexes[i] = $urandom_range(ROWS - 1);
+        values[i] = random64();
+        case (kinds[i])
+          0: u_ring.send(ring_header(NODE_TOP, TARGET_HYPOTHESIS, 1'b0), 8'(indexes[i]), values[i], values[i], '1, ids[i]);
+          1: u_ring.send(ring_header(NODE_TOP, TARGET_PREDICTION, 1'b0), 8'(indexes[i]), values[i], values[i], '1, ids[i]);
+          2: u_ring.send(ring_header(partition_node(places[i]), TARGET_CODE_EVEN, 1'b0), 8'(indexes[i]), values[i], values[i], '1, ids[i]);
+          default: u_ring.send(ring_header(partition_node(places[i]), TARGET_CODE_ODD, 1'b0), 8'(indexes[i]), values[i], values[i], '1, ids[i]);
+        endcase
+      end
+      wait (u_ring.bytes_pending() <= WRITES * 10 / 2);
+
+      // offsets from just after an edge to 20 ps before the next
+      offset = trial == OFFSETS - 1 ? core_period - 0.02 : 0.1 + real'(trial) * core_period / real'(OFFSETS);
+      @(posedge core_clk);
+      #(offset);
+      pulse_resets(3'b001, RESET_MIN + real'($urandom_range(200)));
+
+      // a write that came back is in its SRAM; one cut by the reset may or may not be
+      for (int i = 0; i < WRITES; i++) begin
+        ok = u_ring.answered > ids[i];
+        case (kinds[i])
+          0: begin
+            if (ok) begin
+              hyp_written[indexes[i]] = values[i];
+              hyp_open[indexes[i]] = 1'b0;
+            end else begin
+              hyp_other[indexes[i]] = values[i];
+              hyp_open[indexes[i]] = 1'b1;
+            end
+          end
+          1: begin
+            if (ok) begin
+              pred_written[indexes[i]] = values[i][31:0];
+              pred_open[indexes[i]] = 1'b0;
+            end else begin
+              pred_other[indexes[i]] = values[i][31:0];
+              pred_open[indexes[i]] = 1'b1;
+            end
+          end
+          2: begin
+            if (ok) begin
+              even_written[places[i]][indexes[i]] = values[i];
+              even_open[places[i]][indexes[i]] = 1'b0;
+            end else begin
+              even_other[places[i]][indexes[i]] = values[i];
+              even_open[places[i]][indexes[i]] = 1'b1;
+            end
+          end
+          default: begin
+            if (ok) begin
+              odd_written[places[i]][indexes[i]] = values[i];
+              odd_open[places[i]][indexes[i]] = 1'b0;
+            end else begin
+              odd_other[places[i]][indexes[i]] = values[i];
+              odd_open[places[i]][indexes[i]] = 1'b1;
+            end
+          end
+        endcase
+      end
+    end
+
+    // every row and code word, read back with the replay stopped
+    for (int row = 0; row < ROWS; row++) begin
+      u_ring.read_request(NODE_TOP, TARGET_HYPOTHESIS, 8'(row), table_reads[0][row]);
+      u_ring.read_request(NODE_TOP, TARGET_PREDICTION, 8'(row), table_reads[1][row]);
+    end
+    for (int row = 0; row < ROWS; row++) begin
+      u_ring.read_answer(table_reads[0][row], value);
+      if (hyp_open[row] && value[47:0] == hyp_other[row][47:0]) begin
+        hyp_written[row] = hyp_other[row];
+      end else if (value[47:0] != hyp_written[row][47:0]) begin
+        fail($sformatf("reset_sram: hypothesis row %0d reads %012h, written %012h", row, value[47:0], hyp_written[row][47:0]));
+      end
+      u_ring.read_answer(table_reads[1][row], value);
+      if (pred_open[row] && value == {32'h0, pred_other[row]}) begin
+        pred_written[row] = pred_other[row];
+      end else if (value != {32'h0, pred_written[row]}) begin
+        fail($sformatf("reset_sram: prediction row %0d reads %016h, written %08h", row, value, pred_written[row]));
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int index = 0; index < CODE_INDEXES; index++) begin
+        u_ring.read_request(partition_node(p), TARGET_CODE_EVEN, 8'(index), reads[p][0][index]);
+        u_ring.read_request(partition_node(p), TARGET_CODE_ODD, 8'(index), reads[p][1][index]);
+      end
+      for (int index = 0; index < CODE_INDEXES; index++) begin
+        u_ring.read_answer(reads[p][0][index], value);
+        if (!(value == even_written[p][index] || (even_open[p][index] && value == even_other[p][index]))) begin
+          fail($sformatf("reset_sram: partition %0d even code word %0d reads %016h, written %016h", p, index, value, even_written[p][index]));
+        end
+        u_ring.read_answer(reads[p][1][index], value);
+        if (!(value == odd_written[p][index] || (odd_open[p][index] && value == odd_other[p][index]))) begin
+          fail($sformatf("reset_sram: partition %0d odd code word %0d reads %016h, written %016h", p, index, value, odd_written[p][index]));
+        end
+      end
+    end
+
+    // the sweep's mismatch field from the rows and predictions as they stand
+    wait_core(3 * 512);
+    check_hypothesis_rows(hyp_written, pred_written, all_rows);
     u_ring.drain();
   endtask
 
