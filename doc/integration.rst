@@ -260,29 +260,7 @@ The SRAM clock pins hang from the register tree beside their output registers, s
 Resets
 ------
 
-Each domain has its own active-low reset pin. A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, and with ``test_mode`` at 1 every reset follows its pin. The partition's ``rst_n`` is the top's synchronized core reset, so it is not a pin of the die. What each reset alone clears, what the other domains see, which ring bytes are lost and when the first transfer may follow the release are given in Trestle-ASI interface, section Resets.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - Domain
-     - Minimum low time
-     - Alone, it clears
-   * - ``core_rst_n``
-     - ``core_clk``
-     - 320 ns (8 ``sample_clk`` cycles)
-     - all core logic and every partition (store rows invalid afterwards), and through the crossings both snapshot halves and both ring FIFOs
-   * - ``sample_rst_n``
-     - ``sample_clk``
-     - 320 ns
-     - the snapshot writer and its side of the handshake, and in the core both halves, with a running table abandoned
-   * - ``ring_rst_n``
-     - ``ring_clk``
-     - 320 ns
-     - the outer sides of both ring FIFOs and the ring output, and in the core both FIFOs with a partial packet
-
-The 320 ns cover the synchronizers of every domain that a reset clears, as Trestle-ASI design plan derives under Reset length.
+Each domain has its own active-low reset pin, and with ``test_mode`` at 1 every reset follows its pin. The partition's ``rst_n`` is the top's core reset after its synchronizer, which asserts and releases just after ``core_clk`` edges, so it is not a pin of the die. How each reset is synchronized, its minimum low time, what it clears alone, what the other domains see, which ring bytes are lost and when the first transfer may follow the release are given in Trestle-ASI interface, sections Clocks and resets and Resets. The minimum low time is derived in Trestle-ASI design plan, under Reset length.
 
 Scan and test mode
 ------------------

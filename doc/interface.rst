@@ -26,7 +26,7 @@ Clocks and resets
      - ``ring_rst_n``
      - ring input and output ports, ring FIFO outer sides
 
-The three clocks are asynchronous to one another. ``sample_clk`` and ``ring_clk`` may run slower than their nominal periods, and every reset must then be held low for at least 8 periods of the slowest clock that it clears. Every reset is active low, asserted asynchronously and released through a two-stage synchronizer in its own domain. With ``test_mode`` at 1 the synchronizers are bypassed and every reset follows its pin.
+The three clocks are asynchronous to one another. ``sample_clk`` and ``ring_clk`` may run slower than their nominal periods, and every reset must then be held low for at least 8 periods of the slowest clock that it clears. Every reset is active low and released through a two-stage synchronizer in its own domain. ``sample_rst_n`` and ``ring_rst_n`` clear their domains at the assertion. ``core_rst_n`` reaches the core domain and the partitions through a two-stage synchronizer of both edges, so the core logic enters the reset at the second or third rising ``core_clk`` edge after the assertion, and ``core_clk`` must run during a core reset. Only ``peak_tvalid`` falls at the assertion itself. The pins of the tables and the code SRAMs therefore change only just after ``core_clk`` edges, and their contents survive a core reset. With ``test_mode`` at 1 the synchronizers are bypassed and every reset follows its pin.
 
 Data formats
 ------------

@@ -62,7 +62,7 @@ The three clocks are asynchronous to one another. Setup uncertainty is 210 ps an
 
 There are two modes. In ``func`` the clocks run at the periods above. In ``shift`` every clock runs at 40 ns (25 MHz), ``scan_en`` and ``test_mode`` are 1, every clock gate is open and every reset follows its pin. Each partition has 8 scan chains and the top has 5 of its own (three in ``core_clk``, one in each of the other clocks).
 
-Each domain has its own active-low reset (``core_rst_n``, ``sample_rst_n``, ``ring_rst_n``). The partitions take the top's synchronized core reset on ``rst_n``. What a reset of one domain alone clears, what the other domains see and when the first transfer is accepted after release are given in the interface specification, section Resets. The minimum reset length is derived under `Reset length`_.
+Each domain has its own active-low reset (``core_rst_n``, ``sample_rst_n``, ``ring_rst_n``). The partitions take the top's synchronized core reset on ``rst_n``. The core reset is synchronized at both edges, so the tables and code SRAMs, whose contents a core reset keeps, see their pins change only just after ``core_clk`` edges. What a reset of one domain alone clears, what the other domains see and when the first transfer is accepted after release are given in the interface specification, section Resets. The minimum reset length is derived under `Reset length`_.
 
 Data flow
 ---------
@@ -386,7 +386,7 @@ The skew target of 0.6 ns over every sink of ``core_clk`` in both levels is spli
 Power plan
 ----------
 
-A partition has Metal1 rails, Metal5 straps (which also cross the Metal4 supply pins of the unrotated code 0) and TopMetal1 straps, which are its supply pins. The top adds its own rails and straps in the spine and TopMetal2 straps over the whole die, which drop onto the partitions' TopMetal1. TopMetal2 carries power only and is fed at the ends of its straps on the west and east edges.
+A partition has Metal1 rails joined straight to TopMetal1 straps, which are its supply pins, and Metal5 straps over the unrotated code 0 only, where they cross its Metal4 supply pins. The statement of work puts the partition's grid on Metal5 and TopMetal1. The grid has no Metal5 straps over the standard cells, and that difference is listed as a miss. The top adds its own rails and straps in the spine and TopMetal2 straps over the whole die, which drop onto the partitions' TopMetal1. TopMetal2 carries power only and is fed at the ends of its straps on the west and east edges.
 
 The static drop limit of 3% per rail is shared as 1.0% at the top and 2.0% inside a partition, because the two drops add. For the top straps, a uniform current I drawn from straps of one net that cover a share f of the die height and are fed from both ends drops at most I x R x W / (8 x f x H) at the die centre, with R the TopMetal2 sheet resistance of 0.0145 ohm/sq, W the die width along the straps and H the die height. The die is estimated at about 245 mW (55 mW per partition and 25 mW at the top, mostly clock pins), taken as 0.25 A. With f = 0.1 the drop is 3.6 mV, 0.3% of 1.2 V and a third of the top's share. The workload's power run replaces the estimate.
 
@@ -532,7 +532,7 @@ A scan flop (``sg13g2_sdfrbpq_1``, 63.50 um\ :sup:`2`) is 30% larger than the pl
 Reset length
 ~~~~~~~~~~~~
 
-A reset clears its own domain at once, and every other domain that it clears sees it through a two-stage synchronizer as a synchronous clear. It must stay low until that clear has acted and has also removed any stale pointer or flag still passing through the three-stage synchronizers of that domain. Counted in periods of the slowest clock that the reset clears, one after another, which also bounds the case where the steps overlap:
+A reset clears its own domain at once, or for ``core_rst_n`` at the third ``core_clk`` edge at the latest, and every other domain that it clears sees it through a two-stage synchronizer as a synchronous clear. It must stay low until that clear has acted and has also removed any stale pointer or flag still passing through the three-stage synchronizers of that domain. Counted in periods of the slowest clock that the reset clears, one after another, which also bounds the case where the steps overlap:
 
 .. list-table::
    :header-rows: 1
