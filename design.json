@@ -81,6 +81,7 @@
     "plusargs": [
       "+test=workload",
       "+test=predchange",
+      "+test=run_stop",
       "+test=reset_core",
       "+test=reset_sample",
       "+test=reset_ring",

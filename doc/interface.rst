@@ -409,7 +409,7 @@ Top node
 
 Other indexes of target 0 and target 3 read as 0 and ignore writes. Writes to STATUS and SIZE are ignored.
 
-With CONTROL.run at 1 the replay runs table after table. When run is cleared the table in progress completes and the replay stops.
+With CONTROL.run at 1 the replay runs table after table. When run is cleared the table in progress completes and the replay stops. A table is in progress once the first sample of its first pass has been replayed. A first pass that has been dispatched but has not started when run is cleared does not start.
 
 Partition node
 ~~~~~~~~~~~~~~

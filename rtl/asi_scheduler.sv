@@ -48,11 +48,13 @@ module asi_scheduler (
   logic         table_ok;
   logic         last_ok;
   logic         dispatch_begin;
+  logic         first_cancel;
   logic         run_armed;
   logic         run_swept;
   logic         run_ready;
   logic [8:0]   flush_count;
   logic [255:0] restart;
+  logic [3:0][LANES-1:0] restart_taken;
   logic         first_valid;
   logic [1:0]   first_partition;
   logic [4:0]   first_lane;
@@ -110,7 +112,11 @@ module asi_scheduler (
                           && ((next_pass != 3'd0) || table_ok)
                           && ((next_pass != LAST_PASS) || last_ok);
 
+  // A first pass starts only while run has stayed set since its dispatch began, else it is dropped.
+  // run_ready falls with run and rises a whole sweep after the next set, so a short clear counts too.
+  assign first_cancel = next_dispatched && (next_pass == 3'd0) && !run_ready;
   assign pass_start = next_dispatched && (settle_count == 9'd0) && !sample_clear
+                      && ((next_pass != 3'd0) || run_ready)
                       && (!replay_active || (replay_sample == 11'd2047));
   assign start_half = next_half;
   assign start_last = (next_pass == LAST_PASS);
@@ -175,6 +181,8 @@ module asi_scheduler (
         end else begin
           next_pass <= next_pass + 1'b1;
         end
+      end else if (first_cancel) begin
+        next_dispatched <= 1'b0;
       end
     end
   end
@@ -192,6 +200,24 @@ module asi_scheduler (
       if (dispatch_grant) begin
         restart[dispatch_row] <= 1'b0;
       end
+      // a dropped first pass never updated its rows, so the flags it took are put back
+      if (first_cancel) begin
+        for (int p = 0; p < 4; p++) begin
+          for (int l = 0; l < LANES; l++) begin
+            if (restart_taken[p][l]) begin
+              restart[64 * p + l] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Flags taken by the latest dispatch. Only a first pass is ever dropped, and it dispatches every
+  // lane of every partition, so these need no reset.
+  always_ff @(posedge core_clk) begin
+    if (dispatch_grant) begin
+      restart_taken[dispatch_partition][dispatch_lane] <= restart[dispatch_row];
     end
   end
 

@@ -228,6 +228,7 @@ module asi_tb;
     case (test)
       "workload": run_workload();
       "predchange": run_predchange();
+      "run_stop": run_stop();
       "longdwell": run_plain("longdwell");
       "case": run_plain(case_name);
       "reset_core": run_reset_core();
@@ -602,6 +603,47 @@ module asi_tb;
     u_peak.ready_percent = 70;
     play_lists(1, case_tables - 1, 1);
     check_lists_done(case_tables);
+  endtask
+
+  // The rewrite case's tables run back to back with snapshots waiting. Run is cleared in the last
+  // pass of table 2, long after table 3's first pass has been dispatched. Row 5 is written in pass 4
+  // of table 2 instead of after list 1, so that this dispatch takes its restart flag, and the case's
+  // lists still hold because row 5 goes out in pass 0. While the peak stream is always ready, a list
+  // ends LIST_LATENCY cycles after the next table starts.
+  localparam int LIST_LATENCY = 81;
+  localparam int STOP_OFFSET = 1000;
+
+  task automatic run_stop();
+    longint      table_start;
+    logic [63:0] row;
+    start_case("rewrite");
+    wait_list(1, 2 * table_cycles() + 4096, "run_stop: list 0");
+    wait_list(2, 2 * table_cycles() + 4096, "run_stop: list 1");
+
+    // row 5 in pass 4 of table 2, the clear in pass 5
+    table_start = u_peak.list_cycle[1] - LIST_LATENCY;
+    wait_core(int'(table_start + 4 * PASS_CYCLES + STOP_OFFSET - core_cycle));
+    write_new_rows();
+    u_ring.drain();
+    wait_core(int'(table_start + 5 * PASS_CYCLES + STOP_OFFSET - core_cycle));
+    u_ring.write(NODE_TOP, TARGET_REGISTERS, REG_CONTROL, 64'd0);
+    check_status(16'h7002, "run_stop: run cleared in the last pass of table 2");
+
+    // list 2, then nothing while both halves stay full
+    wait_list(3, PASS_CYCLES, "run_stop: list 2 after the clear");
+    wait_core(2 * table_cycles());
+    if (u_peak.lists_received != 3) begin
+      fail($sformatf("run_stop: %0d lists two table times after list 2, 3 expected", u_peak.lists_received));
+    end
+    check_status(16'h6003, "run_stop: two table times after list 2");
+
+    // table 3 restarts row 5, so its store row holds one snapshot after list 3
+    u_ring.write(NODE_TOP, TARGET_REGISTERS, REG_CONTROL, 64'd1);
+    wait_list(4, 2 * table_cycles() + 4096, "run_stop: list 3 after run is set again");
+    u_ring.read(partition_node(0), TARGET_STORE, 8'd5, row);
+    if (row[63:38] != 26'd1) begin
+      fail($sformatf("run_stop: store row 5 %016h after list 3, count %0d, 1 expected", row, row[41:38]));
+    end
   endtask
 
   // stream framing
