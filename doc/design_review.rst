@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each finding below is a concrete case in which the plan, as it then stood, failed. Rows R1 to R14 come from the review of the plan against the statement of work. Rows S1 to S5 come from the second review, which held the specification of ports, registers and resets against the plan. Row C1 is a fault of release 1.0 found after its sign-off, and row C2 a fault that its fix brought with it in release 1.1. The plan and the specification have been corrected for every accepted finding.
+Each finding below is a concrete case in which the plan, as it then stood, failed. Rows R1 to R14 come from the review of the plan against the statement of work. Rows S1 to S5 come from the second review, which held the specification of ports, registers and resets against the plan. Row C1 is a fault of release 1.0 found after its sign-off, row C2 a fault that its fix brought with it in release 1.1, and rows C3 to C5 faults of release 1.2. The plan and the specification have been corrected for every accepted finding.
 
 Each row names the bench run or flow run that covers it, and a row is closed when that run passes.
 
@@ -119,3 +119,18 @@ Each row names the bench run or flow run that covers it, and a row is closed whe
      - serious
      - Fixed in release 1.2 (commit cc373bd). The partition's views stage writes the copies' mean register arrival for each corner, and the top's tree step balances to it. The ECO stage measures the top against the copies on the extracted layout and takes delay buffers off the root of the top's tree while the top is more than 50 ps late (four buffers, from 0.192 ns to 0.015 ns late at slow on the extracted route, in k5). The top's tree and ECO stages repair hold to the copies' minimum port budgets, with more hold uncertainty at the registers behind a pin short of its budget, for the repair only.
      - closed: clean run k5, port budgets met in both modes at slow and fast in all four placements (least margin +0.057 ns; ``res_out_*`` and ``ring_out_*`` minimums of ``u_corr_nw`` +0.096 ns and +0.287 ns at fast)
+   * - C3
+     - Tables run back to back with a snapshot waiting. From cycle 16 of table T's last pass the scheduler dispatches the first pass of table T+1. A ring write of CONTROL = 0 between about cycle 100 and 2,000 of that pass still lets T+1 run all six passes and send its list about 12,300 cycles after the clear, so a host that rewrites rows or codes after T's list has a whole table running under its writes.
+     - serious
+     - Fixed in release 1.3. A first pass starts only while run has stayed set since its dispatch began, and a dispatched first pass is dropped when run is cleared. The restart bits that its dispatch cleared are set again. The specification says which table is in progress.
+     - bench run ``run_stop``
+   * - C4
+     - ``core_rst_n`` falls 0.2 ns before the ``core_clk`` edge at which a ring write reaches ``u_code0``. The reset synchronizer cleared the core registers at the assertion, so ``A_WEN`` fell and ``A_ADDR`` switched inside the SRAM's setup window. The same held for the hypothesis and prediction tables and for reads in flight, although a core reset keeps all their contents.
+     - serious
+     - Fixed in release 1.3. ``core_rst_n`` reaches the core domain and the partitions through a two-stage synchronizer of both edges, so their registers take the reset just after a ``core_clk`` edge. Only ``peak_tvalid`` still falls at the assertion.
+     - bench run ``reset_sram`` and the SRAM pin check (``doc/checks.rst``), which fails on the earlier reset
+   * - C5
+     - The statement of work puts the partition's grid on Metal5 and TopMetal1. The partition's core grid is Metal1 rails joined straight to TopMetal1, with Metal5 straps only over ``u_code0``.
+     - minor
+     - Not built. Metal5 runs parallel to the rails, so straps on it join the rails only through via stacks that cut the vertical Metal2 and Metal4 tracks, and the rails already take their supply from TopMetal1 every 25.08 um. Listed as a miss in the README and in ``signoff/pending``.
+     - open

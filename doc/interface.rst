@@ -470,7 +470,7 @@ Where requests meet
      - The last pass of a table waits until the buffer's list has been sent, so a completed list always finds the buffer free.
    * - restart bit of a row
      - ring write, dispatch
-     - The write sets it, the dispatch of the row clears it. Both take the hypothesis table cycle, so they never meet in one cycle.
+     - The write sets it, the dispatch of the row clears it. Both take the hypothesis table cycle, so they never meet in one cycle. A first pass that is dispatched but does not start, because run was cleared, sets again every bit that its dispatch cleared.
 
 Partition ports
 ---------------

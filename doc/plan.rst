@@ -607,6 +607,10 @@ A Python reference model gives the expected peak lists for the cases that the pr
      - ring reset alone in the middle of a packet, then a packet in the first allowed cycle
    * - ``reset_min``
      - every reset at 320 ns, alone and together, from a random start state
+   * - ``reset_sram``
+     - core resets at offsets across a ``core_clk`` period while ring writes, the sweep and a pass use the tables and code SRAMs, then every row and code word read back
+   * - ``run_stop``
+     - ``CONTROL.run`` cleared in the last pass of a table after the next table's first pass was dispatched, then set again
    * - ``tlast``
      - early, late and missing ``sample_tlast``
    * - ``tables``
