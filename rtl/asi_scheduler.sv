@@ -54,7 +54,7 @@ module asi_scheduler (
   logic         run_ready;
   logic [8:0]   flush_count;
   logic [255:0] restart;
-  logic [3:0][LANES-1:0] restart_taken;
+  logic [4*LANES-1:0] restart_taken;
   logic         first_valid;
   logic [1:0]   first_partition;
   logic [4:0]   first_lane;
@@ -204,7 +204,7 @@ module asi_scheduler (
       if (first_cancel) begin
         for (int p = 0; p < 4; p++) begin
           for (int l = 0; l < LANES; l++) begin
-            if (restart_taken[p][l]) begin
+            if (restart_taken[p * LANES + l]) begin
               restart[64 * p + l] <= 1'b1;
             end
           end
@@ -217,7 +217,7 @@ module asi_scheduler (
   // lane of every partition, so these need no reset.
   always_ff @(posedge core_clk) begin
     if (dispatch_grant) begin
-      restart_taken[dispatch_partition][dispatch_lane] <= restart[dispatch_row];
+      restart_taken[32'(dispatch_partition) * LANES + 32'(dispatch_lane)] <= restart[dispatch_row];
     end
   end
 
