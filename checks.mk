@@ -195,8 +195,10 @@ xreset-bad:
 	$(call expect_fail,xreset_no_reset,python3 checks/xreset/xreset.py --design $(CASES)/xreset_bad/design.json --out $(CASES_OUT)/xreset_bad,unknown control outputs)
 
 sram-pins-bad:
-	$(call expect_fail,sram_pins_reset_between_edges,python3 checks/sram_pins/sram_pins.py --design $(CASES)/sram_pins_bad/design.json \
-	    --monitors $(SRAM_PINS_MONITORS) --runs reset_sram --out $(CASES_OUT)/sram_pins_bad,u_pins: SRAM pin changed at)
+	$(call expect_fail,sram_pins_top_reset_between_edges,python3 checks/sram_pins/sram_pins.py --design $(CASES)/sram_pins_bad/design.json \
+	    --monitors $(SRAM_PINS_MONITORS) --runs reset_sram --out $(CASES_OUT)/sram_pins_bad,u_hyp_table.*u_pins: SRAM pin changed at)
+	$(call expect_fail,sram_pins_corr_reset_between_edges,python3 checks/sram_pins/sram_pins.py --design $(CASES)/sram_pins_bad_corr/design.json \
+	    --monitors $(SRAM_PINS_MONITORS) --runs reset_sram --out $(CASES_OUT)/sram_pins_bad_corr,u_code[01].*u_pins: SRAM pin changed at)
 
 scan-shift-bad:
 	$(call expect_pass,scan_shift_base,python3 checks/scan_shift/scan_shift.py --level corr --netlist $(CASES)/scan_shift_base.v --out $(CASES_OUT)/scan_shift_base)

@@ -2,6 +2,7 @@
   "top": "asi_corr",
   "files": [
     "rtl/asi_pkg.sv",
+    "rtl/asi_sync.sv",
     "rtl/asi_clock_gate.sv",
     "rtl/asi_corr_chain.sv",
     "rtl/asi_corr_fanout.sv",
@@ -30,7 +31,6 @@
     "top": "asi_tb",
     "instance": "dut.u_corr_sw",
     "files": [
-      "rtl/asi_sync.sv",
       "rtl/asi_async_fifo.sv",
       "rtl/asi_peak_stream.sv",
       "rtl/asi_replay.sv",

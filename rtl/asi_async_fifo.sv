@@ -4,6 +4,7 @@ module asi_async_fifo #(
 ) (
   input  logic                     write_clk,
   input  logic                     write_rst_n,
+  input  logic                     write_port_rst_n,
   input  logic                     write_clear,
   input  logic                     write_enable,
   input  logic [WIDTH-1:0]         write_data,
@@ -56,7 +57,7 @@ module asi_async_fifo #(
       write_pointer <= '0;
       write_gray <= '0;
     end else begin
-      assert (!(write_enable && write_full));
+      assert (!write_port_rst_n || !(write_enable && write_full));
       if (write_accept) begin
         write_pointer <= write_pointer_next;
         write_gray <= write_pointer_next ^ (write_pointer_next >> 1);

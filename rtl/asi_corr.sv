@@ -32,6 +32,21 @@ module asi_corr #(
   // chains are stitched in the netlist
   assign scan_out = '0;
 
+  // The registers take the reset's assertion just after a core_clk edge, so that no pin of the code
+  // SRAMs moves between edges, and its release with rst_n, which the top releases at an edge. In test
+  // mode they take rst_n as it is.
+  logic reset_held_n;
+  logic reset_n;
+
+  asi_sync #(.STAGES(2)) u_reset_hold (
+    .clk(core_clk),
+    .rst_n(1'b1),
+    .d(rst_n),
+    .q(reset_held_n)
+  );
+
+  assign reset_n = test_mode ? rst_n : (rst_n | reset_held_n);
+
   // partition input registers
   logic        in_first;
   logic        in_last;
@@ -43,8 +58,8 @@ module asi_corr #(
   logic        hyp_clk;
   logic [58:0] in_hypothesis;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
       in_first <= 1'b0;
       in_last <= 1'b0;
       in_pass <= 1'b0;
@@ -88,8 +103,8 @@ module asi_corr #(
   assign segment_start = in_pass & (in_count[7:0] == 8'd0);
   assign segment_end = in_pass & (in_count[7:0] == 8'd255);
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
       start_delay <= 2'd0;
       last_next <= 1'b0;
       end_delay <= 5'd0;
@@ -107,7 +122,7 @@ module asi_corr #(
       end
 
       // a pass ends with smp_last on its 2,048th sample
-      assert (!in_last || (in_pass && in_count == 11'd2047));
+      assert (!rst_n || (!in_last || (in_pass && in_count == 11'd2047)));
     end
   end
 
@@ -124,7 +139,7 @@ module asi_corr #(
 
   asi_corr_fanout #(.LANES(LANES)) u_fanout (
     .clk             (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .sample          (in_data),
     .first           (in_first),
@@ -168,7 +183,8 @@ module asi_corr #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     asi_lane u_lane (
       .clk            (core_clk),
-      .rst_n          (rst_n),
+      .rst_n          (reset_n),
+      .port_rst_n     (rst_n),
       .scan_en        (scan_en),
       .sample         (lane_sample[l]),
       .first          (lane_first[l]),
@@ -206,7 +222,8 @@ module asi_corr #(
 
   asi_corr_fetch #(.LANES(LANES)) u_fetch (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
+    .port_rst_n     (rst_n),
     .bank           (lane_bank[0]),
     .first          (lane_first[0]),
     .active_request (active_request),
@@ -239,7 +256,7 @@ module asi_corr #(
 
   asi_corr_ring #(.LANES(LANES)) u_ring (
     .clk            (core_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -269,7 +286,8 @@ module asi_corr #(
 
   asi_corr_store #(.LANES(LANES)) u_updater (
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
+    .port_rst_n    (rst_n),
     .scan_en       (scan_en),
     .dump          (end_delay[4]),
     .first_segment (end_first),
@@ -295,7 +313,8 @@ module asi_corr #(
   // chain node
   asi_corr_chain u_chain (
     .clk           (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
+    .port_rst_n    (rst_n),
     .scan_en       (scan_en),
     .res_in_valid  (res_in_valid),
     .res_in_data   (res_in_data),
@@ -351,8 +370,8 @@ module asi_corr #(
   logic [8:0] since_last;
   logic       results_due;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
       since_last <= 9'd0;
       results_due <= 1'b0;
     end else begin
@@ -366,7 +385,7 @@ module asi_corr #(
         end
       end
 
-      assert (!(results_due && since_last == 9'd255 && (results_pending || queue_full)));
+      assert (!rst_n || !(results_due && since_last == 9'd255 && (results_pending || queue_full)));
     end
   end
 

@@ -1,6 +1,7 @@
 module asi_corr_chain (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic        res_in_valid,
@@ -40,7 +41,7 @@ module asi_corr_chain (
         own_valid <= 1'b0;
       end
       res_out_valid <= res_in_valid | own_valid;
-      assert (!(push && own_valid));
+      assert (!port_rst_n || !(push && own_valid));
     end
   end
 

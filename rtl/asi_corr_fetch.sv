@@ -3,6 +3,7 @@ module asi_corr_fetch #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic             port_rst_n,
   input  logic                  bank,
   input  logic                  first,
 
@@ -108,14 +109,14 @@ module asi_corr_fetch #(
       for (int l = 0; l < LANES; l++) begin
         for (int e = 0; e < 2; e++) begin
           for (int s = 0; s < 2; s++) begin
-            assert (!(entering[l] && flight_valid[s][e] && flight_lane[s] == LANE_BITS'(l)
-                      && flight_bank[s][e] == bank));
+            assert (!port_rst_n || !(entering[l] && flight_valid[s][e] && flight_lane[s] == LANE_BITS'(l)
+                                     && flight_bank[s][e] == bank));
           end
         end
       end
       for (int e = 0; e < 2; e++) begin
         for (int s = 0; s < 2; s++) begin
-          assert (!(first && flight_valid[s][e] && flight_bank[s][e] != bank));
+          assert (!port_rst_n || !(first && flight_valid[s][e] && flight_bank[s][e] != bank));
         end
       end
     end

@@ -3,6 +3,7 @@ module asi_corr_store #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic              port_rst_n,
   input  logic                   scan_en,
 
   input  logic                   dump,
@@ -224,10 +225,10 @@ module asi_corr_store #(
       end
 
       // updates end before the next segment, and steps never meet rotations
-      assert (!(dump && (updating || stepping || stage_valid != 3'b000)));
-      assert (!(stage_valid[2] && update_rotate));
-      assert (!stage_valid[0] || (tap_i[15] ? (tap_i >= 16'hb000) : (tap_i <= 16'h5000)));
-      assert (!stage_valid[0] || (tap_q[15] ? (tap_q >= 16'hb000) : (tap_q <= 16'h5000)));
+      assert (!port_rst_n || !(dump && (updating || stepping || stage_valid != 3'b000)));
+      assert (!port_rst_n || !(stage_valid[2] && update_rotate));
+      assert (!port_rst_n || (!stage_valid[0] || (tap_i[15] ? (tap_i >= 16'hb000) : (tap_i <= 16'h5000))));
+      assert (!port_rst_n || (!stage_valid[0] || (tap_q[15] ? (tap_q >= 16'hb000) : (tap_q <= 16'h5000))));
     end
   end
 

@@ -1,6 +1,7 @@
 module asi_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   input  logic [7:0]  sample,
@@ -126,8 +127,8 @@ module asi_lane (
       end
 
       // words must be in place when used
-      assert (!(first && shadow_valid && shadow_request != 2'b00));
-      assert (!(entering && active_request));
+      assert (!port_rst_n || !(first && shadow_valid && shadow_request != 2'b00));
+      assert (!port_rst_n || !(entering && active_request));
     end
   end
 

@@ -71,7 +71,7 @@ module asi_peak_stream (
       peak_tdata <= '0;
     end else begin
       if (load) begin
-        assert (!busy);
+        assert (!port_rst_n || !busy);
         remaining <= 5'd16;
       end else if (advance) begin
         remaining <= remaining - 1'b1;

@@ -23,6 +23,8 @@ module asi_reset_ctrl (
   logic core_held_n;
 
   // own domain resets
+  // core_port_reset_n follows the pin's assertion at once. It gates the peak stream's valid and the
+  // assertions, and it is the partitions' reset, whose assertion each partition synchronizes itself.
   asi_reset_sync u_core_reset (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -30,8 +32,9 @@ module asi_reset_ctrl (
     .sync_rst_n(core_port_reset_n)
   );
 
-  // The core domain also enters its reset at a core_clk edge. The tables and code SRAMs keep their
-  // contents through a core reset, and a clear between edges would move their pins inside setup.
+  // The core domain enters its reset at a core_clk edge and leaves it with the partitions. The tables
+  // and code SRAMs keep their contents through a core reset, and a clear between edges would move
+  // their pins inside setup.
   asi_sync #(.STAGES(2)) u_core_hold (
     .clk(core_clk),
     .rst_n(1'b1),
@@ -39,7 +42,7 @@ module asi_reset_ctrl (
     .q(core_held_n)
   );
 
-  assign core_reset_n = test_mode ? core_rst_n : core_held_n;
+  assign core_reset_n = test_mode ? core_rst_n : (core_port_reset_n | core_held_n);
 
   asi_reset_sync u_sample_reset (
     .clk(sample_clk),

@@ -1,6 +1,7 @@
 module asi_ring_hub (
   input  logic       core_clk,
   input  logic       core_rst_n,
+  input  logic       core_port_rst_n,
   input  logic       ring_clear,
   input  logic       ring_clk,
   input  logic       ring_rst_n,
@@ -43,6 +44,7 @@ module asi_ring_hub (
   asi_async_fifo #(.WIDTH(8), .DEPTH(16)) u_in_fifo (
     .write_clk(ring_clk),
     .write_rst_n(ring_rst_n),
+    .write_port_rst_n(ring_rst_n),
     .write_clear(core_clear),
     .write_enable(ring_in_valid),
     .write_data(ring_in_data),
@@ -60,6 +62,7 @@ module asi_ring_hub (
   asi_async_fifo #(.WIDTH(8), .DEPTH(16)) u_out_fifo (
     .write_clk(core_clk),
     .write_rst_n(core_rst_n),
+    .write_port_rst_n(core_port_rst_n),
     .write_clear(ring_clear),
     .write_enable(echo_writing),
     .write_data(echo_buffer[7:0]),

@@ -1,6 +1,7 @@
 module asi_sorter (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        flush,
   input  logic [18:0] threshold,
   input  logic        table_done,
@@ -134,9 +135,9 @@ module asi_sorter (
     end else begin
       list_done <= insert_last && !flush;
       if (list_done) begin
-        assert (!buffer_busy);
-        assert (tables_pending != 2'd0);
-        assert (!insert_valid);
+        assert (!port_rst_n || !buffer_busy);
+        assert (!port_rst_n || tables_pending != 2'd0);
+        assert (!port_rst_n || !insert_valid);
         table_count <= table_count + 1'b1;
       end
       if (flush) begin

@@ -1,6 +1,7 @@
 module asi_sweep (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   output logic        hyp_request,
   output logic        hyp_write,
   output logic [7:0]  hyp_row,
@@ -132,7 +133,7 @@ module asi_sweep (
     if (!rst_n) begin
       queue_count <= '0;
     end else begin
-      assert (!(push && (push_slot == 2'd2)));
+      assert (!port_rst_n || !(push && (push_slot == 2'd2)));
       queue_count <= queue_count + 2'(push) - 2'(write_grant);
     end
   end

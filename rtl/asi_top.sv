@@ -252,6 +252,7 @@ module asi_top (
   asi_sweep u_sweep (
     .core_clk(core_clk),
     .rst_n(core_reset_n),
+    .port_rst_n(core_port_reset_n),
     .hyp_request(sweep_hyp_request),
     .hyp_write(sweep_hyp_write),
     .hyp_row(sweep_row),
@@ -329,7 +330,7 @@ module asi_top (
 
   asi_corr u_corr_sw (
     .core_clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(core_port_reset_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[0*CHAINS +: CHAINS]),
@@ -354,7 +355,7 @@ module asi_top (
 
   asi_corr u_corr_se (
     .core_clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(core_port_reset_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[1*CHAINS +: CHAINS]),
@@ -379,7 +380,7 @@ module asi_top (
 
   asi_corr u_corr_ne (
     .core_clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(core_port_reset_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[2*CHAINS +: CHAINS]),
@@ -404,7 +405,7 @@ module asi_top (
 
   asi_corr u_corr_nw (
     .core_clk(core_clk),
-    .rst_n(core_reset_n),
+    .rst_n(core_port_reset_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[3*CHAINS +: CHAINS]),
@@ -434,6 +435,7 @@ module asi_top (
   asi_ring_hub u_ring_hub (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
+    .core_port_rst_n(core_port_reset_n),
     .ring_clear(ring_clear_core),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_reset_n),
@@ -454,6 +456,7 @@ module asi_top (
   asi_top_node u_top_node (
     .core_clk(core_clk),
     .rst_n(core_reset_n),
+    .port_rst_n(core_port_reset_n),
     .ring_valid(hop_valid[4]),
     .ring_data(hop_data[4]),
     .echo_valid(echo_valid),
@@ -475,6 +478,7 @@ module asi_top (
   asi_sorter u_sorter (
     .core_clk(core_clk),
     .rst_n(core_reset_n),
+    .port_rst_n(core_port_reset_n),
     .flush(flush),
     .threshold(threshold),
     .table_done(table_done),

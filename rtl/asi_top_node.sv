@@ -1,6 +1,7 @@
 module asi_top_node (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        ring_valid,
   input  logic [7:0]  ring_data,
   output logic        echo_valid,
@@ -92,7 +93,7 @@ module asi_top_node (
       run <= 1'b0;
       threshold <= '0;
     end else begin
-      assert (!in_valid || (state == COLLECT));
+      assert (!port_rst_n || (!in_valid || (state == COLLECT)));
       case (state)
         COLLECT: begin
           if (in_valid) begin

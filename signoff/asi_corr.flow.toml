@@ -89,14 +89,9 @@ what = "unread_input"
 names = ["hyp_data[40]", "hyp_data[41]", "hyp_data[42]", "hyp_data[43]", "hyp_data[44]", "hyp_data[45]", "hyp_data[46]", "hyp_data[47]", "hyp_data[58]", "hyp_data[59]", "hyp_data[60]", "hyp_data[61]", "hyp_data[62]"]
 reason = "bits 47:40 of a hypothesis row are the satellite number, which the sorter takes from the hypothesis table itself, and bits 62:58 are zero"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition's reset arrives synchronized from the top and its clock gates take scan_en, so nothing inside it is bypassed in test mode; the port belongs to the scan interface of every hardened copy"
-
 # the ring input FIFO filled past half its depth, with core_clk slowed to 100 ns
 [[extra_bench]]
 top = "asi_tb"
-files = ["rtl/asi_sync.sv", "rtl/asi_async_fifo.sv", "rtl/asi_peak_stream.sv", "rtl/asi_replay.sv", "rtl/asi_reset_sync.sv", "rtl/asi_reset_ctrl.sv", "rtl/asi_ring_hub.sv", "rtl/asi_sample_writer.sv", "rtl/asi_scheduler.sv", "rtl/asi_sorter.sv", "rtl/asi_sram_2p.sv", "rtl/asi_sweep.sv", "rtl/asi_table_port.sv", "rtl/asi_top_node.sv", "rtl/asi_top.sv", "tb/asi_tb_pkg.sv", "tb/asi_tb_ring.sv", "tb/asi_tb_sample.sv", "tb/asi_tb_peak.sv", "tb/asi_tb.sv"]
+files = ["rtl/asi_async_fifo.sv", "rtl/asi_peak_stream.sv", "rtl/asi_replay.sv", "rtl/asi_reset_sync.sv", "rtl/asi_reset_ctrl.sv", "rtl/asi_ring_hub.sv", "rtl/asi_sample_writer.sv", "rtl/asi_scheduler.sv", "rtl/asi_sorter.sv", "rtl/asi_sram_2p.sv", "rtl/asi_sweep.sv", "rtl/asi_table_port.sv", "rtl/asi_top_node.sv", "rtl/asi_top.sv", "tb/asi_tb_pkg.sv", "tb/asi_tb_ring.sv", "tb/asi_tb_sample.sv", "tb/asi_tb_peak.sv", "tb/asi_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=ring_fill"]

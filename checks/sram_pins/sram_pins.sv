@@ -38,17 +38,20 @@ module sram_pin_monitor #(
   realtime edge_time;
   realtime late_time;
   bit      late;
+  bit      clocked;
 
   initial begin
     edge_time = 0.0;
     late = 1'b0;
+    clocked = 1'b0;
     $display("SRAM PINS WATCHED %m");
   end
 
   // A change in the same time step as a clock edge can be seen before the edge itself, so a late
-  // change is judged at the next edge: only one strictly between two edges is a fault.
+  // change is judged at the next edge: only one strictly between two edges is a fault. Before the
+  // first edge after power-up the SRAM holds nothing yet, and a reset may clear its registers at once.
   always @(A_MEN or A_WEN or A_REN or A_ADDR or A_DIN or A_BM) begin
-    if (!late && $realtime > edge_time + WINDOW) begin
+    if (clocked && !late && $realtime > edge_time + WINDOW) begin
       late = 1'b1;
       late_time = $realtime;
     end
@@ -59,6 +62,7 @@ module sram_pin_monitor #(
       fail($sformatf("%m: SRAM pin changed at %0.3f ns, %0.3f ns after the clock edge", late_time, late_time - edge_time));
     end
     late = 1'b0;
+    clocked = 1'b1;
     edge_time = $realtime;
   end
 

@@ -1,4 +1,4 @@
-// the core domain's registers take the reset at its asynchronous assertion, between core_clk edges
+// the top's core registers take the reset at its asynchronous assertion, between core_clk edges
 module asi_reset_ctrl (
   input  logic core_clk,
   input  logic core_rst_n,

@@ -53,6 +53,7 @@
     "plusargs": [
       "+test=workload",
       "+test=predchange",
+      "+test=run_stop",
       "+test=reset_core",
       "+test=reset_sample",
       "+test=reset_ring",
