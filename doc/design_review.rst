@@ -130,7 +130,7 @@ Each row names the bench run or flow run that covers it, and a row is closed whe
      - Fixed in release 1.3. ``core_rst_n`` reaches the core domain and the partitions through a two-stage synchronizer of both edges, so their registers take the reset just after a ``core_clk`` edge. Only ``peak_tvalid`` still falls at the assertion.
      - bench run ``reset_sram`` and the SRAM pin check (``doc/checks.rst``), which fails on the earlier reset
    * - C5
-     - The statement of work puts the partition's grid on Metal5 and TopMetal1. The partition's core grid is Metal1 rails joined straight to TopMetal1, with Metal5 straps only over ``u_code0``.
+     - The statement of work puts the partition's grid on Metal5 and TopMetal1. The partition's core grid was Metal1 rails joined straight to TopMetal1, with Metal5 straps only over ``u_code0``.
      - minor
-     - Not built. Metal5 runs parallel to the rails, so straps on it join the rails only through via stacks that cut the vertical Metal2 and Metal4 tracks, and the rails already take their supply from TopMetal1 every 25.08 um. Listed as a miss in the README and in ``signoff/pending``.
-     - open
+     - Fixed in release 1.3. Metal5 straps lie over rail pairs every 16 rows and join the rails and TopMetal1 through the rails' stacks, drawn after pdngen (``doc/floorplan.rst``).
+     - power grid check of the partition, and the partition's sign-off run

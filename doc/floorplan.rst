@@ -109,19 +109,23 @@ Partition power grid
    * - Metal1
      - rails on every row
      - 0.44
-     - TopMetal1
+     - TopMetal1, and Metal5 where a strap lies over the rail
    * - TopMetal1
      - vertical straps over the whole core, the supply pins
      - 2.2, 3.0, 25.08 for each VDD and VSS pair
      - Metal1, Metal5, SRAM Metal4 pins
    * - Metal5
-     - horizontal straps over ``u_code0`` only (macro grid, 2 um halo)
+     - horizontal straps over the standard cells, each over a rail of its own net
+     - 0.9, 2.88, 60.48 for each VSS and VDD pair
+     - Metal1 and TopMetal1 through the rails' stacks
+   * - Metal5
+     - horizontal straps over ``u_code0`` (macro grid, 2 um halo)
      - 1.8, 2.0, 12.0
      - SRAM Metal4 pins, TopMetal1
 
 The SRAM pins ``VDD!`` and ``VDDARRAY!`` connect to ``VDD`` and ``VSS!`` to ``VSS``. They are Metal4 stripes across the macro. On the upright ``u_code0`` they are crossed by the Metal5 straps of its macro grid. On the quarter-turned ``u_code1`` and ``u_store`` they run parallel to Metal5 and are reached from the TopMetal1 straps by stacked vias. The ``VDDARRAY!`` pins of the store span only 18.9 um across the turned macro, so the strap offset is computed to centre a VDD strap on them. Every other supply pin span is at least 38.8 um wide and is crossed at a 25.08 um pitch wherever the straps fall.
 
-The grid has no Metal5 straps over the standard cells. Metal5 runs parallel to the Metal1 rails, and with core straps on Metal5 pdngen could not place the rails' via stacks to TopMetal1 beside them (PDN-0179). The rails therefore connect straight to TopMetal1, and Metal5 stays free for signals.
+The rails connect straight to TopMetal1 through via stacks at every crossing. Metal5 runs parallel to the rails, so the Metal5 straps over the standard cells lie exactly over rails of their own net, one VSS and VDD pair every 16 rows from 30.24 um above the core's bottom edge, and end where the rails end. They join the rails and TopMetal1 through the rails' stacks where they cross a TopMetal1 strap of their net, and add no via. pdngen cannot draw them, because it takes a Metal5 strap of the rail's net as an obstruction in the rail's stack and drops the stack (PDN-0179), and a Metal1 to Metal5 connection would run one via along the whole rail, across every Metal2 and Metal4 track. The power grid stage draws them after pdngen. They take 6 of every 144 Metal5 tracks (4.1%) over the cells.
 
 The stage fails unless ``check_power_grid`` passes on both nets and every supply pin of every instance is on its supply net. An estimate at placement (placement parasitics, 10% input activity, slow corner, fed over the TopMetal1 pins) gives 132 mW and a worst static drop of 7.4 mV (0.69% of 1.08 V) on ``VDD`` and 8.5 mV (0.79%) on ``VSS``, against the partition's share of 2.0%. The sign-off run with the workload's activity decides. Note that the default activity also toggles the constant nets of tie cells, which gave one tie cell 0.58 mW of switching power and a local ``VSS`` drop of 2.68% on an earlier netlist.
 

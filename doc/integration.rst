@@ -140,7 +140,11 @@ Both levels have one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The par
      - 2.2, 3.0, 25.08 for each pair
    * - ``asi_corr``
      - Metal5
-     - horizontal straps over ``u_code0`` only
+     - horizontal straps over the standard cells, each over a rail of its own net
+     - 0.9, 2.88, 60.48 for each pair
+   * - ``asi_corr``
+     - Metal5
+     - horizontal straps over ``u_code0``
      - 1.8, 2.0, 12.0
    * - ``asi_top``
      - TopMetal1

@@ -386,7 +386,7 @@ The skew target of 0.6 ns over every sink of ``core_clk`` in both levels is spli
 Power plan
 ----------
 
-A partition has Metal1 rails joined straight to TopMetal1 straps, which are its supply pins, and Metal5 straps over the unrotated code 0 only, where they cross its Metal4 supply pins. The statement of work puts the partition's grid on Metal5 and TopMetal1. The grid has no Metal5 straps over the standard cells, and that difference is listed as a miss. The top adds its own rails and straps in the spine and TopMetal2 straps over the whole die, which drop onto the partitions' TopMetal1. TopMetal2 carries power only and is fed at the ends of its straps on the west and east edges.
+A partition has Metal1 rails joined straight to TopMetal1 straps, which are its supply pins, Metal5 straps over the rails, joined to both through the rails' stacks, and Metal5 straps over the unrotated code 0, where they cross its Metal4 supply pins. The top adds its own rails and straps in the spine and TopMetal2 straps over the whole die, which drop onto the partitions' TopMetal1. TopMetal2 carries power only and is fed at the ends of its straps on the west and east edges.
 
 The static drop limit of 3% per rail is shared as 1.0% at the top and 2.0% inside a partition, because the two drops add. For the top straps, a uniform current I drawn from straps of one net that cover a share f of the die height and are fed from both ends drops at most I x R x W / (8 x f x H) at the die centre, with R the TopMetal2 sheet resistance of 0.0145 ohm/sq, W the die width along the straps and H the die height. The die is estimated at about 245 mW (55 mW per partition and 25 mW at the top, mostly clock pins), taken as 0.25 A. With f = 0.1 the drop is 3.6 mV, 0.3% of 1.2 V and a third of the top's share. The workload's power run replaces the estimate.
 
