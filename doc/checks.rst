@@ -188,7 +188,7 @@ When Icarus cannot build the RTL, the check fails and lists each construct by fi
 SRAM pins across resets
 -----------------------
 
-The hypothesis and prediction tables and the code SRAMs keep their contents through a core reset, so their control, address, mask and data pins must not move inside the setup window of a clock edge when a reset asserts. The testbench cannot show that, because it sees only the top's ports. ``checks/sram_pins/sram_pins.py`` builds the testbench in Verilator, as the sign-off command does, with a monitor (``checks/sram_pins/sram_pins.sv``) bound into every single-port SRAM macro, and runs every bench run of ``design.json``. A monitor fails the run when ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_DIN`` or ``A_BM`` changes more than 0.5 ns after the latest ``A_CLK`` rising edge. A change in the same time step as an edge is judged at the next edge, since the simulator may show it before the edge. The check also fails unless each run binds 14 monitors (the two tables, and the two code SRAMs and the store of each partition) and ends with ``BENCH PASS``.
+The hypothesis and prediction tables and the code SRAMs keep their contents through a core reset, so their control, address, mask and data pins must not move inside the setup window of a clock edge when a reset asserts. The testbench cannot show that, because it sees only the top's ports. ``checks/sram_pins/sram_pins.py`` builds the testbench in Verilator, as the sign-off command does, with a monitor (``checks/sram_pins/sram_pins.sv``) bound into every single-port SRAM macro, and runs every bench run of ``design.json``. A monitor fails the run when ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_DIN`` or ``A_BM`` changes more than 0.5 ns after the latest ``A_CLK`` rising edge. A change in the same time step as an edge is judged at the next edge, since the simulator may show it before the edge. Changes before the first edge after power-up are not judged, since the SRAM holds nothing yet. The check also fails unless each run binds 14 monitors (the two tables, and the two code SRAMs and the store of each partition) and ends with ``BENCH PASS``.
 
 The bench run ``reset_sram`` asserts ``core_rst_n`` at six offsets across a ``core_clk`` period, the last 20 ps before an edge, each time with a pass fetching codes, the sweep running and ring writes to both tables and to code words of every partition in flight. It then reads back every table row and every code word of each partition. A write whose echo did not return before the reset may be in its SRAM or not, and any other difference fails the run.
 
@@ -241,8 +241,12 @@ Bad cases
      - ``unknown control outputs``
    * - SRAM pins across resets
      - ``sram_pins_bad/``
-     - the core domain's registers take ``core_rst_n`` at its asynchronous assertion
-     - ``u_pins: SRAM pin changed at``, in the run ``reset_sram``
+     - the top's core registers take ``core_rst_n`` at its asynchronous assertion
+     - ``u_hyp_table`` and ``SRAM pin changed at``, in the run ``reset_sram``
+   * - SRAM pins across resets
+     - ``sram_pins_bad_corr/``
+     - the partition's registers take ``rst_n`` at its asynchronous assertion
+     - ``u_code0`` or ``u_code1`` and ``SRAM pin changed at``, in the run ``reset_sram``
    * - scan shift
      - ``scan_shift_bad/cut_chain.v``
      - chain 1 shifts from a tie cell

@@ -264,7 +264,7 @@ The SRAM clock pins hang from the register tree beside their output registers, s
 Resets
 ------
 
-Each domain has its own active-low reset pin, and with ``test_mode`` at 1 every reset follows its pin. The partition's ``rst_n`` is the top's core reset after its synchronizer, which asserts and releases just after ``core_clk`` edges, so it is not a pin of the die. How each reset is synchronized, its minimum low time, what it clears alone, what the other domains see, which ring bytes are lost and when the first transfer may follow the release are given in Trestle-ASI interface, sections Clocks and resets and Resets. The minimum low time is derived in Trestle-ASI design plan, under Reset length.
+Each domain has its own active-low reset pin, and with ``test_mode`` at 1 every reset follows its pin. The partition's ``rst_n`` is the top's core reset after its synchronizer, asserted with the pin and released at a ``core_clk`` edge, so it is not a pin of the die. The partition synchronizes its assertion itself (Trestle-ASI interface, Partition ports). How each reset is synchronized, its minimum low time, what it clears alone, what the other domains see, which ring bytes are lost and when the first transfer may follow the release are given in Trestle-ASI interface, sections Clocks and resets and Resets. The minimum low time is derived in Trestle-ASI design plan, under Reset length.
 
 Scan and test mode
 ------------------
