@@ -130,11 +130,27 @@ $(TOP)/7_eco.odb.inputs: $(TOP)/7_route.odb $(TOP)/eco/slow.spef $(TOP)/eco/fast
 $(TOP)/7_eco.odb: $(TOP)/7_eco.odb.inputs
 	$(call openroad_stage,$(TOP_BACKEND_ENV) LEVEL=top,flow/common/eco.tcl)
 
-$(TOP)/8_final.odb.inputs: $(TOP)/7_eco.odb flow/common/finish.tcl $(TOP_BACKEND_SETTINGS) FORCE
+# A second round on the first one's extracted layout. The first round's hold repair works on
+# placement estimates for the nets that it changes, and its routing moved the top's snapshot SRAM
+# inputs from +0.05 ns at the repair to -0.03 ns of hold at fast (run t6). Without a miss it keeps the
+# first round's database.
+$(TOP)/eco2/%.spef.inputs: $(TOP)/7_eco.odb flow/common/extract_stage.tcl flow/common/extract.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/eco2/%.spef: $(TOP)/eco2/%.spef.inputs
+	$(call openroad_stage,BUILD=$(TOP) CORNER=$* ECO_FROM=7_eco ECO_SPEF=eco2,flow/common/extract_stage.tcl)
+
+$(TOP)/7_eco2.odb.inputs: $(TOP)/7_eco.odb $(TOP)/eco2/slow.spef $(TOP)/eco2/fast.spef flow/common/eco.tcl flow/common/clock_balance.tcl flow/common/far_loads.tcl flow/top/htree_plan.tcl flow/top/partition_clock.tcl $(CORR_CLOCKS) flow/common/extract.tcl $(TOP_BACKEND_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(TOP)/7_eco2.odb: $(TOP)/7_eco2.odb.inputs
+	$(call openroad_stage,$(TOP_BACKEND_ENV) LEVEL=top ECO_FROM=7_eco ECO_SPEF=eco2 ECO_TO=7_eco2,flow/common/eco.tcl)
+
+$(TOP)/8_final.odb.inputs: $(TOP)/7_eco2.odb flow/common/finish.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(TOP)/8_final.odb: $(TOP)/8_final.odb.inputs
-	$(call openroad_stage,$(TOP_BACKEND_ENV) LEVEL=top,flow/common/finish.tcl)
+	$(call openroad_stage,$(TOP_BACKEND_ENV) LEVEL=top FINISH_FROM=7_eco2,flow/common/finish.tcl)
 
 $(TOP)/final.gds.inputs: $(TOP)/8_final.odb $(CORR)/final.gds flow/common/gds.py FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
@@ -170,7 +186,7 @@ top-cts: $(TOP)/6_cts.odb
 top-taps: $(TOP)/reports/taps.txt
 top-groute: $(TOP)/7_groute.odb
 top-route: $(TOP)/7_route.odb
-top-eco: $(TOP)/7_eco.odb
+top-eco: $(TOP)/7_eco2.odb
 top-finish: $(TOP)/final.gds
 top-views: $(TOP_HANDOFF)
 

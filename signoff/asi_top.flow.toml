@@ -97,7 +97,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "sample_rst_n", "ring_rst_n"]
 to = ["u_reset_ctrl.u_core_reset.*", "u_reset_ctrl.u_core_hold.*", "u_reset_ctrl.u_sample_reset.*", "u_reset_ctrl.u_ring_reset.*"]
-reason = "each reset pin is released through the two-stage reset synchronizer of its own domain; core_rst_n reaches the core domain's registers through a two-stage synchronizer of both edges, so that they enter the reset at a core_clk edge, and asynchronously only the peak stream's valid"
+reason = "each reset pin is asserted at once and released through the two-stage reset synchronizer of its own domain; the top's core registers take the assertion of core_rst_n through a second two-stage synchronizer (u_core_hold), so that they enter the reset at a core_clk edge"
 
 [[crossing]]
 scheme = "reset"
@@ -121,8 +121,8 @@ reason = "scan flops are swapped in at the floorplan and stitched by placement"
 # the top bit of a Gray count equals that of its binary count
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_hub.u_out_fifo.write_pointer[4]_reg"]
-reason = "synthesis keeps one register for the top bit of the write pointer and of its Gray code, which are equal; it feeds the same three-stage synchronizer as the other Gray bits"
+from = ["u_ring_hub.u_out_fifo.read_pointer[4]_reg"]
+reason = "synthesis keeps one register for the top bit of the output FIFO's read pointer and of its Gray code, which are equal; it feeds the same three-stage synchronizer as the other Gray bits"
 
 # zero bits of the peak word
 [[allow]]

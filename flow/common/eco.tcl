@@ -1,6 +1,7 @@
 # ECO on the routed database: timing repair on the extracted layout at both corners, then
 # incremental global and detailed routing of the nets whose pins changed or moved.
-# LEVEL names the level (corr or top). Reads 7_route.odb, writes 7_eco.odb.
+# LEVEL names the level (corr or top). Reads 7_route.odb and writes 7_eco.odb, or with ECO_FROM,
+# ECO_SPEF and ECO_TO set, a second round from the first one's database.
 set here [file dirname [info script]]
 source $here/../$::env(LEVEL)/config.tcl
 source $here/checks.tcl
@@ -10,7 +11,10 @@ source $here/far_loads.tcl
 source $here/clock_balance.tcl
 if {$::env(LEVEL) eq "top"} { source $here/../top/partition_clock.tcl }
 
-read_db $::env(BUILD)/7_route.odb
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_route"}]
+set spef_folder [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "eco"}]
+set stage [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
+read_db $::env(BUILD)/$from.odb
 rename_instance_named_nets
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -26,9 +30,16 @@ file mkdir $reports
 # read +0.1 ns on a path that its routed layout missed by 4 ps.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD)/eco/$corner.spef
+    read_spef -corner $corner $::env(BUILD)/$spef_folder/$corner.spef
 }
-report_stage 7_eco_before
+report_stage ${stage}_before
+
+# A second round changes nothing when the first one's extracted layout meets setup and hold.
+if {$from ne "7_route" && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    puts "$stage: the extracted layout of $from meets setup and hold, so it is kept as it is"
+    write_db $::env(BUILD)/$stage.odb
+    exit
+}
 
 # where every instance stands and what every net joins, before the repair
 proc net_pins {net} {
@@ -83,7 +94,7 @@ if {[buffer_far_loads 0.1 100 $failed sg13g2_buf_8]} {
 repair_timing -hold -hold_margin 0.05 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
 if {$::env(LEVEL) eq "top"} {
     set figures [hold_partition_budgets 0.05 0.05 $max_utilization]
-    set file [open $reports/7_eco_clock_budgets.txt w]
+    set file [open $reports/${stage}_clock_budgets.txt w]
     puts $file "Top tree against the copies, before and after the trim (flow/top/partition_clock.tcl):"
     puts $file [join $trim_report "\n"]
     puts $file "\nMinimum port budgets at the copies' pins after the repair: worst figure less the budget, ns (repair margin 0.05):"
@@ -98,7 +109,7 @@ if {$::env(LEVEL) eq "top"} {
 }
 set failed [lsort -unique [concat $failed [repair_timing_logged {*}$setup_repair]]]
 if {[report_failed_drivers $failed]} {
-    write_db $::env(BUILD)/7_eco_failed.odb
+    write_db $::env(BUILD)/${stage}_failed.odb
     fail "nets that repair could not rebuffer still miss setup"
 }
 detailed_placement
@@ -141,30 +152,30 @@ foreach name [dict keys $touched] {
     }
 }
 puts "ECO: [dict size $touched] nets touched, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
-set drc_report $reports/7_eco_drc.rpt
+set drc_report $reports/${stage}_drc.rpt
 if {$::env(LEVEL) eq "top"} {
     source $here/../top/htree_plan.tcl
     htree_guides
 }
-detailed_route -output_drc $drc_report -output_maze $::env(BUILD)/7_eco_maze.log -verbose 1
+detailed_route -output_drc $drc_report -output_maze $::env(BUILD)/${stage}_maze.log -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp
     if {$::env(LEVEL) eq "top"} { htree_guides }
-    detailed_route -output_drc $drc_report -output_maze $::env(BUILD)/7_eco_maze.log -verbose 1
+    detailed_route -output_drc $drc_report -output_maze $::env(BUILD)/${stage}_maze.log -verbose 1
 }
 global_connect
 
 # checks that stop the stage
 set violations [drt::detailed_route_num_drvs]
-set antennas [check_antennas -report_file $reports/7_eco_antennas.rpt]
+set antennas [check_antennas -report_file $reports/${stage}_antennas.rpt]
 puts "router violations $violations, antenna violations $antennas"
 if {$violations || $antennas} {
-    write_db $::env(BUILD)/7_eco_failed.odb
+    write_db $::env(BUILD)/${stage}_failed.odb
     fail "$violations router violations and $antennas antenna violations left, see $drc_report"
 }
 check_supply_pins
 
 report_design_area
-write_db $::env(BUILD)/7_eco.odb
+write_db $::env(BUILD)/$stage.odb

@@ -5,6 +5,8 @@ set here [file dirname [info script]]
 source $here/checks.tcl
 source $here/extract.tcl
 
-read_db $::env(BUILD)/7_route.odb
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "7_route"}]
+set folder [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "eco"}]
+read_db $::env(BUILD)/$from.odb
 rename_instance_named_nets
-extract_corner $::env(CORNER) $::env(BUILD)/eco/$::env(CORNER).spef
+extract_corner $::env(CORNER) $::env(BUILD)/$folder/$::env(CORNER).spef

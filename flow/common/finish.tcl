@@ -1,10 +1,10 @@
-# Fill and the final database. LEVEL names the level (corr or top). Reads 7_eco.odb.
+# Fill and the final database. LEVEL names the level (corr or top). Reads 7_eco.odb, or FINISH_FROM.
 set here [file dirname [info script]]
 source $here/../$::env(LEVEL)/config.tcl
 source $here/views.tcl
 source $here/checks.tcl
 
-read_db $::env(BUILD)/7_eco.odb
+read_db $::env(BUILD)/[expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "7_eco"}].odb
 
 # Fill cells only: the kit's decap cells break M1.b beside routed wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
