@@ -48,6 +48,41 @@ proc net_pins {net} {
 proc instance_state {inst} {
     list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
 }
+# A delay ahead of each pin short of hold by the margin on the timing as it stands: a delay cell
+# where the pin's setup slack at slow has room for it, else one small buffer.
+proc mend_hold {margin} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+
+    # every short pin first, since each search and each insertion frees the timer's paths
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        lappend pins [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    set short {}
+    foreach entry $pins {
+        lassign $entry name slack
+        set setup [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0] slack]
+        lappend short [list $name $slack $setup]
+    }
+
+    set mended {}
+    foreach entry $short {
+        lassign $entry name slack setup
+        set cell [expr {$setup > 1.5 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} { fail "hold mend: no pin $name" }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        set index [llength $mended]
+        insert_buffer -buffer_cell $cell -load_pins [list $name] \
+            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+            -buffer_name hold_mend_$index -net_name hold_mend_${index}_net
+        lappend mended "$name [format %.3f $slack] $cell"
+    }
+    return $mended
+}
+
 set before_inst [dict create]
 foreach inst [$block getInsts] { dict set before_inst [$inst getName] [instance_state $inst] }
 set before_net [dict create]
@@ -61,57 +96,66 @@ set max_utilization [expr {$::env(LEVEL) eq "top" ? 92 : 78}]
 
 global_route -start_incremental
 
-# SRAM clock pins into the registers' window
-# The tree step hangs each SRAM clock pin beside its output registers (flow/common/sram_clock.tcl),
-# so it arrives inside the registers' spread. Should an SRAM arrive earlier than the latest register
-# less the advance on the extracted layout, a chain ahead of its pin brings it there. Registers are
-# not moved. The top's advance is shorter, because its registers end 0.2 ns before the partitions'.
-set ::clock_balance::estimate 0
-if {$::env(LEVEL) eq "top"} {
-    # the top's registers to the copies' registers on the extracted layout (flow/top/partition_clock.tcl)
-    set trim_report [top_tree_report]
-    set trimmed [trim_top_tree htree_own_clk 0.05]
-    lappend trim_report "[llength $trimmed] buffers removed at the root of the top's tree: $trimmed" {*}[top_tree_report]
-    puts [join $trim_report "\n"]
-    set clock_root htree_own_clk
-    set sram_advance 0.3
-} else {
-    set clock_root [[[$block findBTerm core_clk] getNet] getName]
-    set sram_advance 0.45
-}
-balance_sram_clocks core_clk $clock_root slow 0.05 sg13g2_buf_2 0.15 $sram_advance
-
-# 20% margins on slew and capacitance: the SRAM pins' limits at typical are 80% of those at slow,
-# and only slow and fast are loaded here; without them the pins missed by up to 12% (runs b6, h2)
-repair_design -slew_margin 20 -cap_margin 20
-# Setup gets 0.1 ns of margin: with 0.05 ns the partition came out at -0.029 ns in sign-off's own
-# extraction (run b6). Hold keeps the 0.05 ns that flat timing across the partitions needs.
-set setup_repair [list -setup -setup_margin 0.1 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -verbose]
-set failed [repair_timing_logged {*}$setup_repair]
-if {[buffer_far_loads 0.1 100 $failed sg13g2_buf_8]} {
-    set failed [lsort -unique [concat $failed [repair_timing_logged {*}$setup_repair]]]
-}
-repair_timing -hold -hold_margin 0.05 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
-if {$::env(LEVEL) eq "top"} {
-    set figures [hold_partition_budgets 0.05 0.05 $max_utilization]
-    set file [open $reports/${stage}_clock_budgets.txt w]
-    puts $file "Top tree against the copies, before and after the trim (flow/top/partition_clock.tcl):"
-    puts $file [join $trim_report "\n"]
-    puts $file "\nMinimum port budgets at the copies' pins after the repair: worst figure less the budget, ns (repair margin 0.05):"
-    dict for {name corners} $figures {
-        set line [format "%-28s" $name]
-        foreach corner {slow fast} {
-            append line [expr {[dict exists $corners $corner] ? [format "  %s %7.3f" $corner [dict get $corners $corner]] : "  $corner untimed"}]
-        }
-        puts $file $line
+if {$from eq "7_route"} {
+    # SRAM clock pins into the registers' window
+    # The tree step hangs each SRAM clock pin beside its output registers (flow/common/sram_clock.tcl),
+    # so it arrives inside the registers' spread. Should an SRAM arrive earlier than the latest register
+    # less the advance on the extracted layout, a chain ahead of its pin brings it there. Registers are
+    # not moved. The top's advance is shorter, because its registers end 0.2 ns before the partitions'.
+    set ::clock_balance::estimate 0
+    if {$::env(LEVEL) eq "top"} {
+        # the top's registers to the copies' registers on the extracted layout (flow/top/partition_clock.tcl)
+        set trim_report [top_tree_report]
+        set trimmed [trim_top_tree htree_own_clk 0.05]
+        lappend trim_report "[llength $trimmed] buffers removed at the root of the top's tree: $trimmed" {*}[top_tree_report]
+        puts [join $trim_report "\n"]
+        set clock_root htree_own_clk
+        set sram_advance 0.3
+    } else {
+        set clock_root [[[$block findBTerm core_clk] getNet] getName]
+        set sram_advance 0.45
     }
-    close $file
+    balance_sram_clocks core_clk $clock_root slow 0.05 sg13g2_buf_2 0.15 $sram_advance
+
+    # 20% margins on slew and capacitance: the SRAM pins' limits at typical are 80% of those at slow,
+    # and only slow and fast are loaded here; without them the pins missed by up to 12% (runs b6, h2)
+    repair_design -slew_margin 20 -cap_margin 20
+    # Setup gets 0.1 ns of margin: with 0.05 ns the partition came out at -0.029 ns in sign-off's own
+    # extraction (run b6). Hold keeps the 0.05 ns that flat timing across the partitions needs.
+    set setup_repair [list -setup -setup_margin 0.1 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -verbose]
+    set failed [repair_timing_logged {*}$setup_repair]
+    if {[buffer_far_loads 0.1 100 $failed sg13g2_buf_8]} {
+        set failed [lsort -unique [concat $failed [repair_timing_logged {*}$setup_repair]]]
+    }
+    repair_timing -hold -hold_margin 0.05 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
+    if {$::env(LEVEL) eq "top"} {
+        set figures [hold_partition_budgets 0.05 0.05 $max_utilization]
+        set file [open $reports/${stage}_clock_budgets.txt w]
+        puts $file "Top tree against the copies, before and after the trim (flow/top/partition_clock.tcl):"
+        puts $file [join $trim_report "\n"]
+        puts $file "\nMinimum port budgets at the copies' pins after the repair: worst figure less the budget, ns (repair margin 0.05):"
+        dict for {name corners} $figures {
+            set line [format "%-28s" $name]
+            foreach corner {slow fast} {
+                append line [expr {[dict exists $corners $corner] ? [format "  %s %7.3f" $corner [dict get $corners $corner]] : "  $corner untimed"}]
+            }
+            puts $file $line
+        }
+        close $file
+    }
+    set failed [lsort -unique [concat $failed [repair_timing_logged {*}$setup_repair]]]
+    if {[report_failed_drivers $failed]} {
+        write_db $::env(BUILD)/${stage}_failed.odb
+        fail "nets that repair could not rebuffer still miss setup"
+    }
+} else {
+    # A later round mends hold on the extracted layout alone. Once repair_timing has changed a net it
+    # times every net on placement estimates, which on the top of run t6 read the snapshot SRAMs'
+    # address pins 0.28 ns later than extraction, so it ended at +0.05 ns where they missed by 0.035 ns.
+    set mended [mend_hold 0.05]
+    puts "$stage: [llength $mended] hold delays [join $mended {, }]"
 }
-set failed [lsort -unique [concat $failed [repair_timing_logged {*}$setup_repair]]]
-if {[report_failed_drivers $failed]} {
-    write_db $::env(BUILD)/${stage}_failed.odb
-    fail "nets that repair could not rebuffer still miss setup"
-}
+
 detailed_placement
 check_placement -verbose
 
