@@ -65,7 +65,7 @@ hold-share-top:
 
 # utilization is judged at the floorplan, and the later stages are reported beside it
 CORR_FLOORPLAN ?= build/asi_corr/2_floorplan.odb
-CORR_STAGES ?= $(addprefix build/asi_corr/,5_place_detail.odb 6_cts.odb 7_route.odb 7_eco.odb) $(CORR_FINAL)
+CORR_STAGES ?= $(addprefix build/asi_corr/,5_place_detail.odb 6_cts.odb 7_route.odb 7_eco.odb 7_eco2.odb) $(CORR_FINAL)
 
 floorplan-final:
 	$(call check,floorplan_final,python3 checks/floorplan_final.py --corr-floorplan $(CORR_FLOORPLAN) \

@@ -54,11 +54,24 @@ $(CORR)/7_eco.odb.inputs: $(CORR)/7_route.odb $(CORR)/eco/slow.spef $(CORR)/eco/
 $(CORR)/7_eco.odb: $(CORR)/7_eco.odb.inputs
 	$(call openroad_stage,$(CORR_BACKEND_ENV) LEVEL=corr,flow/common/eco.tcl)
 
-$(CORR)/8_final.odb.inputs: $(CORR)/7_eco.odb flow/common/finish.tcl $(CORR_BACKEND_SETTINGS) FORCE
+# a second round on the first one's extracted layout, as at the top below
+$(CORR)/eco2/%.spef.inputs: $(CORR)/7_eco.odb flow/common/extract_stage.tcl flow/common/extract.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(CORR)/eco2/%.spef: $(CORR)/eco2/%.spef.inputs
+	$(call openroad_stage,BUILD=$(CORR) CORNER=$* ECO_FROM=7_eco ECO_SPEF=eco2,flow/common/extract_stage.tcl)
+
+$(CORR)/7_eco2.odb.inputs: $(CORR)/7_eco.odb $(CORR)/eco2/slow.spef $(CORR)/eco2/fast.spef flow/common/eco.tcl flow/common/clock_balance.tcl flow/common/far_loads.tcl flow/common/extract.tcl $(CORR_BACKEND_SETTINGS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$*)
+
+$(CORR)/7_eco2.odb: $(CORR)/7_eco2.odb.inputs
+	$(call openroad_stage,$(CORR_BACKEND_ENV) LEVEL=corr ECO_FROM=7_eco ECO_SPEF=eco2 ECO_TO=7_eco2,flow/common/eco.tcl)
+
+$(CORR)/8_final.odb.inputs: $(CORR)/7_eco2.odb flow/common/finish.tcl $(CORR_BACKEND_SETTINGS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
 
 $(CORR)/8_final.odb: $(CORR)/8_final.odb.inputs
-	$(call openroad_stage,$(CORR_BACKEND_ENV) LEVEL=corr,flow/common/finish.tcl)
+	$(call openroad_stage,$(CORR_BACKEND_ENV) LEVEL=corr FINISH_FROM=7_eco2,flow/common/finish.tcl)
 
 $(CORR)/final.gds.inputs: $(CORR)/8_final.odb flow/common/gds.py FORCE
 	$(call stamp,$(filter-out FORCE,$^),$*)
@@ -86,7 +99,7 @@ $(CORR)/views/asi_corr_%.clock: $(CORR)/views/asi_corr_%.lib
 corr-cts: $(CORR)/6_cts.odb
 corr-groute: $(CORR)/7_groute.odb
 corr-route: $(CORR)/7_route.odb
-corr-eco: $(CORR)/7_eco.odb
+corr-eco: $(CORR)/7_eco2.odb
 corr-finish: $(CORR)/final.gds
 corr-views: $(CORR_HANDOFF)
 
