@@ -188,6 +188,8 @@ Hold margins
 
 A margin of 0.03 ns left no hold slack at sign-off on an earlier block, so the tree stage repairs hold to 0.05 ns. On the first routed partition the extracted layout read 0.1 ns less hold slack at fast than the global route had, and 0.4 ns less setup slack at slow, so repair on the global route uses margins of 0.12 ns for hold and 0.2 ns for setup, and repairs setup again after the hold buffers. Hold buffers take 3.0% of the partition's cell area after the tree, against the limit of 10%.
 
+The ECO stage repairs on the extracted parasitics of the routed layout, but once ``repair_timing`` has changed a net it times every net on placement estimates. On the top of run t6 that read the snapshot SRAMs' ``B_ADDR[6]`` 0.28 ns later than extraction, so the first round ended at +0.050 ns where sign-off read -0.035 ns at fast. A second round (``7_eco2``, at both levels) therefore extracts the first round's layout at both corners and, before it changes anything, puts a delay cell ahead of each pin with less than 0.05 ns of hold (``sg13g2_dlygate4sd1_1``, or ``sg13g2_buf_1`` where the pin's setup slack is under 1.5 ns), then routes the touched nets again. It mends hold only, and it keeps the first round's database when the extracted layout meets setup and hold. On t6's top it put six delay cells ahead of snapshot SRAM address pins, and the extraction of the result read +0.05 ns of hold and +0.18 ns of setup.
+
 The figures of the routed design (partition run b6, top run h2) are in the tap report and the clock arrival reports of ``runs/final_checks.rst``.
 
 Tap arrivals
