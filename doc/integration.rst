@@ -288,7 +288,7 @@ Scan and test mode
      - all at 40 ns
      - every scan flop shifts, every clock gate is open, every reset follows its pin
 
-``scan_en`` and ``test_mode`` are held constant in each mode and are timed for neither. The partition reads no ``test_mode`` (its reset arrives synchronized from the top and its clock gates take ``scan_en``), but the port belongs to its scan interface. Each chain runs from a die port to a die port, and no chain passes from one partition to another.
+``scan_en`` and ``test_mode`` are held constant in each mode and are timed for neither. The partition reads ``test_mode`` only to take ``rst_n`` past its own reset synchronizer in shift mode, and its clock gates take ``scan_en``. Each chain runs from a die port to a die port, and no chain passes from one partition to another.
 
 .. list-table::
    :header-rows: 1
