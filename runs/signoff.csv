@@ -1,17 +1,17 @@
 name,figure,value
 asi_corr,bench_pass_cycles,2048
-asi_corr,cell_area_um2,970951
-asi_corr,core_area_um2,1.77926e+06
-asi_corr,die_area_um2,1.79965e+06
+asi_corr,cell_area_um2,968942
+asi_corr,core_area_um2,1.77862e+06
+asi_corr,die_area_um2,1.799e+06
 asi_corr,excepted_endpoints,0
 asi_corr,exceptions,4
-asi_corr,hold_slack_ns,0.046803
+asi_corr,hold_slack_ns,0.035014
 asi_corr,period_ns,7.142
-asi_corr,power_mw,49.3428
-asi_corr,setup_slack_ns,-0.004146
-asi_corr,synth_cells,27975
-asi_corr,timed_endpoints,36058
-asi_corr,wire_length_um,2.78765e+06
+asi_corr,power_mw,48.5018
+asi_corr,setup_slack_ns,0.160198
+asi_corr,synth_cells,27761
+asi_corr,timed_endpoints,36066
+asi_corr,wire_length_um,2.79502e+06
 asi_top,bench_pass_cycles,2048
 asi_top,cell_area_um2,406034
 asi_top,core_area_um2,9.35312e+06

@@ -94,6 +94,17 @@ foreach net [$block getNets] {
 # the top counts its partitions as placed area, so its limit is that of its route stage
 set max_utilization [expr {$::env(LEVEL) eq "top" ? 92 : 78}]
 
+# The top's registers to the copies' registers on the extracted layout (flow/top/partition_clock.tcl).
+# The trim runs ahead of the incremental global route and takes the wires off the nets that it joins,
+# which that route then routes as new: inside it, the router stopped on a joined net whose old wire
+# missed a moved pin (GRT-0703, run k6).
+if {$::env(LEVEL) eq "top" && $from eq "7_route"} {
+    set trim_report [top_tree_report]
+    set trimmed [trim_top_tree htree_own_clk 0.05]
+    lappend trim_report "[llength $trimmed] buffers removed at the root of the top's tree: $trimmed" {*}[top_tree_report]
+    puts [join $trim_report "\n"]
+}
+
 global_route -start_incremental
 
 if {$from eq "7_route"} {
@@ -104,11 +115,6 @@ if {$from eq "7_route"} {
     # not moved. The top's advance is shorter, because its registers end 0.2 ns before the partitions'.
     set ::clock_balance::estimate 0
     if {$::env(LEVEL) eq "top"} {
-        # the top's registers to the copies' registers on the extracted layout (flow/top/partition_clock.tcl)
-        set trim_report [top_tree_report]
-        set trimmed [trim_top_tree htree_own_clk 0.05]
-        lappend trim_report "[llength $trimmed] buffers removed at the root of the top's tree: $trimmed" {*}[top_tree_report]
-        puts [join $trim_report "\n"]
         set clock_root htree_own_clk
         set sram_advance 0.3
     } else {

@@ -99,6 +99,13 @@ proc trim_top_tree {root_net tolerance} {
             puts "top tree: no chain buffer left at the root"
             break
         }
+        # the nets on both sides lose their routed wires, so that the ECO's global route takes them as new
+        foreach name $chain {
+            foreach pin {A X} {
+                set side [[[$block findInst $name] findITerm $pin] getNet]
+                if {$side ne "NULL" && [$side getWire] ne "NULL"} { odb::dbWire_destroy [$side getWire] }
+            }
+        }
         # remove_buffers with no names strips every buffer, the clock tree too
         remove_buffers {*}$chain
         lappend removed_all {*}$chain
