@@ -158,8 +158,15 @@ if {$from eq "7_route"} {
     # A later round mends hold on the extracted layout alone. Once repair_timing has changed a net it
     # times every net on placement estimates, which on the top of run t6 read the snapshot SRAMs'
     # address pins 0.28 ns later than extraction, so it ended at +0.05 ns where they missed by 0.035 ns.
+    set setup_missed [expr {[sta::worst_slack_cmd max] < 0}]
     set mended [mend_hold 0.05]
     puts "$stage: [llength $mended] hold delays [join $mended {, }]"
+    # Setup is repaired again only when the extracted layout misses it. The margin covers what the
+    # estimates miss: on the top of run t9 the first round ended at +0.128 ns where extraction read
+    # -0.10 ns on a sorter path.
+    if {$setup_missed} {
+        repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
+    }
 }
 
 detailed_placement
