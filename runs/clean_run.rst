@@ -1,6 +1,31 @@
 Clean runs
 ==========
 
+Clean run k6
+------------
+
+Run k6 is ``make signoff`` from a fresh clone of commit 7b2942d at eight threads, started at 14:15 on the machine's clock. It was the first clean run of release 1.3's RTL and flow (``CHANGES.rst``).
+
+The partition was built with the Metal5 straps and its own reset synchronizer. Its second ECO round found the extracted layout met (setup +0.16 ns, hold +0.04 ns) and kept it. Its sign-off run passed 29 checks, among them DRC, LVS, the grid, IR drop, antennas, crossings, the gate-level runs from random starts and the mutants, and failed the record alone::
+
+    FAIL  record       14 of 15 items passed, 0 s
+            fail setup_slack_ns: 0.1602, recorded as -0.004146 (within 0.143)
+    SIGNOFF FAIL asi_corr (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The record's figures were those of release 1.2's partition, and the straps and the synchronizer moved them. They were renewed from k6's run (commit 65900f3), whose partition flow is that of k7.
+
+The top stopped in its ECO after the trim's first round had taken two buffers off the root of its tree::
+
+    top tree round 1: offset +0.125 ns at slow, +0.033 ns at fast
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Inside the incremental global route, the router updated a net that ``remove_buffers`` had joined from its old wire, which missed the moved pin. The own checks that need the top then failed for want of its database, and the others passed (hold share of the partition 5.26%, the reset simulation, the SRAM pin check, scan shift of the partition). The trim now runs ahead of the incremental route and takes the wires off the nets that it joins (commit 65900f3). A copy of k6's routed top with that change is trial t9 (``runs/backend.rst``).
+
+Clean run k7
+------------
+
+Run k7 is ``make signoff`` from a fresh clone of commit 24b14cb at eight threads, started at 15:43 on the machine's clock. It was running when this record was written.
+
 Clean run k5
 ------------
 

@@ -8,7 +8,7 @@ The picture is the assembled top of run h6, drawn by `make top-picture` from its
 
 ## Targets and results
 
-The figures come from the clean run k5 of release 1.2 (`CHANGES.rst`, `runs/clean_run.rst`): one uninterrupted `make signoff` from a fresh clone of commit cc373bd at eight threads. Sign-off figures are those of the `signoff` command in k5. Flat timing, clock arrivals, port budgets, hold share and utilization come from the project's own scripts on k5's sign-off netlists and parasitics, run inside that `make signoff` (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
+Release 1.3 (this commit's RTL and flow, `CHANGES.rst`) is in its clean run k7, `make signoff` from a fresh clone of commit 24b14cb at eight threads, whose results are not yet in this file. Until they are, the table gives release 1.2, the clean run k5 of commit cc373bd, with the figures of release 1.3's runs where they exist (rows marked 1.3). The figures come from the clean run k5 of release 1.2 (`CHANGES.rst`, `runs/clean_run.rst`): one uninterrupted `make signoff` from a fresh clone of commit cc373bd at eight threads. Sign-off figures are those of the `signoff` command in k5. Flat timing, clock arrivals, port budgets, hold share and utilization come from the project's own scripts on k5's sign-off netlists and parasitics, run inside that `make signoff` (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,6 +29,8 @@ The figures come from the clean run k5 of release 1.2 (`CHANGES.rst`, `runs/clea
 | top outline | 9,401,000 um2 at most | 9,400,147 um2 | k5 |
 | partition utilization at RTL freeze | 56% +/- 3 | 55.9% at the floorplan (68.1% routed) | k5 |
 | channel width, channels plain | at most 40 um | 39.84 um; only port and repair buffers stand in them at placement | k5 |
+| partition power grid (1.3) | Metal5 and TopMetal1 | Metal1 rails, Metal5 straps over the cells (a VSS and VDD pair every 16 rows, over rails of their own nets) and TopMetal1 straps; the partition of run k6 with this grid passed every sign-off check but the record, DRC, LVS, grid and IR drop among them | k6 |
+| SRAM pins at a core reset (1.3) | tables and code SRAMs keep their contents | every pin of the 14 single-port SRAMs moves only within 0.5 ns of its clock edge in all 12 bench runs (and, run by hand, from three random starts and from all ones); the earlier reset fails the check at both levels | `make sram-pins`, k6 |
 | static IR drop | 1.0% top, 2.0% partition | partition 0.072% (0.87 mV), top 0.136% (1.63 mV, an estimate) | k5 |
 | hold buffers | under 10% of cell area | partition 5.47%, top 5.11% | k5 |
 | DRC, LVS | clean, no waiver | clean at both levels | k5 |
@@ -44,7 +46,7 @@ Both levels are signed off: inside one uninterrupted `make signoff` from a fresh
 
 Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree, and the SRAM clock pins of both levels on the register tree beside their output registers), global and detailed routing, the ECO stage on the extracted layout, fill, GDS by KLayout and the hand-off views of both levels. CI passed in 920 s on the last landing.
 
-Since RTL freeze the top's RTL changed once: `peak_tvalid`, `ring_out_valid` and `sample_tready` follow their domain's reset level as well as their registers, because from a random start the bench saw `peak_tvalid` high at 0.101 ns during a core reset (`runs/mutants.rst`). The partition's RTL is unchanged.
+Since RTL freeze the RTL changed in three places. `peak_tvalid`, `ring_out_valid` and `sample_tready` follow their domain's reset level as well as their registers, because from a random start the bench saw `peak_tvalid` high at 0.101 ns during a core reset (`runs/mutants.rst`). In release 1.3, clearing `CONTROL.run` stops the replay after the table in progress, which the first pass of the next table no longer counts as until its first sample (bench run `run_stop`). Also in release 1.3, the core registers of both levels take a core reset's assertion through two-stage synchronizers, so the pins of the tables and code SRAMs move only just after `core_clk` edges (bench run `reset_sram`, own check `sram-pins`), and the design's assertions are judged only while the reset pin is inactive.
 
 Changed after a failure was seen, and written down where it was made:
 - The top's tree is balanced to the copies' mean register arrival, which the partition's views stage writes, since commit cc373bd. Its ECO stage takes delay buffers off the root of the top's tree on the extracted layout, and its tree and ECO stages repair hold to the copies' minimum port budgets. Release 1.1 (k4) balanced to the mean of the views' clock tree paths on placement estimates alone, and its top's registers came out 0.15 ns after the copies'; the minimums of `res_out_*` and `ring_out_*` of `u_corr_nw` then missed their budget by up to 0.204 ns (`doc/clock.rst`, `doc/design_review.rst` finding C2).
@@ -54,13 +56,14 @@ Changed after a failure was seen, and written down where it was made:
 - The clock arrival check counts every `core_clk` sink since commit c9aa342. The check before it counted register clock pins only and passed release 1.0, which misses the target over every sink (2.745 ns at slow, 1.163 ns at fast, `runs/clock_k3_every_sink.txt`).
 
 Open:
+- Release 1.3 is not yet signed off: its clean run k7 (commit 24b14cb) was running at this commit. Its trials are recorded in `runs/backend.rst` and `runs/clean_run.rst`: the partition of k6, with the Metal5 straps and its own reset synchronizer, passed every check of the sign-off command but the record, whose figures moved with those changes and were renewed from it; k6's top stopped in the ECO (GRT-0703) and the trim was moved ahead of the incremental route; on a copy of k6's routed top (t9) the second ECO round then read +0.11 ns of setup and +0.06 ns of hold on a fresh extraction, not yet through sign-off.
 - The top's excepted endpoints moved from 1,908 (k3) to 1,898 (k4), the first layout with the SRAM clock pins on the register tree, and stay at 1,898 in k5; which endpoints changed, and why, was not traced.
 - The partition's mean register arrival that the top balances to is measured on the partition alone, with an ideal edge at its clock pin; in flat timing of k4 the copies' registers came 0.04 ns later than that mean plus the tap, so the top is balanced about 0.04 ns early against the copies, and the flow's budget figures for inputs read about 0.04 ns better than the flat check's (`doc/clock.rst`). The flat check judges the result.
 - The locked cell limits (36,000 per partition, 28,000 at the top) are twice the plan's estimates of 18,000 and 14,000; the design meets them, and the difference stays listed.
 - The top's power (221 mW) and IR drop count the partitions only as their views state them (estimates).
 - `u_code0` of each partition drives output registers up to 257 um from its data pins, against the plan's rule of about 100 um. Its read keeps +0.826 ns at slow.
 - A stricter reading of the kit's antenna deck (no credit for a diode that only a higher metal joins), started by hand on k5's top GDS, had finished its cumulative-ratio rules (Ant.b) and was still in rule Ant.i at this commit. It flags seven gates, each with two gate shapes, over the cumulative ratio of 200: 232.3 (ratio up to Metal2) at a gate inside `u_snapshot0.u_macro` near x = 88 um, y = 1,719 um, above the 220 that may stand, and 200.5 to 206.8 at six others: four inside `u_corr_sw`, one inside `u_hyp_table` and one more inside `u_snapshot0`. The sign-off command's antenna check passes them. They are not repaired; on k3's GDS the same reading flagged four gates at 200.9 to 205.8 (`runs/final_checks.rst`).
-- Weaknesses: the bench run `sweep_ring` relies on fixed internal cycle counts of the sweep; the mutant runs have not yet drawn the sweep's `hyp_flight[1]`, whose directed run fails on a patched copy; the bench run `ring_fill` runs a core clock outside the specification.
+- Weaknesses: the bench run `run_stop` places its clear by a measured list latency of 81 cycles, so a change of the sorter's or peak stream's latency would move it within its wide window; the bench cannot see when a core reset reaches the registers, so the mutant that makes a partition's registers take `rst_n` at its assertion survives the sign-off command's mutant run (the SRAM pin check fails on that case, `tests/cases/sram_pins_bad_corr`); the SRAM pin check runs at RTL with zero delays, and the time from a core reset's clock edge through the registers' clear to the SRAM pins is not timed by the sign-off command; the bench run `sweep_ring` relies on fixed internal cycle counts of the sweep; the mutant runs have not yet drawn the sweep's `hyp_flight[1]`, whose directed run fails on a patched copy; the bench run `ring_fill` runs a core clock outside the specification.
 
 ## Build and test
 
@@ -78,6 +81,7 @@ Every stage is a make target, run from the repository root. Outputs go to `build
 | `make corr-early`, `make top-early` | the sign-off command's early checks on the placed partition and the synthesized top |
 | `make model-check` | the reference model's tests, and the cases regenerated to the same bytes |
 | `make corr-mutants`, `make top-mutants` | mutant runs of the bench at each level |
+| `make sram-pins` | the bench's runs with a monitor on every single-port SRAM's pins (`doc/checks.rst`) |
 | `make own-checks`, `make own-checks-bad` | the project's own sign-off scripts (`doc/checks.rst`), and each of them on its bad cases |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (`doc/integration.rst`) |
 | `make port-budgets` | the partition port budgets against flat timing in all four placements |
