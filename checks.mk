@@ -77,6 +77,11 @@ xreset:
 # single-port SRAMs: the two tables, and the code SRAMs and store of each of four partitions
 SRAM_PINS_MONITORS := 14
 
+# not part of own-checks: a probe of the reset's clear paths, which the partition misses at slow
+.PHONY: reset-sram-timing-slow reset-sram-timing-fast
+reset-sram-timing-slow reset-sram-timing-fast: reset-sram-timing-%:
+	$(call check,reset_sram_timing_$*,env $(call flat_env,$*) REPORT=$(REPORTS)/reset_sram_timing_$*.txt $(STA) checks/reset_to_sram.tcl)
+
 sram-pins:
 	$(call check,sram_pins,python3 checks/sram_pins/sram_pins.py --design design.json --monitors $(SRAM_PINS_MONITORS) --out $(CHECKS_OUT)/sram_pins)
 

@@ -192,6 +192,11 @@ The hypothesis and prediction tables and the code SRAMs keep their contents thro
 
 The bench run ``reset_sram`` asserts ``core_rst_n`` at six offsets across a ``core_clk`` period, the last 20 ps before an edge, each time with a pass fetching codes, the sweep running and ring writes to both tables and to code words of every partition in flight. It then reads back every table row and every code word of each partition. A write whose echo did not return before the reset may be in its SRAM or not, and any other difference fails the run.
 
+Core reset to the SRAM pins
+---------------------------
+
+``make reset-sram-timing-slow`` and ``reset-sram-timing-fast`` (``checks/reset_to_sram.tcl``) time, in the flat session of the flat timing check with the timer's preset and clear arcs enabled, every path from the clock edge of the two reset synchronizers that assert the core registers' reset (``u_core_hold`` at the top, ``u_reset_hold`` in each copy) through the reset tree and the registers' clear to the control, address, mask and data pins of the 14 single-port SRAMs, against the setup time of the next edge. A negative slack means that a core reset can move that SRAM's pins inside the next edge's window. The check prints the worst slack of each SRAM and fails on a negative one. It is not part of ``own-checks``, because the partition's SRAMs miss it at slow (``README.md``, Open).
+
 Scan shift simulation
 ---------------------
 
