@@ -128,7 +128,7 @@ Each row names the bench run or flow run that covers it, and a row is closed whe
      - ``core_rst_n`` falls 0.2 ns before the ``core_clk`` edge at which a ring write reaches ``u_code0``. The reset synchronizer cleared the core registers at the assertion, so ``A_WEN`` fell and ``A_ADDR`` switched inside the SRAM's setup window. The same held for the hypothesis and prediction tables and for reads in flight, although a core reset keeps all their contents.
      - serious
      - Fixed in release 1.3. The core registers of the top and of each partition take the reset's assertion through a two-stage synchronizer of their own level, so they enter the reset just after a ``core_clk`` edge, and both levels release together. Only ``peak_tvalid`` still falls at the assertion. The design's assertions hold while the reset pin is inactive, because the registers may start from any state until the reset has acted.
-     - bench run ``reset_sram`` and the SRAM pin check (``doc/checks.rst``), which fails on the earlier reset
+     - bench run ``reset_sram`` and the SRAM pin check (``doc/checks.rst``), which fails on the earlier reset; open at slow in the partitions, whose reset tree and clear paths reach ``u_code1`` 2.33 ns past the next edge's setup time (``make reset-sram-timing-slow`` on trial t9)
    * - C5
      - The statement of work puts the partition's grid on Metal5 and TopMetal1. The partition's core grid was Metal1 rails joined straight to TopMetal1, with Metal5 straps only over ``u_code0``.
      - minor

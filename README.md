@@ -63,6 +63,7 @@ Open:
 - The top's power (221 mW) and IR drop count the partitions only as their views state them (estimates).
 - `u_code0` of each partition drives output registers up to 257 um from its data pins, against the plan's rule of about 100 um. Its read keeps +0.826 ns at slow.
 - A stricter reading of the kit's antenna deck (no credit for a diode that only a higher metal joins), started by hand on k5's top GDS, had finished its cumulative-ratio rules (Ant.b) and was still in rule Ant.i at this commit. It flags seven gates, each with two gate shapes, over the cumulative ratio of 200: 232.3 (ratio up to Metal2) at a gate inside `u_snapshot0.u_macro` near x = 88 um, y = 1,719 um, above the 220 that may stand, and 200.5 to 206.8 at six others: four inside `u_corr_sw`, one inside `u_hyp_table` and one more inside `u_snapshot0`. The sign-off command's antenna check passes them. They are not repaired; on k3's GDS the same reading flagged four gates at 200.9 to 205.8 (`runs/final_checks.rst`).
+- A core reset's assertion reaches the partitions' SRAM pins too late at slow. It leaves each level's synchronizer at a `core_clk` edge, but in each copy the reset tree (four buffer levels for about 8,700 registers), the registers' clear and the fetch and update logic bring it to `A_MEN` of `u_code1` up to 8.1 ns after that edge, 2.33 ns past the next edge's setup time (`u_code0` 1.46 ns, `u_store` 1.62 ns). The tables keep +0.48 ns and more, and at fast every SRAM keeps +3.49 ns. So at slow a core reset can still move a partition SRAM's pins inside the window of the edge after the one at which it asserts. The probe that shows it (`make reset-sram-timing-slow`, `doc/checks.rst`) ran on trial t9's sign-off netlists and is not part of `own-checks`. A fix is an enable held low from the asserting edge at each partition SRAM, or a short reset tree for the registers that drive its pins.
 - Weaknesses: the bench run `run_stop` places its clear by a measured list latency of 81 cycles, so a change of the sorter's or peak stream's latency would move it within its wide window; the bench cannot see when a core reset reaches the registers, so the mutant that makes a partition's registers take `rst_n` at its assertion survives the sign-off command's mutant run (the SRAM pin check fails on that case, `tests/cases/sram_pins_bad_corr`); the SRAM pin check runs at RTL with zero delays, and the time from a core reset's clock edge through the registers' clear to the SRAM pins is not timed by the sign-off command; the bench run `sweep_ring` relies on fixed internal cycle counts of the sweep; the mutant runs have not yet drawn the sweep's `hyp_flight[1]`, whose directed run fails on a patched copy; the bench run `ring_fill` runs a core clock outside the specification.
 
 ## Build and test
