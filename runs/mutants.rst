@@ -265,3 +265,10 @@ Mutant check of the top's sign-off run on h6
 --------------------------------------------
 
 The whole sign-off run of the top on h6's layout from a working tree of commit c7fd28c, the first with ``sweep_ring`` among the runs of ``design.json``, drew a new sample. It caught 29 of 30 in the general draw (one more proved equivalent) and 18 of 20 in control logic. Without the extra bench ``ring_fill`` the figures are 93.3% and 90.0%. The two survivors are ``u_corr_sw.end_last`` stuck at 1 and ``u_scheduler.run_armed`` without reset, whose proofs are above. ``sweep_ring`` caught five mutants of that draw (for example ``u_sweep.held_doppler[11]`` inverted). The sweep's ``hyp_flight[1]`` mutant was not drawn, so it has not yet been judged by a mutant run.
+
+Mutant checks of release 1.3 (k7 and t9)
+----------------------------------------
+
+The partition's sign-off run inside clean run k7 caught 28 of 30 mutants in the general draw and 18 of 20 in control logic. The survivors are ``g_lane[2].u_lane.chip_late`` inverted, which was known, and ``u_reset_hold.stage[0]`` stuck at 0. With that stage stuck, the partition's registers take ``rst_n`` at its assertion, as they did before release 1.3, which moves the code SRAMs' pins between edges when a core reset asserts. The bench sees only the top's ports and cannot tell. The SRAM pin check's bad case ``tests/cases/sram_pins_bad_corr`` is this mutant written out, and the check fails on it (``doc/checks.rst``), so the test that kills it exists outside the sign-off command's bench.
+
+The top's sign-off run of trial t9, whose layout k7 repeats byte for byte up to its ECO database, caught 29 of 30 and 19 of 20. The CI run of the same RTL drew ``u_corr_nw.reset_held_n`` stuck at 0 in ``rst_n | reset_held_n``, the same fault of the partition's reset, which survived there for the same reason.
