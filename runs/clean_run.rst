@@ -24,7 +24,26 @@ Inside the incremental global route, the router updated a net that ``remove_buff
 Clean run k7
 ------------
 
-Run k7 is ``make signoff`` from a fresh clone of commit 24b14cb at eight threads, started at 15:43 on the machine's clock. It was running when this record was written.
+Run k7 is ``make signoff`` from a fresh clone of commit 24b14cb at eight threads, started at 15:43 on the machine's clock and run to its end without a stop or a change in its build (17:24). Release 1.3 is this run's layout.
+
+The partition's databases and views are byte-identical to k6's, and its second ECO round kept the first one's database. The top's databases are byte-identical to trial t9's from ``7_eco.odb`` on (t9 ran the ECO at six threads on k6's routed top). Stage times: partition synthesis to detailed placement 1.1 minutes, clock tree 1.3, route 18.3, extraction and ECO 18.4, the second round's extraction and check 1.9, fill, GDS and views 3.5; top placement 2.1, H-tree and clock tree 2.7, route 10.6, ECO 7.6, second round 3.5 (one delay cell at a snapshot SRAM's ``B_ADDR[2]``, and setup repaired from -0.10 ns), fill, GDS, views and taps 3.5. The partition's sign-off run took 29 minutes and the top's 27.
+
+The sign-off command inside the run::
+
+    SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    FAIL  record       13 of 16 items passed, 0 s
+            fail cell_area_um2: 4.2023e+05, recorded as 4.0603e+05 (within 8.12e+03)
+            fail excepted_endpoints: 1894, recorded as 1898 (within 0.02)
+            fail synth_cells: 16103, recorded as 15695 (within 314)
+    SIGNOFF FAIL asi_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+The top's record held release 1.2's figures. Commit 3b1332c renewed them from t9's sign-off run, whose figures equal k7's in every recorded item, and commit eb5a508 added the pending row of the reset probe. ``signoff run --release`` of both levels on k7's build from a clone of eb5a508, each with its own output folder, then gave::
+
+    SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS asi_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check passed inside the run: flat timing at both corners (whole design setup +0.106 ns at slow, hold +0.115 ns at slow and +0.045 ns at fast, every hop met), clock arrivals (skew 0.459 ns and 0.199 ns over 38,017 sinks, insertion 3.787 ns and 1.606 ns, taps within 0.008 ns), hold share (5.26% and 4.91%), utilization (55.9% at the floorplan) and channels (39.84 um), the top's floorplan check, the reset simulation, the SRAM pin check, scan shift of both levels, and the port budgets in both modes at both corners. A clean run of commit ec4dc2b, which carries the renewed record, was started at 17:15 as k8.
+
 
 Clean run k5
 ------------
