@@ -3,7 +3,7 @@ Runs
 
 Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV derates, 210 ps setup uncertainty and scan flops in, unless a row says otherwise. Area is the placed design area, SRAMs included. Runs p1 to p8 and the placement runs t1 and t3 stop at detailed placement, with ideal clocks and placement parasitics, so they have no hold, overflow or DRC figures.
 
-The back-end rows (b1 to b7, and the top runs h1 to h3) give WNS, TNS and hold after repair at the latest stage that reported them. That is the clock tree for b1 and h1, the global route for b2 and b3, and the extracted views for b4 to b7, h2 and h3 (h2 and h3 with the partition's views, which leave out the paths inside the partitions). The top's area counts the partitions as placed area. Hold is the worst over both corners, and the corner is named where the reports give it. Overflow is that of global route, and DRC counts the router violations at the end of detailed routing. Rows k1 to k5 and h6 give the figures of their sign-off runs, b8 those of the flow's extraction of its final database, and h4 those of global route. The records of k1 to k5 are in ``runs/clean_run.rst``, of b8, h4, h5 and h6 in ``runs/backend.rst``.
+The back-end rows (b1 to b7, and the top runs h1 to h3) give WNS, TNS and hold after repair at the latest stage that reported them. That is the clock tree for b1 and h1, the global route for b2 and b3, and the extracted views for b4 to b7, h2 and h3 (h2 and h3 with the partition's views, which leave out the paths inside the partitions). The top's area counts the partitions as placed area. Hold is the worst over both corners, and the corner is named where the reports give it. Overflow is that of global route, and DRC counts the router violations at the end of detailed routing. Rows k1 to k7, t6, t7, t9 and h6 give the figures of their sign-off runs, b8 those of the flow's extraction of its final database, and h4 those of global route. The records of k1 to k5 are in ``runs/clean_run.rst``, of b8, h4, h5 and h6 in ``runs/backend.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +268,66 @@ The back-end rows (b1 to b7, and the top runs h1 to h3) give WNS, TNS and hold a
      - none
      - 0
      - 8,132,365
+   * - t6
+     - ``asi_top``
+     - ``make signoff`` of 59af85d beside t7; release 1.3's RTL with every core register on the edge-synchronized reset
+     - GDS, views, whole sign-off run (FAIL: gatesim, crossings, slack, record)
+     - +0.179
+     - 0.00
+     - -0.035 (fast)
+     - none
+     - 0
+     - not recorded
+   * - t7
+     - ``asi_corr``
+     - ``make signoff`` of d6da59a beside t6; the Metal5 straps over the cells
+     - GDS, views, whole sign-off run (FAIL: gatesim, record)
+     - +0.184
+     - 0.00
+     - +0.048 (fast)
+     - none
+     - 0
+     - not recorded
+   * - k6
+     - ``asi_corr``
+     - ``make signoff`` of 7b2942d; straps and the partition's own reset synchronizer
+     - GDS, views, whole sign-off run (FAIL: record alone)
+     - +0.160
+     - 0.00
+     - +0.035 (fast)
+     - none
+     - 0
+     - not recorded
+   * - t9
+     - ``asi_top``
+     - k6's routed top with the ECO of 24b14cb, six threads, stage by stage
+     - GDS, views, whole sign-off run (FAIL: levels on k6's partition report, record)
+     - +0.106
+     - 0.00
+     - +0.060 (fast)
+     - none
+     - 0
+     - not recorded
+   * - k7
+     - ``asi_corr``
+     - ``make signoff`` from a fresh clone of 24b14cb, eight threads, uninterrupted; byte-identical to k6
+     - GDS, views, whole sign-off run (PASS), release-bar run at eb5a508 (PASS)
+     - +0.160
+     - 0.00
+     - +0.035 (fast)
+     - none
+     - 0
+     - not recorded
+   * - k7
+     - ``asi_top``
+     - the same run; byte-identical to t9 from the ECO on
+     - GDS, views, whole sign-off run (FAIL: record alone), release-bar run at eb5a508 (PASS)
+     - +0.106
+     - 0.00
+     - +0.060 (fast)
+     - none
+     - 0
+     - not recorded
    * - k5
      - ``asi_corr``
      - ``make signoff`` from a fresh clone of cc373bd, eight threads, uninterrupted; byte-identical to k4
@@ -355,7 +415,7 @@ Records
 * ``backend.rst``: the clock tree, routing, ECO, fill, GDS and views of the partition (b1 to b8) and the top's H-tree, clock tree, routing and ECO (h1 to h6).
 * ``mutants.rst``: the mutant runs and why each survivor is left.
 * ``final_checks.rst``: the project's own checks on the routed design of b8 and h6, and before them of b7 and h3 (flat timing, clock arrivals and taps, utilization and channels, hold share, scan shift, port budgets).
-* ``clean_run.rst``: the clean runs k1, k2, k3 (release 1.0), k4 (release 1.1) and k5 (release 1.2).
+* ``clean_run.rst``: the clean runs k1, k2, k3 (release 1.0), k4 (release 1.1), k5 (release 1.2), k6 and k7 (release 1.3).
 * ``signoff.rst``: the whole sign-off runs of each level.
 * ``port_budgets.txt``: the partition port budgets in flat timing of b8 and h6.
 * ``clock_k3_every_sink.txt``: the clock arrivals over every ``core_clk`` sink of k3, registers and SRAM clock pins, which fail the skew limit at both corners.

@@ -26,7 +26,7 @@ Clean run k7
 
 Run k7 is ``make signoff`` from a fresh clone of commit 24b14cb at eight threads, started at 15:43 on the machine's clock and run to its end without a stop or a change in its build (17:24). Release 1.3 is this run's layout.
 
-The partition's databases and views are byte-identical to k6's, and its second ECO round kept the first one's database. The top's databases are byte-identical to trial t9's from ``7_eco.odb`` on (t9 ran the ECO at six threads on k6's routed top). Stage times: partition synthesis to detailed placement 1.1 minutes, clock tree 1.3, route 18.3, extraction and ECO 18.4, the second round's extraction and check 1.9, fill, GDS and views 3.5; top placement 2.1, H-tree and clock tree 2.7, route 10.6, ECO 7.6, second round 3.5 (one delay cell at a snapshot SRAM's ``B_ADDR[2]``, and setup repaired from -0.10 ns), fill, GDS, views and taps 3.5. The partition's sign-off run took 29 minutes and the top's 27.
+The partition's databases and views are byte-identical to k6's, and its second ECO round kept the first one's database. The top's databases are byte-identical to trial t9's from ``7_eco.odb`` on (t9 ran the ECO at six threads on k6's routed top). Stage times: partition synthesis to detailed placement 1.1 minutes, clock tree 1.3, route 18.3, extraction and ECO 18.4, the second round's extraction and check 1.9, fill, GDS and views 3.5; top placement 2.1, H-tree and clock tree 2.7, route 10.6, ECO 7.6, second round 3.5 (one delay cell at a snapshot SRAM's ``B_ADDR[2]``, and setup repaired from -0.10 ns), fill, GDS, views and taps 3.5. The partition's sign-off run took 17 minutes and the top's 15.
 
 The sign-off command inside the run::
 
