@@ -123,7 +123,7 @@ Each row names the bench run or flow run that covers it, and a row is closed whe
      - Tables run back to back with a snapshot waiting. From cycle 16 of table T's last pass the scheduler dispatches the first pass of table T+1. A ring write of CONTROL = 0 between about cycle 100 and 2,000 of that pass still lets T+1 run all six passes and send its list about 12,300 cycles after the clear, so a host that rewrites rows or codes after T's list has a whole table running under its writes.
      - serious
      - Fixed in release 1.3. A first pass starts only while run has stayed set since its dispatch began, and a dispatched first pass is dropped when run is cleared. The restart bits that its dispatch cleared are set again. The specification says which table is in progress.
-     - bench run ``run_stop``
+     - closed: bench run ``run_stop``, passing in k7 at RTL and gate level
    * - C4
      - ``core_rst_n`` falls 0.2 ns before the ``core_clk`` edge at which a ring write reaches ``u_code0``. The reset synchronizer cleared the core registers at the assertion, so ``A_WEN`` fell and ``A_ADDR`` switched inside the SRAM's setup window. The same held for the hypothesis and prediction tables and for reads in flight, although a core reset keeps all their contents.
      - serious

@@ -1,6 +1,43 @@
 Own checks on the routed design
 ===============================
 
+Clean run k7 (release 1.3)
+--------------------------
+
+The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signoff`` of the clean run k7 at commit 24b14cb, on the sign-off command's netlists and extracted parasitics of both levels (``runs/clean_run.rst``). Every check passed. Full port-budget reports of k7 are in ``runs/port_budgets.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result of k7
+   * - flat timing, slow
+     - whole design setup +0.106 ns, hold +0.115 ns; hops setup +1.113 ns and more, hold +0.727 ns and more
+   * - flat timing, fast
+     - whole design setup +2.340 ns, hold +0.045 ns; hops hold +0.207 ns and more
+   * - clock arrivals, slow
+     - taps within 0.008 ns; registers of the copies 3.328 to 3.787 ns, of the top 3.482 to 3.676 ns, SRAM clock pins 3.497 to 3.673 ns; skew 0.459 ns over 38,017 sinks, insertion 3.787 ns
+   * - clock arrivals, fast
+     - taps within 0.005 ns; skew 0.199 ns, insertion 1.606 ns
+   * - hold share
+     - ``asi_corr`` 5.26%, ``asi_top`` 4.91%
+   * - utilization and channels
+     - 55.9% at the floorplan, 67.8% final; both channels 39.84 um
+   * - top floorplan, reset simulation, SRAM pins, scan shift
+     - pass (the SRAM pin check: 12 runs, 14 monitors each)
+   * - port budgets, both modes, slow and fast
+     - met in all four placements; least margins +0.057 ns (``scan_in`` of ``u_corr_ne``, shift, fast) and +0.064 ns (``res_out_*`` and ``ring_out_*`` minimums of ``u_corr_nw``, fast)
+
+The probe of the core reset's clear paths (``make reset-sram-timing-slow`` and ``-fast``), run by hand on trial t9's sign-off netlists and parasitics, which k7's equal, is not an own check and fails at slow::
+
+    u_corr_sw/u_code0.g_256x64.u_macro                          -1.461
+    u_corr_sw/u_code1.g_256x64.u_macro                          -2.330
+    u_corr_sw/u_store.g_64x64.u_macro                           -1.623
+    u_hyp_table.g_256x64.u_macro                                 0.956
+    u_pred_table.g_256x32.u_macro                                0.481
+
+The other copies read the same. At fast every SRAM keeps +3.492 ns or more.
+
 Clean run k5 (release 1.2)
 --------------------------
 
