@@ -277,7 +277,7 @@ The reference was the mean of each register's early and late arrival until commi
 Results
 -------
 
-The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signoff`` of the clean run k5 of release 1.2 (``runs/clean_run.rst``), with flat timing, clock arrivals and port budgets on the sign-off command's netlists and parasitics of both levels. ``runs/final_checks.rst`` holds the report excerpts, followed by the records of release 1.1 (k4), of release 1.0 (k3, b8 and h6) and of b7 and h3.
+The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signoff`` of the clean run k7 of release 1.3 (``runs/clean_run.rst``), with flat timing, clock arrivals and port budgets on the sign-off command's netlists and parasitics of both levels. ``runs/final_checks.rst`` holds the report excerpts, followed by the records of release 1.2 (k5), release 1.1 (k4), of release 1.0 (k3, b8 and h6) and of b7 and h3.
 
 .. list-table::
    :header-rows: 1
@@ -285,17 +285,17 @@ The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signo
    * - Check
      - Outcome
    * - flat timing, slow
-     - pass: whole design +0.060 ns, every hop and every top-to-partition path met
+     - pass: whole design setup +0.106 ns and hold +0.115 ns, every hop and every top-to-partition path met
    * - flat timing, fast
-     - pass: worst setup +2.355 ns, worst hold +0.053 ns
+     - pass: worst setup +2.340 ns, worst hold +0.045 ns
    * - clock arrivals, slow
-     - pass: skew 0.375 ns over 37,941 register and 18 SRAM clock pins, taps within 19 ps, insertion 3.86 ns
+     - pass: skew 0.459 ns over 37,999 register and 18 SRAM clock pins, taps within 8 ps, insertion 3.79 ns
    * - clock arrivals, fast
-     - pass: skew 0.181 ns, taps within 5 ps, insertion 1.63 ns
+     - pass: skew 0.199 ns, taps within 5 ps, insertion 1.61 ns
    * - tap report with branch layers (slow and fast)
-     - pass: every branch on its planned layer, with pin access of 28.5 um on Metal4 at the root
+     - pass: every branch on its planned layer, with pin access of 13.0 um on Metal4 at the east tap
    * - hold share
-     - pass: partition 5.47%, top 5.11%
+     - pass: partition 5.26%, top 4.91%
    * - utilization at the floorplan and channels
      - pass: partition 55.9%, channels 39.84 um
    * - top floorplan check
@@ -304,10 +304,16 @@ The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signo
      - pass at both levels: 8 chains of the partition and 37 chains of the top, each out after exactly its length
    * - reset simulation
      - pass: 47,088 cycles with no unknown control output
+   * - SRAM pins across resets
+     - pass: 12 bench runs, 14 monitors in each
    * - port budgets, functional mode
-     - pass at slow and fast in all four placements: least margin ``hyp_*`` minimum of ``u_corr_sw``, +0.305 ns (slow) and +0.104 ns (fast); ``res_out_*`` minimum of ``u_corr_nw`` +0.211 ns and +0.096 ns
+     - pass at slow and fast in all four placements: least margin ``res_out_*`` and ``ring_out_*`` minimums of ``u_corr_nw``, +0.110 and +0.101 ns (slow), +0.064 ns (fast)
    * - port budgets, shift mode
-     - pass at slow and fast in all four placements: least margin ``scan_in`` minimum of ``u_corr_ne``, +0.141 ns (slow) and +0.057 ns (fast)
+     - pass at slow and fast in all four placements: least margin ``scan_in`` minimum of ``u_corr_ne``, +0.057 ns (fast)
+
+The probe of the core reset's clear paths fails at slow on trial t9's netlists, which k7's equal: each copy's ``u_code1`` by 2.330 ns, ``u_store`` by 1.623 ns and ``u_code0`` by 1.461 ns, while the tables keep +0.481 ns and more (``runs/final_checks.rst``).
+
+In the clean run k5 of release 1.2 every check passed, with skew 0.375 ns and 0.181 ns and the least port-budget margin +0.057 ns.
 
 In the clean run k4 of release 1.1 every check passed but the port budgets, which failed at slow and fast in both modes on the ``res_out_*`` and ``ring_out_*`` minimums of ``u_corr_nw`` (-0.113 ns and -0.204 ns at slow, -0.042 ns and -0.078 ns at fast, against 0 ns).
 

@@ -133,4 +133,4 @@ Each row names the bench run or flow run that covers it, and a row is closed whe
      - The statement of work puts the partition's grid on Metal5 and TopMetal1. The partition's core grid was Metal1 rails joined straight to TopMetal1, with Metal5 straps only over ``u_code0``.
      - minor
      - Fixed in release 1.3. Metal5 straps lie over rail pairs every 16 rows and join the rails and TopMetal1 through the rails' stacks, drawn after pdngen (``doc/floorplan.rst``).
-     - power grid check of the partition, and the partition's sign-off run
+     - closed: the partition's sign-off run in clean run k7 (grid, IR drop, DRC, LVS and routing passed with the straps)
