@@ -42,7 +42,7 @@ The top's record held release 1.2's figures. Commit 3b1332c renewed them from t9
     SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS asi_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-Every own check passed inside the run: flat timing at both corners (whole design setup +0.106 ns at slow, hold +0.115 ns at slow and +0.045 ns at fast, every hop met), clock arrivals (skew 0.459 ns and 0.199 ns over 38,017 sinks, insertion 3.787 ns and 1.606 ns, taps within 0.008 ns), hold share (5.26% and 4.91%), utilization (55.9% at the floorplan) and channels (39.84 um), the top's floorplan check, the reset simulation, the SRAM pin check, scan shift of both levels, and the port budgets in both modes at both corners. Clean run k8 is ``make signoff`` from a fresh clone of commit ec4dc2b, which carries the renewed record, at eight threads, started at 17:15 and run to its end without a stop. Its databases are byte-identical to k7's (routes, ECO rounds and final databases of both levels compared by checksum). The sign-off command gave SIGNOFF PASS for ``asi_corr`` (30 passed) and ``asi_top`` (31 passed, levels and record among them). Its own checks were still running at this commit; k7's, on the same databases, all passed.
+Every own check passed inside the run: flat timing at both corners (whole design setup +0.106 ns at slow, hold +0.115 ns at slow and +0.045 ns at fast, every hop met), clock arrivals (skew 0.459 ns and 0.199 ns over 38,017 sinks, insertion 3.787 ns and 1.606 ns, taps within 0.008 ns), hold share (5.26% and 4.91%), utilization (55.9% at the floorplan) and channels (39.84 um), the top's floorplan check, the reset simulation, the SRAM pin check, scan shift of both levels, and the port budgets in both modes at both corners. Clean run k8 is ``make signoff`` from a fresh clone of commit ec4dc2b, which carries the renewed record, at eight threads, started at 17:15 and run to its end without a stop. Its databases are byte-identical to k7's (routes, ECO rounds and final databases of both levels compared by checksum). The sign-off command gave SIGNOFF PASS for ``asi_corr`` (30 passed) and ``asi_top`` (31 passed, levels and record among them). Every own check passed, and ``make signoff`` ended with exit status 0 at 18:55.
 
 
 Clean run k5

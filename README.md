@@ -42,7 +42,7 @@ Release 1.3 is commit 24b14cb with its records renewed (commit eb5a508, `CHANGES
 
 ## Closed and open
 
-Release 1.3 is signed off: `signoff run --release` of both levels on the build of the clean run k7 (commit 24b14cb), with the record of commit eb5a508, gives SIGNOFF PASS (`asi_corr` 30 passed, `asi_top` 31 passed, levels among them). Inside k7's own `make signoff` the partition gave SIGNOFF PASS and the top failed the record alone: its recorded figures were release 1.2's, and the release's RTL and flow moved them (16,103 synthesized cells against 15,695, cell area +3.5%, 1,894 excepted endpoints against 1,898). They were renewed from trial t9, whose top k7 repeats byte for byte from the ECO on. The clean run k8, one uninterrupted `make signoff` from a fresh clone of commit ec4dc2b (release 1.3 with the renewed record) at eight threads, gave SIGNOFF PASS at both levels (`asi_corr` 30 passed, `asi_top` 31 passed); its databases are byte-identical to k7's. Its own checks were still running at this commit; k7's, on the same databases, all passed. Every own check passed inside k7: flat timing at slow and fast on the whole design and every hop, clock arrivals over every `core_clk` sink (0.459 ns and 0.199 ns of skew), the tap report, hold share of both levels, utilization at the floorplan and channels, the top's floorplan check, the reset simulation, the SRAM pin check, scan shift of both levels, and the partition port budgets of both modes at slow and fast in all four placements. Release 1.2 (commit cc373bd) was signed off inside one uninterrupted `make signoff` (k5); release 1.1 (commit e601eb8) missed the minimum port budgets of `u_corr_nw`'s outputs; release 1.0 (commit b9c4709) missed skew over every sink.
+Release 1.3 is signed off: `signoff run --release` of both levels on the build of the clean run k7 (commit 24b14cb), with the record of commit eb5a508, gives SIGNOFF PASS (`asi_corr` 30 passed, `asi_top` 31 passed, levels among them). Inside k7's own `make signoff` the partition gave SIGNOFF PASS and the top failed the record alone: its recorded figures were release 1.2's, and the release's RTL and flow moved them (16,103 synthesized cells against 15,695, cell area +3.5%, 1,894 excepted endpoints against 1,898). They were renewed from trial t9, whose top k7 repeats byte for byte from the ECO on. The clean run k8, one uninterrupted `make signoff` from a fresh clone of commit ec4dc2b (release 1.3 with the renewed record) at eight threads, gave SIGNOFF PASS at both levels (`asi_corr` 30 passed, `asi_top` 31 passed); its databases are byte-identical to k7's. Every own check passed inside k8 as well (17:15 to 18:55, `make signoff` exit status 0). Every own check passed inside k7: flat timing at slow and fast on the whole design and every hop, clock arrivals over every `core_clk` sink (0.459 ns and 0.199 ns of skew), the tap report, hold share of both levels, utilization at the floorplan and channels, the top's floorplan check, the reset simulation, the SRAM pin check, scan shift of both levels, and the partition port budgets of both modes at slow and fast in all four placements. Release 1.2 (commit cc373bd) was signed off inside one uninterrupted `make signoff` (k5); release 1.1 (commit e601eb8) missed the minimum port budgets of `u_corr_nw`'s outputs; release 1.0 (commit b9c4709) missed skew over every sink.
 
 Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree, and the SRAM clock pins of both levels on the register tree beside their output registers), global and detailed routing, the ECO stage on the extracted layout with its second round, fill, GDS by KLayout and the hand-off views of both levels. `make ci` from a fresh clone of commit 004891d passed (15 steps, 1,077 s at four threads); the commits after it change the flow's ECO stage, records and documents, none of which CI runs.
 
