@@ -304,6 +304,7 @@ module asi_top (
 
   asi_sram_1p #(.WORDS(256), .BITS(64)) u_hyp_table (
     .clk(core_clk),
+    .reset_n(core_reset_n),
     .enable(hyp_enable),
     .write(hyp_write),
     .address(hyp_address),
@@ -314,6 +315,7 @@ module asi_top (
 
   asi_sram_1p #(.WORDS(256), .BITS(32)) u_pred_table (
     .clk(core_clk),
+    .reset_n(core_reset_n),
     .enable(pred_enable),
     .write(pred_write),
     .address(pred_address),

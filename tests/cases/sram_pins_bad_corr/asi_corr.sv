@@ -333,6 +333,7 @@ module asi_corr #(
 
   asi_sram_1p #(.WORDS(256), .BITS(64)) u_code0 (
     .clk        (core_clk),
+    .reset_n    (reset_n),
     .enable     (ring_code_enable[0] | fetch_read[0]),
     .write      (ring_code_enable[0] & ring_code_write),
     .address    (ring_code_enable[0] ? ring_address : fetch_address[0]),
@@ -343,6 +344,7 @@ module asi_corr #(
 
   asi_sram_1p #(.WORDS(256), .BITS(64)) u_code1 (
     .clk        (core_clk),
+    .reset_n    (reset_n),
     .enable     (ring_code_enable[1] | fetch_read[1]),
     .write      (ring_code_enable[1] & ring_code_write),
     .address    (ring_code_enable[1] ? ring_address : fetch_address[1]),
@@ -353,6 +355,7 @@ module asi_corr #(
 
   asi_sram_1p #(.WORDS(64), .BITS(64)) u_store (
     .clk        (core_clk),
+    .reset_n    (reset_n),
     .enable     (ring_store_read | update_read | update_write),
     .write      (update_write),
     .address    (ring_store_read ? ring_address[5:0] : update_address),
