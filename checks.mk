@@ -42,7 +42,8 @@ endef
 # top-floorplan-check (flow/pnr.mk) holds the placed top to the floorplan targets and keeps logic
 # out of the channels; it builds the top's placement if that is missing or out of date
 .PHONY: own-checks flat-timing clock-report hold-share floorplan-final xreset sram-pins scan-shift
-own-checks: flat-timing clock-report hold-share floorplan-final xreset sram-pins scan-shift top-floorplan-check port-budgets
+own-checks: flat-timing clock-report hold-share floorplan-final xreset sram-pins reset-sram-timing scan-shift top-floorplan-check \
+    port-budgets
 
 flat-timing: flat-timing-slow flat-timing-fast
 clock-report: clock-report-slow clock-report-fast
@@ -77,8 +78,9 @@ xreset:
 # single-port SRAMs: the two tables, and the code SRAMs and store of each of four partitions
 SRAM_PINS_MONITORS := 14
 
-# not part of own-checks: a probe of the reset's clear paths, which the partition misses at slow
-.PHONY: reset-sram-timing-slow reset-sram-timing-fast
+# a core reset holds A_MEN of every single-port SRAM through one gate, timed at each corner
+.PHONY: reset-sram-timing reset-sram-timing-slow reset-sram-timing-fast
+reset-sram-timing: reset-sram-timing-slow reset-sram-timing-fast
 reset-sram-timing-slow reset-sram-timing-fast: reset-sram-timing-%:
 	$(call check,reset_sram_timing_$*,env $(call flat_env,$*) REPORT=$(REPORTS)/reset_sram_timing_$*.txt $(STA) checks/reset_to_sram.tcl)
 
@@ -145,7 +147,7 @@ flat_case = CORNER=$(2) TOP_NETLIST=$(CASES)/$(1)/asi_top.v TOP_SPEF=$(CASES)/$(
     SDC=$(or $(4),$(CASES)/flat_base/flat.sdc) REPORT=$(CASES_OUT)/$(3)_$(1)_$(2).txt
 
 .PHONY: own-checks-bad flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad sram-pins-bad \
-    scan-shift-bad top-floorplan-check-bad clock-report-release-bad
+    scan-shift-bad top-floorplan-check-bad clock-report-release-bad reset-sram-timing-release-bad
 own-checks-bad: flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad sram-pins-bad scan-shift-bad \
     top-floorplan-check-bad port-budgets-bad handoff-bad
 
@@ -170,6 +172,11 @@ CLOCK_RELEASE_SKEW := skew [0-9.]* ns from [^ ]*u_macro/B_CLK at
 clock-report-release-bad:
 	$(call expect_fail,clock_release_slow,env $(call flat_env,slow) REPORT=$(REPORTS)/clock_release_slow.txt $(STA) checks/clock_report.tcl,$(CLOCK_RELEASE_SKEW))
 	$(call expect_fail,clock_release_fast,env $(call flat_env,fast) REPORT=$(REPORTS)/clock_release_fast.txt $(STA) checks/clock_report.tcl,$(CLOCK_RELEASE_SKEW))
+
+# Release 1.3 gates no SRAM enable with the reset, so the check must fail on its layout at the first
+# A_MEN that the reset leaves free. SIGNOFF_OUT must name a sign-off run of that release.
+reset-sram-timing-release-bad:
+	$(call expect_fail,reset_sram_release,env $(call flat_env,slow) REPORT=$(REPORTS)/reset_sram_release.txt $(STA) checks/reset_to_sram.tcl,A_MEN is .X.* while the core reset is held)
 
 hold-share-bad: $(CASES_OUT)/hold_share_base.odb $(CASES_OUT)/hold_heavy.odb
 	$(call expect_pass,hold_share_base,python3 checks/hold_share.py --odb $(CASES_OUT)/hold_share_base.odb)

@@ -195,7 +195,14 @@ The bench run ``reset_sram`` asserts ``core_rst_n`` at six offsets across a ``co
 Core reset to the SRAM pins
 ---------------------------
 
-``make reset-sram-timing-slow`` and ``reset-sram-timing-fast`` (``checks/reset_to_sram.tcl``) time, in the flat session of the flat timing check with the timer's preset and clear arcs enabled, every path from the clock edge of the two reset synchronizers that assert the core registers' reset (``u_core_hold`` at the top, ``u_reset_hold`` in each copy) through the reset tree and the registers' clear to the control, address, mask and data pins of the 14 single-port SRAMs, against the setup time of the next edge. A negative slack means that a core reset can move that SRAM's pins inside the next edge's window. The check prints the worst slack of each SRAM and fails on a negative one. It is not part of ``own-checks``, because the partition's SRAMs miss it at slow (``README.md``, Open).
+A core reset asserts at a ``core_clk`` edge in the synchronizers that drive the core registers' reset (``u_core_hold`` at the top, ``u_reset_hold`` in each copy), but the reset tree, the registers' asynchronous clear and the logic behind them can move an SRAM's pins at any time in the following cycle: at slow, on the layouts of release 1.3, they reached ``A_MEN`` of each copy's ``u_code1`` 2.33 ns past the next edge's setup time. Each single-port SRAM's ``A_MEN`` is therefore its request ANDed with that reset in one gate (``rtl/asi_sram_1p.sv``). ``make reset-sram-timing`` (``checks/reset_to_sram.tcl``, at slow and fast, part of ``own-checks``) reads the sign-off netlists and parasitics in the flat session of the flat timing check and fails unless:
+
+* with the outputs of the 12 core reset synchronizer stages held at 0 by case analysis, the timer's constant propagation gives 0 at ``A_MEN`` of all 14 single-port SRAMs;
+* the cell that drives ``A_MEN``, through buffers and inverters, has an input held by the reset and a constant output, so that ``A_MEN`` cannot pulse while the request moves;
+* without the case analysis, the ordinary path from the synchronizers' clock edge through that input to ``A_MEN`` meets setup and hold at the corner, so that ``A_MEN`` falls after the asserting edge's hold time and before the next edge's setup time;
+* every setup and hold check of ``A_WEN``, ``A_REN``, ``A_ADDR``, ``A_DIN`` and ``A_BM`` in the three single-port SRAM views of the corner names ``A_MEN`` in its condition, so that those pins may move while ``A_MEN`` is 0.
+
+The report lists each SRAM's gate and its setup and hold slack. On the sign-off netlists of release 1.3 (clean run k8) the check fails at its first step (``make reset-sram-timing-release-bad SIGNOFF_OUT=`` that run's sign-off folder). The release of the reset is not the check's concern: it reaches ``A_MEN`` by the same ordinary paths, which the sign-off command times.
 
 Scan shift simulation
 ---------------------

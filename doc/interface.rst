@@ -26,7 +26,7 @@ Clocks and resets
      - ``ring_rst_n``
      - ring input and output ports, ring FIFO outer sides
 
-The three clocks are asynchronous to one another. ``sample_clk`` and ``ring_clk`` may run slower than their nominal periods, and every reset must then be held low for at least 8 periods of the slowest clock that it clears. Every reset is active low and released through a two-stage synchronizer in its own domain. ``sample_rst_n`` and ``ring_rst_n`` clear their domains at the assertion. The core logic, the partitions included, takes the assertion of ``core_rst_n`` through a two-stage synchronizer, so it enters the reset at the second or third rising ``core_clk`` edge after the assertion, and ``core_clk`` must run during a core reset. Only ``peak_tvalid`` falls at the assertion itself. The pins of the tables and the code SRAMs therefore change only just after ``core_clk`` edges, and their contents survive a core reset. With ``test_mode`` at 1 the synchronizers are bypassed and every reset follows its pin.
+The three clocks are asynchronous to one another. ``sample_clk`` and ``ring_clk`` may run slower than their nominal periods, and every reset must then be held low for at least 8 periods of the slowest clock that it clears. Every reset is active low and released through a two-stage synchronizer in its own domain. ``sample_rst_n`` and ``ring_rst_n`` clear their domains at the assertion. The core logic, the partitions included, takes the assertion of ``core_rst_n`` through a two-stage synchronizer, so it enters the reset at the second or third rising ``core_clk`` edge after the assertion, and ``core_clk`` must run during a core reset. Only ``peak_tvalid`` falls at the assertion itself. At that edge the enables of the tables and the code SRAMs fall through one gate each, ahead of the other pins, which the cleared registers may move later in the cycle, so their contents survive a core reset. With ``test_mode`` at 1 the synchronizers are bypassed and every reset follows its pin.
 
 Data formats
 ------------
@@ -487,7 +487,7 @@ Every port of ``asi_corr`` is in ``core_clk``.
    * - ``core_clk``, ``rst_n``
      - in
      - 1
-     - clock, and the top's core reset, asserted with ``core_rst_n`` and released at a ``core_clk`` edge. The partition's registers take its assertion at the second or third rising edge after it, through the partition's own two-stage synchronizer, and its release at once. With ``test_mode`` at 1 they take ``rst_n`` as it is.
+     - clock, and the top's core reset, asserted with ``core_rst_n`` and released at a ``core_clk`` edge. The partition's registers take its assertion at the second or third rising edge after it, through the partition's own two-stage synchronizer, and its release at once. The enables of the partition's SRAMs fall at the asserting edge through one gate each. With ``test_mode`` at 1 they take ``rst_n`` as it is.
    * - ``scan_en``, ``test_mode``
      - in
      - 1

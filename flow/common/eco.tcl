@@ -121,6 +121,14 @@ if {$from eq "7_route"} {
         set clock_root [[[$block findBTerm core_clk] getNet] getName]
         set sram_advance 0.45
     }
+    # The partition's registers are balanced again on the extracted layout, with chains ahead of the
+    # branches more than 0.4 ns before the latest register: the tree step balances them on placement
+    # parasitics, and extraction spread them from 3.00 to 3.76 ns at slow where the estimate gave 3.39
+    # to 3.56 ns (run t10), more than the skew target over both levels allows. The latest register,
+    # and with it the insertion delay, stays where it is.
+    if {$::env(LEVEL) eq "corr"} {
+        balance_clock_tree core_clk $clock_root slow 0.05 0.4 sg13g2_buf_2 0.15 0.05
+    }
     balance_sram_clocks core_clk $clock_root slow 0.05 sg13g2_buf_2 0.15 $sram_advance
 
     # 20% margins on slew and capacitance: the SRAM pins' limits at typical are 80% of those at slow,
@@ -128,7 +136,9 @@ if {$from eq "7_route"} {
     repair_design -slew_margin 20 -cap_margin 20
     # Setup gets 0.1 ns of margin: with 0.05 ns the partition came out at -0.029 ns in sign-off's own
     # extraction (run b6). Hold keeps the 0.05 ns that flat timing across the partitions needs.
-    set setup_repair [list -setup -setup_margin 0.1 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -verbose]
+    # No buffer is removed: that joins two routed nets, and the incremental global route stopped on the
+    # joined net when a repair took out the hold delay on res_out_valid (GRT-0703, run t10).
+    set setup_repair [list -setup -setup_margin 0.1 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -skip_buffer_removal -verbose]
     set failed [repair_timing_logged {*}$setup_repair]
     if {[buffer_far_loads 0.1 100 $failed sg13g2_buf_8]} {
         set failed [lsort -unique [concat $failed [repair_timing_logged {*}$setup_repair]]]
@@ -165,7 +175,7 @@ if {$from eq "7_route"} {
     # estimates miss: on the top of run t9 the first round ended at +0.128 ns where extraction read
     # -0.10 ns on a sorter path.
     if {$setup_missed} {
-        repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -verbose
+        repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 1000 -max_utilization $max_utilization -max_buffer_percent 10 -skip_buffer_removal -verbose
     }
 }
 
