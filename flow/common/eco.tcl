@@ -130,6 +130,14 @@ if {$from eq "7_route"} {
         balance_clock_tree core_clk $clock_root slow 0.05 0.4 sg13g2_buf_2 0.15 0.05
     }
     balance_sram_clocks core_clk $clock_root slow 0.05 sg13g2_buf_2 0.15 $sram_advance
+    # The chains' nets get placement estimates and every other net its extracted parasitics again:
+    # after chains were added, repair_design stopped on the estimator's state (EST-0104, run t10).
+    if {[llength $::clock_balance::added]} {
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(BUILD)/$spef_folder/$corner.spef
+        }
+    }
 
     # 20% margins on slew and capacitance: the SRAM pins' limits at typical are 80% of those at slow,
     # and only slow and fast are loaded here; without them the pins missed by up to 12% (runs b6, h2)
