@@ -70,12 +70,15 @@ proc mend_hold {margin} {
     foreach entry $short {
         lassign $entry name slack setup
         set cell [expr {$setup > 1.5 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1"}]
-        set iterm [$block findITerm $name]
-        if {$iterm eq "NULL"} { fail "hold mend: no pin $name" }
+        # by the timer's pin, since the database keeps escaped brackets in instance names
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} { fail "hold mend: no pin $name" }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "" || $iterm eq "NULL"} { fail "hold mend: no database pin for $name" }
         lassign [$iterm getAvgXY] found x y
         if {!$found} { lassign [[$iterm getInst] getLocation] x y }
         set index [llength $mended]
-        insert_buffer -buffer_cell $cell -load_pins [list $name] \
+        insert_buffer -buffer_cell $cell -load_pins $pin \
             -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
             -buffer_name hold_mend_$index -net_name hold_mend_${index}_net
         lappend mended "$name [format %.3f $slack] $cell"
