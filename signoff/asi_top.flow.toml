@@ -84,8 +84,8 @@ reason = "snapshot handshake, one toggle for each half through a three-stage syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_hub.u_*_fifo.write_gray*", "u_ring_hub.u_*_fifo.read_gray*"]
-reason = "Gray pointers of both ring FIFOs through three-stage synchronizers"
+from = ["u_ring_hub.u_out_fifo.read_*[4]_reg", "u_ring_hub.u_*_fifo.write_gray*", "u_ring_hub.u_*_fifo.read_gray*"]
+reason = "Gray pointers of both ring FIFOs through three-stage synchronizers; the top bit of a Gray count equals that of its binary count, and synthesis keeps one register for the two, named after either (the output FIFO's read_pointer[4] or read_gray[4])"
 
 [[crossing]]
 scheme = "qualified"
@@ -117,12 +117,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by placement"
-
-# the top bit of a Gray count equals that of its binary count
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_hub.u_out_fifo.read_pointer[4]_reg"]
-reason = "synthesis keeps one register for the top bit of the output FIFO's read pointer and of its Gray code, which are equal; it feeds the same three-stage synchronizer as the other Gray bits"
 
 # zero bits of the peak word
 [[allow]]
