@@ -284,7 +284,7 @@ The reference was the mean of each register's early and late arrival until commi
 Results
 -------
 
-The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signoff`` of the clean run k7 of release 1.3 (``runs/clean_run.rst``), with flat timing, clock arrivals and port budgets on the sign-off command's netlists and parasitics of both levels. ``runs/final_checks.rst`` holds the report excerpts, followed by the records of release 1.2 (k5), release 1.1 (k4), of release 1.0 (k3, b8 and h6) and of b7 and h3.
+The checks ran with ``make -k own-checks`` inside ``make signoff`` of trial t10 of release 1.4 (``runs/backend.rst``), with flat timing, clock arrivals, the core reset check and port budgets on the sign-off command's netlists and parasitics of both levels. Every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -292,17 +292,17 @@ The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signo
    * - Check
      - Outcome
    * - flat timing, slow
-     - pass: whole design setup +0.106 ns and hold +0.115 ns, every hop and every top-to-partition path met
+     - pass: whole design setup +0.100 ns and hold +0.195 ns, every hop and every top-to-partition path met
    * - flat timing, fast
-     - pass: worst setup +2.340 ns, worst hold +0.045 ns
+     - pass: worst setup +2.334 ns, worst hold +0.052 ns
    * - clock arrivals, slow
-     - pass: skew 0.459 ns over 37,999 register and 18 SRAM clock pins, taps within 8 ps, insertion 3.79 ns
+     - pass: skew 0.451 ns over 37,999 register and 18 SRAM clock pins, taps within 15 ps, insertion 4.19 ns
    * - clock arrivals, fast
-     - pass: skew 0.199 ns, taps within 5 ps, insertion 1.61 ns
+     - pass: skew 0.190 ns, taps within 8 ps, insertion 1.77 ns
    * - tap report with branch layers (slow and fast)
-     - pass: every branch on its planned layer, with pin access of 13.0 um on Metal4 at the east tap
+     - pass: every branch on its planned layer, with pin access of 12.6 um on Metal4, 13.0 um on Metal3 and 7.5 um on Metal2 on the trunk
    * - hold share
-     - pass: partition 5.26%, top 4.91%
+     - pass: partition 6.40%, top 6.74%
    * - utilization at the floorplan and channels
      - pass: partition 55.9%, channels 39.84 um
    * - top floorplan check
@@ -313,12 +313,16 @@ The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signo
      - pass: 47,088 cycles with no unknown control output
    * - SRAM pins across resets
      - pass: 12 bench runs, 14 monitors in each
+   * - core reset to the SRAMs' ``A_MEN``, slow
+     - pass: all 14 held at 0 through one gate (``sg13g2_nor2_1`` or ``_2`` for the code SRAMs and tables, ``sg13g2_a21oi_1`` for the stores); least slack +2.710 ns setup (``u_corr_se/u_code1``) and +1.134 ns hold
+   * - core reset to the SRAMs' ``A_MEN``, fast
+     - pass: least slack +5.308 ns setup and +0.386 ns hold
    * - port budgets, functional mode
-     - pass at slow and fast in all four placements: least margin ``res_out_*`` and ``ring_out_*`` minimums of ``u_corr_nw``, +0.110 and +0.101 ns (slow), +0.064 ns (fast)
+     - pass at slow and fast in all four placements: least margins ``res_out_*`` minimum of ``u_corr_nw``, +0.154 ns (slow) and +0.093 ns (fast), and ``hyp_*`` minimum of ``u_corr_ne``, +0.096 ns (fast)
    * - port budgets, shift mode
-     - pass at slow and fast in all four placements: least margin ``scan_in`` minimum of ``u_corr_ne``, +0.057 ns (fast)
+     - pass at slow and fast in all four placements: least margin ``scan_in`` minimum of ``u_corr_ne``, +0.089 ns (fast)
 
-The probe of the core reset's clear paths fails at slow on trial t9's netlists, which k7's equal: each copy's ``u_code1`` by 2.330 ns, ``u_store`` by 1.623 ns and ``u_code0`` by 1.461 ns, while the tables keep +0.481 ns and more (``runs/final_checks.rst``).
+In the clean run k8 of release 1.3 every check passed, with skew 0.459 ns and 0.199 ns and the least port-budget margin +0.057 ns; the core reset check did not exist yet, and a probe of the reset's paths through the registers' clear on the same netlists (trial t9's, which k7's and k8's equal) read each copy's ``u_code1`` 2.330 ns past the next edge's setup time at slow (``runs/final_checks.rst``). The core reset check fails on k8's sign-off netlists at the first ``A_MEN`` that the reset leaves free (``make reset-sram-timing-release-bad``).
 
 In the clean run k5 of release 1.2 every check passed, with skew 0.375 ns and 0.181 ns and the least port-budget margin +0.057 ns.
 

@@ -154,7 +154,7 @@ Three faults of the builder's tree stood in the sign-off run of b6, a fourth in 
 3. Balance (``balance_clock_tree`` in ``flow/common/clock_balance.tcl``). The builder balances the gated branches against the free ones only coarsely: each gated group arrived within 30 ps, but the groups spread from 2.38 to 3.27 ns at slow, and the free registers alone over 0.61 ns. Each pass times the tree at slow, finds the earliest and latest register below every pin of a clock net, and walks down from the root: a pin whose whole subtree is early by more than 50 ps gets a chain of ``sg13g2_buf_2`` ahead of it, as many as fit in the gap by the upper quartile of one buffer's delay in the pass before; a pin whose subtree straddles the target is entered. Chains are cut short rather than run past the latest register, so the insertion delay stays where it was. An SRAM clock pin still on the tree counts as a sink with its own target, the registers' target less an advance, but at this point no SRAM is on the tree.
 4. SRAM clock pins (``detach_sram_clocks`` and ``attach_sram_clocks`` in ``flow/common/sram_clock.tcl``). Before the builder runs, the SRAM clock pins on the core clock are disconnected. After the balance, each gets a buffer of its own, of the leaf buffer's type, placed at the pin and fed from the net that feeds the leaf of most of its output registers. The read's launch and capture clocks then part one buffer above the registers, so the SRAM arrives with its output registers and OCV costs the read little. Where that leaf lies behind a clock gate, the SRAM hangs from the gate's clock input instead, because a gated SRAM clock would stop its reads and writes. A first trial put chains of ``sg13g2_buf_2`` ahead of the SRAM clock pins and met the skew, but those chains had only the root in common with the output registers. On k3's routed top, 5% OCV on about 3 ns of unshared clock path on each side cut the snapshot read's slack at slow to 0.67 ns, against the plan's margin of 0.96 ns, so the chains were not kept.
 
-The ECO stage times the tree again on the extracted layout at slow (``balance_sram_clocks`` in ``flow/common/clock_balance.tcl``) and puts a chain of ``sg13g2_buf_2`` ahead of any SRAM clock pin that arrives more than 0.45 ns (partition) or 0.3 ns (top) before the level's latest register. Registers are not moved. On the extracted layouts of k3 the tree step's placement estimate had left the SRAM clock pins about 0.3 ns earlier against the registers than the routed layout did.
+The ECO stage times the tree again on the extracted layout at slow (``balance_sram_clocks`` in ``flow/common/clock_balance.tcl``) and puts a chain of ``sg13g2_buf_2`` ahead of any SRAM clock pin that arrives more than 0.45 ns (partition) or 0.3 ns (top) before the level's latest register. On the extracted layouts of k3 the tree step's placement estimate had left the SRAM clock pins about 0.3 ns earlier against the registers than the routed layout did. In the partition the same stage first balances the registers again, by chains ahead of any branch more than 0.4 ns before the latest register (``balance_clock_tree`` with a margin of 0.4 ns), and then estimates the chains' nets on placement and reads the extraction again before its repairs. On trial t10 the tree step's estimate had the registers at 3.39 to 3.56 ns at slow, but the extracted routed layout at 2.92 to 3.63 ns, more than the skew target over both levels allows; the ECO's balance added 98 buffers in 8 passes (3.11 to 3.63 ns by the stage's measure), and on its views' extraction the final partition of t10 has its registers' late arrival at 3.34 to 3.80 ns at slow (a probe, run by hand). The top's registers are not moved.
 
 The clones and balance buffers name their output nets after themselves. SPEF writes a net's inner nodes as ``net:index``, and the reader takes such a node for a pin of the instance of that name and drops it, so the extraction and ECO stages rename every net that shares its name with an instance (adding ``_net``) before any SPEF is written or read, and extraction stops if one is left. The first ECO of run b7 reached the reader's limit of 1,000 such warnings on 767 clock nets before the rename, and was stopped.
 

@@ -1,6 +1,52 @@
 Own checks on the routed design
 ===============================
 
+Trial t10 (release 1.4)
+-----------------------
+
+The checks ran with ``make -k own-checks`` inside ``make signoff`` of trial t10 (``runs/backend.rst``), on the sign-off command's netlists and extracted parasitics of both levels. Every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result of t10
+   * - flat timing, slow
+     - whole design setup +0.100 ns, hold +0.195 ns; hops setup +0.891 ns and more, hold +0.761 ns and more
+   * - flat timing, fast
+     - whole design setup +2.334 ns, hold +0.052 ns; hops hold +0.204 ns and more
+   * - clock arrivals, slow
+     - taps within 0.015 ns; registers of the copies 3.738 to 4.189 ns, of the top 3.842 to 4.069 ns; skew 0.451 ns over 38,017 sinks, insertion 4.189 ns
+   * - clock arrivals, fast
+     - taps within 0.008 ns; skew 0.190 ns, insertion 1.770 ns
+   * - hold share
+     - ``asi_corr`` 6.40%, ``asi_top`` 6.74%
+   * - utilization and channels
+     - 55.9% at the floorplan, 68.9% final; both channels 39.84 um
+   * - top floorplan, reset simulation, SRAM pins, scan shift
+     - pass (the SRAM pin check: 12 runs, 14 monitors each)
+   * - core reset to the SRAMs' ``A_MEN``
+     - all 14 held at 0 through one gate; least slack +2.710 ns setup and +1.134 ns hold at slow, +5.308 ns and +0.386 ns at fast
+   * - port budgets, both modes, slow and fast
+     - met in all four placements; least margins +0.089 ns (``scan_in`` of ``u_corr_ne``, shift, fast), +0.093 ns (``res_out_*`` minimums of ``u_corr_nw``, fast) and +0.096 ns (``hyp_*`` minimums of ``u_corr_ne``, fast)
+
+The core reset check's report at slow (``build/reports/reset_sram_timing_slow.txt``), one copy and the tables::
+
+    SRAM                                         gate                               cell                  setup     hold
+    u_corr_se/u_code0.g_256x64.u_macro           u_corr_se/_34488_                  sg13g2_nor2_1         3.152    1.134
+    u_corr_se/u_code1.g_256x64.u_macro           u_corr_se/_34472_                  sg13g2_nor2_2         2.710    1.440
+    u_corr_se/u_store.g_64x64.u_macro            u_corr_se/_34424_                  sg13g2_a21oi_1        2.898    1.284
+    u_hyp_table.g_256x64.u_macro                 _16241_                            sg13g2_nor2_1         3.564    1.709
+    u_pred_table.g_256x32.u_macro                _16235_                            sg13g2_nor2_1         3.306    1.833
+
+    RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib          10 checks, each while A_MEN is 1
+    RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib           10 checks, each while A_MEN is 1
+    RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib          10 checks, each while A_MEN is 1
+
+On the sign-off netlists of the clean run k8 (release 1.3) the same check fails at its first step::
+
+    FAIL: u_corr_ne/u_code0.g_256x64.u_macro/A_MEN is 'X', not 0, while the core reset is held
+
 Clean run k7 (release 1.3)
 --------------------------
 

@@ -8,45 +8,45 @@ The picture is the assembled top of run h6, drawn by `make top-picture` from its
 
 ## Targets and results
 
-Release 1.3 is commit 24b14cb with its records renewed (commit eb5a508, `CHANGES.rst`). Its layouts are those of the clean run k7 (`runs/clean_run.rst`): one uninterrupted `make signoff` from a fresh clone of 24b14cb at eight threads. In k7 the partition gave SIGNOFF PASS, and every own check passed. The top failed the record alone, because the figures that it held were release 1.2's; k7's top repeats trial t9's byte for byte from its ECO databases on, and the record was renewed from t9. `signoff run --release` of both levels on k7's build at commit eb5a508 then gave SIGNOFF PASS (`asi_corr` 30 passed, `asi_top` 31 passed). Sign-off figures are those of the `signoff` command in k7. Flat timing, clock arrivals, port budgets, hold share and utilization come from the project's own scripts on k7's sign-off netlists and parasitics, run inside that `make signoff` (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
+Release 1.4 is commit f0831b9 (`CHANGES.rst`). Its figures below come from trial t10 (`runs/backend.rst`): `make signoff` at eight threads from a fresh clone of commit 6dae7d5, which carries the release's RTL, with the partition's first ECO database made by the ECO script of commit eefdfdd on a copy of t10's routed partition and the later stages run by make with the scripts of the release. Inside t10 both levels passed every check of the `signoff` command but the record, which held release 1.3's figures, and at the top one crossing entry and `levels`, which reads the partition's verdict; the record was renewed from t10 and the entry mended in f0831b9 (`Closed and open`). Sign-off figures are those of the `signoff` command in t10. Flat timing, clock arrivals, port budgets, hold share, utilization and the core reset's path to the SRAMs come from the project's own scripts on t10's sign-off netlists and parasitics, run inside its `make signoff` (`runs/final_checks.rst`). SRAM figures at the fast corner rest on the SRAMs' only fast view (1.32 V, -55 C). The top's power and IR drop count the partitions only through their Liberty views, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition +0.160 ns, top +0.106 ns with the partition views, whole design flat +0.106 ns | k7 |
-| hold at slow and fast, 50 ps | met | partition +0.035 ns, top +0.060 ns (fast); whole design flat +0.115 ns (slow), +0.045 ns (fast) | k7 |
-| every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +1.113 ns (slow, top to `u_corr_sw`), worst hold +0.207 ns (fast, top to `u_corr_sw` and `u_corr_ne`) | k7 |
-| sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | k7 |
-| H-tree on Metal5 and TopMetal1 | trunk Metal5, feed and stubs TopMetal1 | met; the east stub reaches its tap by 13.0 um of Metal4 (pin access), no wire off its planned layer | k7 |
-| tap arrivals of the H-tree | within 150 ps | 8 ps at slow, 5 ps at fast | k7 |
-| clock skew over every `core_clk` sink (37,999 register and 18 SRAM clock pins), flat | at most 0.6 ns | 0.459 ns at slow, 0.199 ns at fast | k7 |
-| insertion delay | at most 5.1 ns | 3.79 ns at slow, 1.61 ns at fast | k7 |
-| SRAM reads at slow | closed, output registers within about 100 um | met in sign-off's slack check; the per-SRAM figures of release 1.2 (k5) were not measured again | k7 |
-| partition port budgets in all four placements | one set that holds | met in both modes at slow and fast in all four placements; least margins `scan_in` of `u_corr_ne` in shift mode +0.057 ns (fast), and the minimums of `res_out_*` and `ring_out_*` of `u_corr_nw` +0.110 and +0.101 ns (slow), +0.064 and +0.064 ns (fast) | k7 |
+| core clock, setup at slow with 5% OCV and 210 ps | 7.142 ns | partition +0.257 ns, top +0.100 ns with the partition views, whole design flat +0.100 ns | t10 |
+| hold at slow and fast, 50 ps | met | partition +0.054 ns, top +0.052 ns (fast); whole design flat +0.195 ns (slow), +0.052 ns (fast) | t10 |
+| every partition hop and top-to-partition path, flat, both corners | met | met: worst setup +0.891 ns (slow, top to `u_corr_nw`), worst hold +0.204 ns (fast, top to `u_corr_se`) | t10 |
+| sample clock, ring clock, scan shift | 25, 40, 25 MHz | met in both modes at both levels | t10 |
+| H-tree on Metal5 and TopMetal1 | trunk Metal5, feed and stubs TopMetal1 | met; the trunk reaches its pins by 12.6 um of Metal4, 13.0 um of Metal3 and 7.5 um of Metal2 (pin access), no wire off its planned layer | t10 |
+| tap arrivals of the H-tree | within 150 ps | 15 ps at slow, 8 ps at fast | t10 |
+| clock skew over every `core_clk` sink (37,999 register and 18 SRAM clock pins), flat | at most 0.6 ns | 0.451 ns at slow, 0.190 ns at fast | t10 |
+| insertion delay | at most 5.1 ns | 4.19 ns at slow, 1.77 ns at fast | t10 |
+| SRAM reads at slow | closed, output registers within about 100 um | met in sign-off's slack check; the per-SRAM figures of release 1.2 (k5) were not measured again | t10 |
+| partition port budgets in all four placements | one set that holds | met in both modes at slow and fast in all four placements; least margins `scan_in` of `u_corr_ne` in shift mode +0.089 ns (fast), the minimums of `res_out_*` of `u_corr_nw` +0.154 ns (slow) and +0.093 ns (fast), and the minimums of `hyp_*` of `u_corr_ne` +0.096 ns (fast) | t10 |
 | core cycles per pass, sustained | at most 2,048 | 2,048 | bench run workload |
 | lanes per partition | 12 to 18, nearest 18,000 cells | 12 | first synthesis |
-| cells per partition | 18,000 planned | 27,761 synthesized (8,703 flops), 41,379 placed and routed | k7 |
-| partition outline | 1,800,000 um2 at most | 1,799,005 um2 | k7 |
-| top outline | 9,401,000 um2 at most | 9,398,494 um2 | k7 |
-| partition utilization at RTL freeze | 56% +/- 3 | 55.9% at the floorplan (67.8% routed) | k7 |
-| channel width, channels plain | at most 40 um | 39.84 um; only port and repair buffers stand in them at placement | k7 |
-| partition power grid | Metal5 and TopMetal1 | Metal1 rails, Metal5 straps over the cells (a VSS and VDD pair every 16 rows, over rails of their own nets) and TopMetal1 straps (the supply pins) | k7 |
-| SRAM pins at a core reset | tables and code SRAMs keep their contents | at RTL every pin of the 14 single-port SRAMs moves only within 0.5 ns of its clock edge in all 12 bench runs (and, run by hand, from three random starts and from all ones), and the earlier reset fails the check at both levels; at slow the partitions' reset reaches their SRAM pins up to 2.33 ns past the next edge's setup time (Open) | `make sram-pins` in k7; probe on t9 |
-| static IR drop | 1.0% top, 2.0% partition | partition 0.053% (0.63 mV), top 0.135% (1.62 mV, an estimate) | k7 |
-| hold buffers | under 10% of cell area | partition 5.26%, top 4.91% | k7 |
-| DRC, LVS | clean, no waiver | clean at both levels | k7 |
-| testbench at RTL and gate level, resets from a random start | passes | every run passes at both levels | k7 |
-| mutants | 26 of 30, 14 of 20 | partition 28 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | k7 |
-| coverage | 90% of lines and branches | partition 100% and 97.7%, top 99.6% and 98.5% | k7 |
-| power in the sustained workload | reported | partition 48.5 mW, top 221.7 mW with the partitions' views (an estimate) | k7 |
-| sign-off | SIGNOFF PASS at both levels | partition: SIGNOFF PASS inside `make signoff` (30 passed); top: every check but the record inside `make signoff` (30 passed); both levels SIGNOFF PASS at the release bar on the same build with the renewed record (`asi_corr` 30 passed, `asi_top` 31 passed) | k7 |
+| cells per partition | 18,000 planned | 27,962 synthesized (8,703 flops), 42,698 placed and routed | t10 |
+| partition outline | 1,800,000 um2 at most | 1,799,650 um2 | t10 |
+| top outline | 9,401,000 um2 at most | 9,400,147 um2 | t10 |
+| partition utilization at RTL freeze | 56% +/- 3 | 55.9% at the floorplan (68.9% routed) | t10 |
+| channel width, channels plain | at most 40 um | 39.84 um; only port and repair buffers stand in them at placement || t10 |
+| partition power grid | Metal5 and TopMetal1 | Metal1 rails, Metal5 straps over the cells (a VSS and VDD pair every 16 rows, over rails of their own nets) and TopMetal1 straps (the supply pins) || t10 |
+| SRAM pins at a core reset | tables and code SRAMs keep their contents | at RTL every pin of the 14 single-port SRAMs moves only within 0.5 ns of its clock edge in all 12 bench runs, and the earlier reset fails the check at both levels; on the layout a core reset holds each SRAM's `A_MEN` at 0 through one gate, reached with +2.710 ns of setup and +1.134 ns of hold slack at slow (+5.308 and +0.386 ns at fast), and the kit's views check the other pins only while `A_MEN` is 1 | `make sram-pins` and `make reset-sram-timing` in t10 |
+| static IR drop | 1.0% top, 2.0% partition | partition 0.037% (0.45 mV), top 0.136% (1.64 mV, an estimate) | t10 |
+| hold buffers | under 10% of cell area | partition 6.40%, top 6.74% | t10 |
+| DRC, LVS | clean, no waiver | clean at both levels | t10 |
+| testbench at RTL and gate level, resets from a random start | passes | every run passes at both levels | t10 |
+| mutants | 26 of 30, 14 of 20 | partition 28 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | t10 |
+| coverage | 90% of lines and branches | partition 100% and 97.7%, top 99.6% and 98.5% | t10 |
+| power in the sustained workload | reported | partition 49.2 mW, top 224.2 mW with the partitions' views (an estimate) | t10 |
+| sign-off | SIGNOFF PASS at both levels | t10: partition every check but the record (29 passed), top every check but the record, one crossing entry and levels (28 passed), all mended in f0831b9; the clean run of f0831b9 is in `Closed and open` | t10 |
 
 ## Closed and open
 
-Release 1.3 is signed off: `signoff run --release` of both levels on the build of the clean run k7 (commit 24b14cb), with the record of commit eb5a508, gives SIGNOFF PASS (`asi_corr` 30 passed, `asi_top` 31 passed, levels among them). Inside k7's own `make signoff` the partition gave SIGNOFF PASS and the top failed the record alone: its recorded figures were release 1.2's, and the release's RTL and flow moved them (16,103 synthesized cells against 15,695, cell area +3.5%, 1,894 excepted endpoints against 1,898). They were renewed from trial t9, whose top k7 repeats byte for byte from the ECO on. The clean run k8, one uninterrupted `make signoff` from a fresh clone of commit ec4dc2b (release 1.3 with the renewed record) at eight threads, gave SIGNOFF PASS at both levels (`asi_corr` 30 passed, `asi_top` 31 passed); its databases are byte-identical to k7's. Every own check passed inside k8 as well (17:15 to 18:55, `make signoff` exit status 0). Every own check passed inside k7: flat timing at slow and fast on the whole design and every hop, clock arrivals over every `core_clk` sink (0.459 ns and 0.199 ns of skew), the tap report, hold share of both levels, utilization at the floorplan and channels, the top's floorplan check, the reset simulation, the SRAM pin check, scan shift of both levels, and the partition port budgets of both modes at slow and fast in all four placements. Release 1.2 (commit cc373bd) was signed off inside one uninterrupted `make signoff` (k5); release 1.1 (commit e601eb8) missed the minimum port budgets of `u_corr_nw`'s outputs; release 1.0 (commit b9c4709) missed skew over every sink.
+Release 1.4 is not yet shown signed off by a clean run: `make signoff` from a fresh clone of commit f0831b9 (k9) was started at 22:04 on the machine's clock and had not finished when this was written. Inside trial t10 every own check passed: flat timing at slow and fast on the whole design and every hop, clock arrivals over every `core_clk` sink (0.451 ns and 0.190 ns of skew), the tap report, hold share of both levels, utilization at the floorplan and channels, the top's floorplan check, the reset simulation, the SRAM pin check, the core reset's path to the SRAMs' `A_MEN`, scan shift of both levels, and the partition port budgets of both modes at slow and fast in all four placements. Release 1.3 (commit 24b14cb with the record of eb5a508) was signed off by the clean run k8, one uninterrupted `make signoff`, with SIGNOFF PASS at both levels and every own check passing, but on its layout a core reset reached the partitions' SRAM pins up to 2.33 ns past the next edge's setup time at slow. Release 1.2 (commit cc373bd) was signed off inside one uninterrupted `make signoff` (k5); release 1.1 (commit e601eb8) missed the minimum port budgets of `u_corr_nw`'s outputs; release 1.0 (commit b9c4709) missed skew over every sink.
 
-Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree, and the SRAM clock pins of both levels on the register tree beside their output registers), global and detailed routing, the ECO stage on the extracted layout with its second round, fill, GDS by KLayout and the hand-off views of both levels. `make ci` from a fresh clone of commit 004891d passed (15 steps, 1,077 s at four threads); the commits after it change the flow's ECO stage, records and documents, none of which CI runs.
+Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree, and the SRAM clock pins of both levels on the register tree beside their output registers), global and detailed routing, the ECO stage on the extracted layout with its second round, fill, GDS by KLayout and the hand-off views of both levels. `make ci` from a fresh clone of commit f0831b9 was started at 22:04 and had not finished when this was written; `make ci` of commit 004891d passed (15 steps, 1,077 s at four threads).
 
-Since RTL freeze the RTL changed in three places. `peak_tvalid`, `ring_out_valid` and `sample_tready` follow their domain's reset level as well as their registers, because from a random start the bench saw `peak_tvalid` high at 0.101 ns during a core reset (`runs/mutants.rst`). In release 1.3, clearing `CONTROL.run` stops the replay after the table in progress, which the first pass of the next table no longer counts as until its first sample (bench run `run_stop`). Also in release 1.3, the core registers of both levels take a core reset's assertion through two-stage synchronizers, so the pins of the tables and code SRAMs move only just after `core_clk` edges (bench run `reset_sram`, own check `sram-pins`), and the design's assertions are judged only while the reset pin is inactive.
+Since RTL freeze the RTL changed in three places. `peak_tvalid`, `ring_out_valid` and `sample_tready` follow their domain's reset level as well as their registers, because from a random start the bench saw `peak_tvalid` high at 0.101 ns during a core reset (`runs/mutants.rst`). In release 1.3, clearing `CONTROL.run` stops the replay after the table in progress, which the first pass of the next table no longer counts as until its first sample (bench run `run_stop`). Also in release 1.3, the core registers of both levels take a core reset's assertion through two-stage synchronizers (bench run `reset_sram`, own check `sram-pins`), and the design's assertions are judged only while the reset pin is inactive. In release 1.4 each single-port SRAM's `A_MEN` is its request ANDed with that reset in one gate, so the enable falls in the asserting cycle however late the registers' clear moves the other pins (own check `reset-sram-timing`).
 
 Changed after a failure was seen, and written down where it was made:
 - The top's tree is balanced to the copies' mean register arrival, which the partition's views stage writes, since commit cc373bd. Its ECO stage takes delay buffers off the root of the top's tree on the extracted layout, and its tree and ECO stages repair hold to the copies' minimum port budgets. Release 1.1 (k4) balanced to the mean of the views' clock tree paths on placement estimates alone, and its top's registers came out 0.15 ns after the copies'; the minimums of `res_out_*` and `ring_out_*` of `u_corr_nw` then missed their budget by up to 0.204 ns (`doc/clock.rst`, `doc/design_review.rst` finding C2).
@@ -56,14 +56,13 @@ Changed after a failure was seen, and written down where it was made:
 - The clock arrival check counts every `core_clk` sink since commit c9aa342. The check before it counted register clock pins only and passed release 1.0, which misses the target over every sink (2.745 ns at slow, 1.163 ns at fast, `runs/clock_k3_every_sink.txt`).
 
 Open:
-- The top's excepted endpoints moved from 1,908 (k3) to 1,898 (k4), the first layout with the SRAM clock pins on the register tree, and to 1,894 with release 1.3's RTL (k7); which endpoints changed, and why, was not traced.
+- The top's excepted endpoints moved from 1,908 (k3) to 1,898 (k4), the first layout with the SRAM clock pins on the register tree, to 1,894 with release 1.3's RTL (k7) and back to 1,898 in release 1.4 (t10); which endpoints changed, and why, was not traced.
 - The partition's mean register arrival that the top balances to is measured on the partition alone, with an ideal edge at its clock pin; in flat timing of k4 the copies' registers came 0.04 ns later than that mean plus the tap, so the top is balanced about 0.04 ns early against the copies, and the flow's budget figures for inputs read about 0.04 ns better than the flat check's (`doc/clock.rst`). The flat check judges the result.
 - The locked cell limits (36,000 per partition, 28,000 at the top) are twice the plan's estimates of 18,000 and 14,000; the design meets them, and the difference stays listed.
 - The top's power (221 mW) and IR drop count the partitions only as their views state them (estimates).
-- `u_code0` of each partition drives output registers up to 257 um from its data pins, against the plan's rule of about 100 um. Its read keeps +0.826 ns at slow.
-- A stricter reading of the kit's antenna deck (no credit for a diode that only a higher metal joins) was not run on release 1.3's GDS. Started by hand on k5's top GDS, it had finished its cumulative-ratio rules (Ant.b) and was still in rule Ant.i when it was stopped. It flags seven gates, each with two gate shapes, over the cumulative ratio of 200: 232.3 (ratio up to Metal2) at a gate inside `u_snapshot0.u_macro` near x = 88 um, y = 1,719 um, above the 220 that may stand, and 200.5 to 206.8 at six others: four inside `u_corr_sw`, one inside `u_hyp_table` and one more inside `u_snapshot0`. The sign-off command's antenna check passes them. They are not repaired; on k3's GDS the same reading flagged four gates at 200.9 to 205.8 (`runs/final_checks.rst`).
-- A core reset's assertion reaches the partitions' SRAM pins too late at slow. It leaves each level's synchronizer at a `core_clk` edge, but in each copy the reset tree (four buffer levels for about 8,700 registers), the registers' clear and the fetch and update logic bring it to `A_MEN` of `u_code1` up to 8.1 ns after that edge, 2.33 ns past the next edge's setup time (`u_code0` 1.46 ns, `u_store` 1.62 ns). The tables keep +0.48 ns and more, and at fast every SRAM keeps +3.49 ns. So at slow a core reset can still move a partition SRAM's pins inside the window of the edge after the one at which it asserts. The probe that shows it (`make reset-sram-timing-slow`, `doc/checks.rst`) ran on trial t9's sign-off netlists, which k7's equal, and is not part of `own-checks`; it stands in `signoff/pending`. A fix is an enable held low from the asserting edge at each partition SRAM, or a short reset tree for the registers that drive its pins.
-- Weaknesses: the bench run `run_stop` places its clear by a measured list latency of 81 cycles, so a change of the sorter's or peak stream's latency would move it within its wide window; the bench cannot see when a core reset reaches the registers, so the mutant that makes a partition's registers take `rst_n` at its assertion survives the sign-off command's mutant run (the SRAM pin check fails on that case, `tests/cases/sram_pins_bad_corr`); the SRAM pin check runs at RTL with zero delays, and the sign-off command does not time a core reset's path through the registers' clear; the bench run `sweep_ring` relies on fixed internal cycle counts of the sweep; the mutant runs have not yet drawn the sweep's `hyp_flight[1]`, whose directed run fails on a patched copy; the bench run `ring_fill` runs a core clock outside the specification.
+- `u_code0` of each partition drove output registers up to 257 um from its data pins in release 1.2 (k5), against the plan's rule of about 100 um, with +0.826 ns left on its read at slow; the distances were not measured again on later layouts.
+- A stricter reading of the kit's antenna deck (no credit for a diode that only a higher metal joins) was not run on the GDS of release 1.3 or 1.4. Started by hand on k5's top GDS, it had finished its cumulative-ratio rules (Ant.b) and was still in rule Ant.i when it was stopped. It flags seven gates, each with two gate shapes, over the cumulative ratio of 200: 232.3 (ratio up to Metal2) at a gate inside `u_snapshot0.u_macro` near x = 88 um, y = 1,719 um, above the 220 that may stand, and 200.5 to 206.8 at six others: four inside `u_corr_sw`, one inside `u_hyp_table` and one more inside `u_snapshot0`. The sign-off command's antenna check passes them. They are not repaired; on k3's GDS the same reading flagged four gates at 200.9 to 205.8 (`runs/final_checks.rst`).
+- Weaknesses: the bench run `run_stop` places its clear by a measured list latency of 81 cycles, so a change of the sorter's or peak stream's latency would move it within its wide window; the bench cannot see when a core reset reaches the registers, so the mutant that makes a partition's registers take `rst_n` at its assertion survives the sign-off command's mutant run (the SRAM pin check fails on that case, `tests/cases/sram_pins_bad_corr`); the SRAM pin check runs at RTL with zero delays, and the layout's side rests on the `A_MEN` gate and on the kit's views, whose conditions the reset check reads but whose behaviour with `A_MEN` at 0 no simulation here shows; the bench run `sweep_ring` relies on fixed internal cycle counts of the sweep; the mutant runs have not yet drawn the sweep's `hyp_flight[1]`, whose directed run fails on a patched copy; the bench run `ring_fill` runs a core clock outside the specification.
 
 ## Build and test
 
