@@ -44,7 +44,7 @@ Release 1.4 is commit f0831b9 (`CHANGES.rst`). Its figures below come from trial
 
 Release 1.4 is not yet shown signed off by a clean run: `make signoff` from a fresh clone of commit f0831b9 (k9) was started at 22:04 on the machine's clock and had not finished when this was written. Inside trial t10 every own check passed: flat timing at slow and fast on the whole design and every hop, clock arrivals over every `core_clk` sink (0.451 ns and 0.190 ns of skew), the tap report, hold share of both levels, utilization at the floorplan and channels, the top's floorplan check, the reset simulation, the SRAM pin check, the core reset's path to the SRAMs' `A_MEN`, scan shift of both levels, and the partition port budgets of both modes at slow and fast in all four placements. Release 1.3 (commit 24b14cb with the record of eb5a508) was signed off by the clean run k8, one uninterrupted `make signoff`, with SIGNOFF PASS at both levels and every own check passing, but on its layout a core reset reached the partitions' SRAM pins up to 2.33 ns past the next edge's setup time at slow. Release 1.2 (commit cc373bd) was signed off inside one uninterrupted `make signoff` (k5); release 1.1 (commit e601eb8) missed the minimum port budgets of `u_corr_nw`'s outputs; release 1.0 (commit b9c4709) missed skew over every sink.
 
-Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree, and the SRAM clock pins of both levels on the register tree beside their output registers), global and detailed routing, the ECO stage on the extracted layout with its second round, fill, GDS by KLayout and the hand-off views of both levels. `make ci` from a fresh clone of commit f0831b9 was started at 22:04 and had not finished when this was written; `make ci` of commit 004891d passed (15 steps, 1,077 s at four threads).
+Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree, and the SRAM clock pins of both levels on the register tree beside their output registers), global and detailed routing, the ECO stage on the extracted layout with its second round, fill, GDS by KLayout and the hand-off views of both levels. `make ci` from a fresh clone of commit f0831b9 passed (15 steps, 961 s at four threads); the commits after it change records and documents only.
 
 Since RTL freeze the RTL changed in three places. `peak_tvalid`, `ring_out_valid` and `sample_tready` follow their domain's reset level as well as their registers, because from a random start the bench saw `peak_tvalid` high at 0.101 ns during a core reset (`runs/mutants.rst`). In release 1.3, clearing `CONTROL.run` stops the replay after the table in progress, which the first pass of the next table no longer counts as until its first sample (bench run `run_stop`). Also in release 1.3, the core registers of both levels take a core reset's assertion through two-stage synchronizers (bench run `reset_sram`, own check `sram-pins`), and the design's assertions are judged only while the reset pin is inactive. In release 1.4 each single-port SRAM's `A_MEN` is its request ANDed with that reset in one gate, so the enable falls in the asserting cycle however late the registers' clear moves the other pins (own check `reset-sram-timing`).
 
