@@ -62,7 +62,7 @@ The three clocks are asynchronous to one another. Setup uncertainty is 210 ps an
 
 There are two modes. In ``func`` the clocks run at the periods above. In ``shift`` every clock runs at 40 ns (25 MHz), ``scan_en`` and ``test_mode`` are 1, every clock gate is open and every reset follows its pin. Each partition has 8 scan chains and the top has 5 of its own (three in ``core_clk``, one in each of the other clocks).
 
-Each domain has its own active-low reset (``core_rst_n``, ``sample_rst_n``, ``ring_rst_n``). The partitions take the top's synchronized core reset on ``rst_n``. The core registers of both levels take the core reset's assertion through two-stage synchronizers, so the tables and code SRAMs, whose contents a core reset keeps, see their pins change only just after ``core_clk`` edges. What a reset of one domain alone clears, what the other domains see and when the first transfer is accepted after release are given in the interface specification, section Resets. The minimum reset length is derived under `Reset length`_.
+Each domain has its own active-low reset (``core_rst_n``, ``sample_rst_n``, ``ring_rst_n``). The partitions take the top's synchronized core reset on ``rst_n``. The core registers of both levels take the core reset's assertion through two-stage synchronizers, so they enter the reset at a ``core_clk`` edge, and each single-port SRAM's enable is its request ANDed with that reset in one gate, so it falls in the asserting cycle while the registers' clear may still be moving the other pins; the tables and code SRAMs, whose contents a core reset keeps, therefore see no access with moving pins. What a reset of one domain alone clears, what the other domains see and when the first transfer is accepted after release are given in the interface specification, section Resets. The minimum reset length is derived under `Reset length`_.
 
 Data flow
 ---------
