@@ -47,6 +47,14 @@ On the sign-off netlists of the clean run k8 (release 1.3) the same check fails 
 
     FAIL: u_corr_ne/u_code0.g_256x64.u_macro/A_MEN is 'X', not 0, while the core reset is held
 
+The stricter reading of the kit's antenna deck (``signoff help closing``, no credit for a diode that only a higher metal joins) was run by hand with KLayout on t10's assembled top GDS and finished every rule in 13 minutes. It flags three gates, each with two gate shapes, over the cumulative ratio of 200, from the rule Ant.b of Metal2 or Metal4 upward::
+
+    ratio up to Metal4   206.5   gate near (275.0, 1813.9) um, in u_corr_nw
+    ratio up to Metal2   206.8   gate near (2323.5, 1961.0) um, in u_corr_ne
+    ratio up to Metal4   209.7   gate near (116.0, 480.3) um, in u_corr_sw
+
+All three are under the ratio of 220 that may stand; they are not repaired.
+
 Clean run k7 (release 1.3)
 --------------------------
 
