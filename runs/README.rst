@@ -3,7 +3,7 @@ Runs
 
 Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV derates, 210 ps setup uncertainty and scan flops in, unless a row says otherwise. Area is the placed design area, SRAMs included. Runs p1 to p8 and the placement runs t1 and t3 stop at detailed placement, with ideal clocks and placement parasitics, so they have no hold, overflow or DRC figures.
 
-The back-end rows (b1 to b7, and the top runs h1 to h3) give WNS, TNS and hold after repair at the latest stage that reported them. That is the clock tree for b1 and h1, the global route for b2 and b3, and the extracted views for b4 to b7, h2 and h3 (h2 and h3 with the partition's views, which leave out the paths inside the partitions). The top's area counts the partitions as placed area. Hold is the worst over both corners, and the corner is named where the reports give it. Overflow is that of global route, and DRC counts the router violations at the end of detailed routing. Rows k1 to k7, t6, t7, t9, t10 and h6 give the figures of their sign-off runs, b8 those of the flow's extraction of its final database, and h4 those of global route. The records of k1 to k5 are in ``runs/clean_run.rst``, of b8, h4, h5 and h6 in ``runs/backend.rst``.
+The back-end rows (b1 to b7, and the top runs h1 to h3) give WNS, TNS and hold after repair at the latest stage that reported them. That is the clock tree for b1 and h1, the global route for b2 and b3, and the extracted views for b4 to b7, h2 and h3 (h2 and h3 with the partition's views, which leave out the paths inside the partitions). The top's area counts the partitions as placed area. Hold is the worst over both corners, and the corner is named where the reports give it. Overflow is that of global route, and DRC counts the router violations at the end of detailed routing. Rows k1 to k7, k9, t6, t7, t9, t10 and h6 give the figures of their sign-off runs, b8 those of the flow's extraction of its final database, and h4 those of global route. The records of k1 to k5 are in ``runs/clean_run.rst``, of b8, h4, h5 and h6 in ``runs/backend.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +345,26 @@ The back-end rows (b1 to b7, and the top runs h1 to h3) give WNS, TNS and hold a
      - +0.100
      - 0.00
      - +0.052 (fast)
+     - none
+     - 0
+     - not recorded
+   * - k9
+     - ``asi_corr``
+     - ``make signoff`` from a fresh clone of f0831b9, eight threads, uninterrupted; differs from t10 from detailed placement on
+     - GDS, views, whole sign-off run (PASS), release-bar run at 3f7c493 (PASS)
+     - +0.285
+     - 0.00
+     - +0.058 (fast)
+     - none
+     - 0
+     - not recorded
+   * - k9
+     - ``asi_top``
+     - the same run
+     - GDS, views, whole sign-off run (FAIL: record alone), release-bar run at 3f7c493 (PASS)
+     - +0.171
+     - 0.00
+     - +0.064 (fast)
      - none
      - 0
      - not recorded

@@ -1,6 +1,27 @@
 Clean runs
 ==========
 
+Clean run k9
+------------
+
+Run k9 is ``make signoff`` from a fresh clone of commit f0831b9 at eight threads, started at 22:04 on the machine's clock and run to its end without a stop or a change in its build (23:54). Release 1.4 is this run's layout. It carries the SRAM enable gate, the ECO fixes found in trial t10 and the record renewed from t10 (``runs/backend.rst``).
+
+Synthesis, the floorplan, the grid and global placement are byte-identical to t10's. The detailed placement is not: its mirroring step ended at 2,054,724.3 um of wire length where t10's ended at 2,054,724.4 um, and every later stage differs. The partition's ECO balanced the registers from 2.942 to 3.585 ns at slow (t10: 2.917 to 3.630 ns).
+
+The sign-off command inside the run::
+
+    SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    FAIL  record       15 of 16 items passed, 0 s
+            fail excepted_endpoints: 1896, recorded as 1898 (within 0.02)
+    SIGNOFF FAIL asi_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+The record held t10's figures, and the count of excepted endpoints, which the record holds exactly, moved with the layout. Commit 3f7c493 renewed both levels' figures from k9. ``signoff run --release`` of both levels on k9's build from a clone of 3f7c493, each with its own output folder, then gave (00:02 and 00:06)::
+
+    SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS asi_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check passed inside the run: flat timing at both corners (whole design setup +0.171 ns at slow, hold +0.197 ns at slow and +0.064 ns at fast, every hop met), clock arrivals (skew 0.517 ns and 0.231 ns over 38,017 sinks, insertion 4.239 ns and 1.809 ns, taps within 0.022 ns), hold share (6.45% and 6.05%), utilization (55.9% at the floorplan) and channels (39.84 um), the top's floorplan check, the reset simulation, the SRAM pin check, the core reset check (least slack +2.469 ns setup and +0.951 ns hold at slow), scan shift of both levels, and the port budgets in both modes at both corners (least margin +0.080 ns). ``make signoff`` ended with exit status 2, for the top's record alone.
+
 Clean run k6
 ------------
 
