@@ -264,7 +264,7 @@ The SRAM clock pins hang from the register tree beside their output registers, s
 Resets
 ------
 
-Each domain has its own active-low reset pin, and with ``test_mode`` at 1 every reset follows its pin. The partition's ``rst_n`` is the top's core reset after its synchronizer, asserted with the pin and released at a ``core_clk`` edge, so it is not a pin of the die. The partition synchronizes its assertion itself (Trestle-ASI interface, Partition ports). At both levels each single-port SRAM's ``A_MEN`` is its request ANDed with the reset of the registers that drive its pins, so the enable falls at the asserting edge through one gate, while the reset tree and the registers' clear may move the other pins later in that cycle; the SRAMs' timing views check those pins only while ``A_MEN`` is 1. The ordinary paths from the reset synchronizers to ``A_MEN`` are timed like any other, and ``make reset-sram-timing`` checks the gate and those paths on the sign-off netlists (Trestle-ASI own sign-off checks, Core reset to the SRAM pins). How each reset is synchronized, its minimum low time, what it clears alone, what the other domains see, which ring bytes are lost and when the first transfer may follow the release are given in Trestle-ASI interface, sections Clocks and resets and Resets. The minimum low time is derived in Trestle-ASI design plan, under Reset length.
+Each domain has its own active-low reset pin, and with ``test_mode`` at 1 every reset follows its pin. The partition's ``rst_n`` is the top's core reset after its synchronizer, asserted with the pin and released at a ``core_clk`` edge, so it is not a pin of the die. The partition synchronizes its assertion itself (Trestle-ASI interface, Partition ports). At both levels each single-port SRAM's ``A_MEN`` is its request ANDed with the reset of the registers that drive its pins, so the enable falls at the asserting edge through one gate, while the reset tree and the registers' clear may move the other pins later in that cycle; the SRAMs' timing views check those pins only while ``A_MEN`` is 1. The two-port snapshot SRAMs' read ports on ``core_clk`` have no such gate: a core reset empties both halves (Trestle-ASI interface, Resets), and a half is read again only after the sample writer has filled it. The ordinary paths from the reset synchronizers to ``A_MEN`` are timed like any other, and ``make reset-sram-timing`` checks the gate and those paths on the sign-off netlists (Trestle-ASI own sign-off checks, Core reset to the SRAM pins). How each reset is synchronized, its minimum low time, what it clears alone, what the other domains see, which ring bytes are lost and when the first transfer may follow the release are given in Trestle-ASI interface, sections Clocks and resets and Resets. The minimum low time is derived in Trestle-ASI design plan, under Reset length.
 
 Scan and test mode
 ------------------
