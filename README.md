@@ -63,7 +63,7 @@ Open:
 - The locked cell limits (36,000 per partition, 28,000 at the top) are twice the plan's estimates of 18,000 and 14,000; the design meets them, and the difference stays listed.
 - The top's power (225 mW) and IR drop count the partitions only as their views state them (estimates).
 - `u_code0` of each partition drove output registers up to 257 um from its data pins in release 1.2 (k5), against the plan's rule of about 100 um, with +0.826 ns left on its read at slow; the distances were not measured again on later layouts.
-- A stricter reading of the kit's antenna deck (no credit for a diode that only a higher metal joins), run by hand on trial t10's assembled top GDS (13 minutes, every rule finished), flags three gates, each with two gate shapes, over the cumulative ratio of 200: 206.5 near x = 275 um, y = 1,814 um (in `u_corr_nw`), 206.8 near x = 2,323 um, y = 1,961 um (in `u_corr_ne`) and 209.7 near x = 116 um, y = 480 um (in `u_corr_sw`), all under the 220 that may stand. The sign-off command's antenna check passes them, and they are not repaired. On release 1.2's top GDS (k5) the same reading, stopped in its last rule, had flagged one gate at 232.3 inside `u_snapshot0.u_macro` and six at 200.5 to 206.8 (`runs/final_checks.rst`).
+- A stricter reading of the kit's antenna deck (no credit for a diode that only a higher metal joins), run by hand on the clean run k9's assembled top GDS (12 minutes, every rule finished), flags five gates, each with two gate shapes, over the cumulative ratio of 200: 208.5 near x = 617 um, y = 115 um, 203.6 near (115, 357) um, 202.8 near (115, 596) um and 200.2 near (153, 115) um, all in `u_corr_sw` near its edges, and 203.4 near (2,346, 1,961) um in `u_corr_ne`. All are under the 220 that may stand; the sign-off command's antenna check passes them, and they are not repaired. On trial t10's GDS the same reading flagged three gates at 206.5 to 209.7, and on release 1.2's (k5), stopped in its last rule, one gate at 232.3 inside `u_snapshot0.u_macro` and six at 200.5 to 206.8 (`runs/final_checks.rst`).
 - Weaknesses: the bench run `run_stop` places its clear by a measured list latency of 81 cycles, so a change of the sorter's or peak stream's latency would move it within its wide window; the bench cannot see when a core reset reaches the registers, so the mutant that makes a partition's registers take `rst_n` at its assertion survives the sign-off command's mutant run (the SRAM pin check fails on that case, `tests/cases/sram_pins_bad_corr`); the SRAM pin check runs at RTL with zero delays, and the layout's side rests on the `A_MEN` gate and on the kit's views, whose conditions the reset check reads but whose behaviour with `A_MEN` at 0 no simulation here shows; the bench run `sweep_ring` relies on fixed internal cycle counts of the sweep; the mutant runs have not yet drawn the sweep's `hyp_flight[1]`, whose directed run fails on a patched copy; the bench run `ring_fill` runs a core clock outside the specification.
 
 ## Build and test
