@@ -2,7 +2,7 @@
 CORR ?= build/asi_corr
 TOP ?= build/asi_top
 OPENROAD := openroad -no_init -exit
-PNR_COMMON := flow/common/fanout.tcl flow/common/views.tcl flow/common/rc.tcl flow/common/tracks.tcl flow/common/checks.tcl flow/common/scan.tcl
+PNR_COMMON := flow/common/fanout.tcl flow/common/views.tcl flow/common/rc.tcl flow/common/tracks.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/mirror.tcl
 
 # a stage runs with its log beside its database, and a failure shows the log's end
 define openroad_stage

@@ -3,6 +3,7 @@ source $here/config.tcl
 source $here/../common/views.tcl
 source $here/../common/checks.tcl
 source $here/../common/fanout.tcl
+source $here/../common/mirror.tcl
 
 read_db $::env(BUILD)/4_place_global.odb
 read_constraints $::env(SDC)
@@ -26,7 +27,7 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone" -max_passes 6
 global_connect
 
 detailed_placement
-optimize_mirroring
+mirror_for_wire_length
 check_placement -verbose
 
 # checks that stop the stage
