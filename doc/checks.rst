@@ -284,7 +284,7 @@ The reference was the mean of each register's early and late arrival until commi
 Results
 -------
 
-The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signoff`` of the clean run k9 of release 1.4 (``runs/clean_run.rst``), with flat timing, clock arrivals, the core reset check and port budgets on the sign-off command's netlists and parasitics of both levels. Every check passed.
+The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signoff`` of the clean run k10 of release 1.4.1 (``runs/clean_run.rst``), with flat timing, clock arrivals, the core reset check and port budgets on the sign-off command's netlists and parasitics of both levels. Every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -292,17 +292,17 @@ The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signo
    * - Check
      - Outcome
    * - flat timing, slow
-     - pass: whole design setup +0.171 ns and hold +0.197 ns, every hop and every top-to-partition path met
+     - pass: whole design setup +0.100 ns and hold +0.195 ns, every hop and every top-to-partition path met
    * - flat timing, fast
-     - pass: worst setup +2.356 ns, worst hold +0.064 ns
+     - pass: worst setup +2.334 ns, worst hold +0.052 ns
    * - clock arrivals, slow
-     - pass: skew 0.517 ns over 37,999 register and 18 SRAM clock pins, taps within 22 ps, insertion 4.24 ns
+     - pass: skew 0.451 ns over 37,999 register and 18 SRAM clock pins, taps within 15 ps, insertion 4.19 ns
    * - clock arrivals, fast
-     - pass: skew 0.231 ns, taps within 15 ps, insertion 1.81 ns
+     - pass: skew 0.190 ns, taps within 8 ps, insertion 1.77 ns
    * - tap report with branch layers (slow and fast)
-     - pass: every branch on its planned layer, with pin access of 13.8 um on Metal4 on the feed, and 15.1 um on Metal4, 11.1 um on Metal3 and 8.1 um on Metal2 on the trunk
+     - pass: every branch on its planned layer, with pin access of 6.4 to 7.5 um on Metal5 on the feed and stubs, and 12.6 um on Metal4, 13.0 um on Metal3 and 7.5 um on Metal2 on the trunk
    * - hold share
-     - pass: partition 6.45%, top 6.05%
+     - pass: partition 6.40%, top 6.74%
    * - utilization at the floorplan and channels
      - pass: partition 55.9%, channels 39.84 um
    * - top floorplan check
@@ -314,15 +314,15 @@ The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signo
    * - SRAM pins across resets
      - pass: 12 bench runs, 14 monitors in each
    * - core reset to the SRAMs' ``A_MEN``, slow
-     - pass: all 14 held at 0 through one gate (``sg13g2_nor2_1`` for the code SRAMs and tables, ``sg13g2_a21oi_1`` for the stores); least slack +2.469 ns setup (``u_corr_se/u_code1``) and +0.951 ns hold (each copy's ``u_code0``)
+     - pass: all 14 held at 0 through one gate (``sg13g2_nor2_1`` for ``u_code0`` and the tables, ``sg13g2_nor2_2`` for ``u_code1``, ``sg13g2_a21oi_1`` for the stores); least slack +2.710 ns setup (``u_corr_se/u_code1``) and +1.134 ns hold (each copy's ``u_code0``)
    * - core reset to the SRAMs' ``A_MEN``, fast
-     - pass: least slack +5.269 ns setup and +0.320 ns hold
+     - pass: least slack +5.308 ns setup and +0.386 ns hold
    * - port budgets, functional mode
-     - pass at slow and fast in all four placements: least margins ``hyp_*`` minimum of ``u_corr_se``, +0.097 ns (fast), and ``res_out_*`` minimum of ``u_corr_nw``, +0.099 ns (fast) and +0.237 ns (slow)
+     - pass at slow and fast in all four placements: least margins ``res_out_*`` minimum of ``u_corr_nw``, +0.093 ns (fast) and +0.154 ns (slow), and ``hyp_*`` minimum of ``u_corr_ne``, +0.096 ns (fast)
    * - port budgets, shift mode
-     - pass at slow and fast in all four placements: least margin ``scan_in`` minimum of ``u_corr_ne``, +0.080 ns (fast)
+     - pass at slow and fast in all four placements: least margin ``scan_in`` minimum of ``u_corr_ne``, +0.089 ns (fast)
 
-Inside trial t10 of the same RTL (``runs/backend.rst``) every check passed too, with skew 0.451 ns and 0.190 ns, the core reset check's least slack +2.710 ns setup and +1.134 ns hold at slow, and the least port-budget margin +0.089 ns.
+Trial t10 (``runs/backend.rst``) gave the same reports byte for byte, since k10 repeats its layout. In the clean run k9 of release 1.4 every check passed, with skew 0.517 ns and 0.231 ns, the core reset check's least slack +2.469 ns setup and +0.951 ns hold at slow, and the least port-budget margin +0.080 ns.
 
 In the clean run k8 of release 1.3 every check passed, with skew 0.459 ns and 0.199 ns and the least port-budget margin +0.057 ns; the core reset check did not exist yet, and a probe of the reset's paths through the registers' clear on the same netlists (trial t9's, which k7's and k8's equal) read each copy's ``u_code1`` 2.330 ns past the next edge's setup time at slow (``runs/final_checks.rst``). The core reset check fails on k8's sign-off netlists at the first ``A_MEN`` that the reset leaves free (``make reset-sram-timing-release-bad``).
 

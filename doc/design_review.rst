@@ -128,7 +128,7 @@ Each row names the bench run or flow run that covers it, and a row is closed whe
      - ``core_rst_n`` falls 0.2 ns before the ``core_clk`` edge at which a ring write reaches ``u_code0``. The reset synchronizer cleared the core registers at the assertion, so ``A_WEN`` fell and ``A_ADDR`` switched inside the SRAM's setup window. The same held for the hypothesis and prediction tables and for reads in flight, although a core reset keeps all their contents.
      - serious
      - Fixed in release 1.3. The core registers of the top and of each partition take the reset's assertion through a two-stage synchronizer of their own level, so they enter the reset just after a ``core_clk`` edge, and both levels release together. Only ``peak_tvalid`` still falls at the assertion. The design's assertions hold while the reset pin is inactive, because the registers may start from any state until the reset has acted. Fixed on the layout in release 1.4: the reset tree, the registers' clear and the logic behind them still reached the partitions' SRAM pins up to 2.33 ns past the next edge's setup time at slow, so each single-port SRAM's ``A_MEN`` is now its request ANDed with the reset in one gate, which falls in the asserting cycle through an ordinarily timed path; the SRAMs' timing views check the other pins only while ``A_MEN`` is 1.
-     - closed: bench run ``reset_sram`` and the SRAM pin check at RTL (``doc/checks.rst``), which fail on the earlier reset, and the core reset check ``reset-sram-timing`` on the sign-off netlists of the clean run k9 (least slack +2.469 ns setup and +0.951 ns hold at slow, +0.320 ns hold at fast), which fails on release 1.3's layout
+     - closed: bench run ``reset_sram`` and the SRAM pin check at RTL (``doc/checks.rst``), which fail on the earlier reset, and the core reset check ``reset-sram-timing`` on the sign-off netlists of the clean run k10 (least slack +2.710 ns setup and +1.134 ns hold at slow, +0.386 ns hold at fast), which fails on release 1.3's layout
    * - C5
      - The statement of work puts the partition's grid on Metal5 and TopMetal1. The partition's core grid was Metal1 rails joined straight to TopMetal1, with Metal5 straps only over ``u_code0``.
      - minor

@@ -348,6 +348,26 @@ The back-end rows (b1 to b7, and the top runs h1 to h3) give WNS, TNS and hold a
      - none
      - 0
      - not recorded
+   * - k10
+     - ``asi_corr``
+     - ``make signoff`` from a fresh clone of c40a4af (mirroring in a fixed order), eight threads, uninterrupted; byte-identical to t10
+     - GDS, views, whole sign-off run (PASS), release-bar run (PASS)
+     - +0.257
+     - 0.00
+     - +0.054 (fast)
+     - none
+     - 0
+     - not recorded
+   * - k10
+     - ``asi_top``
+     - the same run
+     - GDS, views, whole sign-off run (PASS), release-bar run (PASS)
+     - +0.100
+     - 0.00
+     - +0.052 (fast)
+     - none
+     - 0
+     - not recorded
    * - k9
      - ``asi_corr``
      - ``make signoff`` from a fresh clone of f0831b9, eight threads, uninterrupted; differs from t10 from detailed placement on

@@ -1,6 +1,29 @@
 Clean runs
 ==========
 
+Clean run k10
+-------------
+
+Run k10 is ``make signoff`` from a fresh clone of commit c40a4af at eight threads, started at 01:18 on the machine's clock and run to its end without a stop or a change in its build (03:11). Release 1.4.1 is this run's layout.
+
+Before it, the divergence between k9 and trial t10 was traced. Three runs of the partition's detailed placement stage from k9's ``4_place_global.odb`` at four threads, with the tool's ``optimize_mirroring``, ended at 2,054,724.4, 2,054,724.3 and 2,054,724.4 um of wire length; their DEF files differ in the orientation of two flops of lane 6 (``word_1_even[20]`` and ``[44]``, S against FS and N against FN), and the first and third equal t10's DEF, the second k9's. The tool takes its nets from a table keyed by object address and sorts them by half-perimeter with an unstable sort, so nets of equal length come in an order that changes with the addresses. The top's sign-off audit of k9 and t10 differs in shift mode only: the reset ports' ``set_max_delay`` and ``set_false_path -hold`` cover 854 endpoints in k9 and 855 in t10, the difference being the antenna diode ``ANTENNA_29`` that t10's router put on a net of the reset distribution; that gives the two excepted endpoints between 1,896 and 1,898.
+
+Commit c40a4af replaces the step by ``flow/common/mirror.tcl``, the same method with nets ordered by half-perimeter and then by name. Two runs of each level's stage at eight threads from t10's global placement (the partition's equal to k9's) gave byte-identical DEF files, equal to t10's at both levels (13,189 cells mirrored in the partition, 9,028 at the top, as the tool had mirrored in t10). The record went back to t10's figures.
+
+Every database of both levels in k10 from synthesis to ``8_final.odb``, the final DEF files, every SPEF of the ECO and views stages (apart from its date line), the own checks' reports in ``build/reports`` and every sign-off figure apart from the simulators' run times are byte-identical to those of t10. ``strmcmp`` finds no difference between k10's and t10's ``final.gds`` at either level (exit status 0).
+
+The sign-off command inside the run::
+
+    SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS asi_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+with the record's counts equal (1,898 excepted and 17,198 timed endpoints at the top). ``signoff run --release`` of both levels on k10's build from a clone of c40a4af, each with its own output folder, then gave (03:13 to 03:21 and 03:24)::
+
+    SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS asi_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every own check passed inside the run (``runs/final_checks.rst``), and ``make signoff`` ended without an error.
+
 Clean run k9
 ------------
 
