@@ -44,7 +44,7 @@ Release 1.4.1 is commit c40a4af (`CHANGES.rst`): release 1.4's RTL, constraints 
 
 Release 1.4.1 is signed off by one uninterrupted `make signoff`: the clean run k10 (a fresh clone of commit c40a4af, eight threads, 01:18 to 03:11) gave SIGNOFF PASS at both levels (`asi_corr` 30 passed, `asi_top` 31 passed, levels and record among them), and every own check passed inside it: flat timing at slow and fast on the whole design and every hop, clock arrivals over every `core_clk` sink (0.451 ns and 0.190 ns of skew), the tap report, hold share of both levels, utilization at the floorplan and channels, the top's floorplan check, the reset simulation, the SRAM pin check, the core reset's path to the SRAMs' `A_MEN`, scan shift of both levels, and the partition port budgets of both modes at slow and fast in all four placements. `signoff run --release` of both levels on k10's build also gives SIGNOFF PASS (`asi_corr` 30 passed, `asi_top` 31 passed). k10 repeats trial t10 byte for byte at both levels, and its record is t10's (commit f0831b9). Release 1.4 (commit f0831b9, layouts of the clean run k9) was signed off at the release bar only: inside k9 the top failed the record alone, since k9's detailed placement had mirrored two flops differently from t10's and its top then counted 1,896 excepted endpoints against t10's 1,898. Release 1.3 (commit 24b14cb with the record of eb5a508) was signed off by the clean run k8, one uninterrupted `make signoff`, with SIGNOFF PASS at both levels and every own check passing, but on its layout a core reset reached the partitions' SRAM pins up to 2.33 ns past the next edge's setup time at slow. Release 1.2 (commit cc373bd) was signed off inside one uninterrupted `make signoff` (k5); release 1.1 (commit e601eb8) missed the minimum port budgets of `u_corr_nw`'s outputs; release 1.0 (commit b9c4709) missed skew over every sink.
 
-Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree, and the SRAM clock pins of both levels on the register tree beside their output registers), global and detailed routing, the ECO stage on the extracted layout with its register balance and second round, fill, GDS by KLayout and the hand-off views of both levels. `make ci` from a fresh clone of commit f0831b9 passed (15 steps, 961 s at four threads); the commits after it change records and documents only.
+Closed: the specification and plan, the reference model, the RTL of both levels at 12 lanes, the testbench, the constraints of both modes, synthesis, floorplan, power grid, full scan stitched by location, placement, the clock trees (the partition's with its scripted repairs, the top's H-tree on Metal5 and TopMetal1 and its balanced own tree, and the SRAM clock pins of both levels on the register tree beside their output registers), global and detailed routing, the ECO stage on the extracted layout with its register balance and second round, fill, GDS by KLayout and the hand-off views of both levels. `make ci` from a fresh clone of commit ed65141 passed (15 steps, 17 minutes 37 s at four threads); the flow is that of c40a4af, and the commits after it change records and documents only.
 
 Since RTL freeze the RTL changed in three places. `peak_tvalid`, `ring_out_valid` and `sample_tready` follow their domain's reset level as well as their registers, because from a random start the bench saw `peak_tvalid` high at 0.101 ns during a core reset (`runs/mutants.rst`). In release 1.3, clearing `CONTROL.run` stops the replay after the table in progress, which the first pass of the next table no longer counts as until its first sample (bench run `run_stop`). Also in release 1.3, the core registers of both levels take a core reset's assertion through two-stage synchronizers (bench run `reset_sram`, own check `sram-pins`), and the design's assertions are judged only while the reset pin is inactive. In release 1.4 each single-port SRAM's `A_MEN` is its request ANDed with that reset in one gate, so the enable falls in the asserting cycle however late the registers' clear moves the other pins (own check `reset-sram-timing`).
 
