@@ -20,7 +20,7 @@ Release 1.4.1 is commit c40a4af (`CHANGES.rst`): release 1.4's RTL, constraints 
 | tap arrivals of the H-tree | within 150 ps | 15 ps at slow, 8 ps at fast | k10 |
 | clock skew over every `core_clk` sink (37,999 register and 18 SRAM clock pins), flat | at most 0.6 ns | 0.451 ns at slow, 0.190 ns at fast | k10 |
 | insertion delay | at most 5.1 ns | 4.19 ns at slow, 1.77 ns at fast | k10 |
-| SRAM reads at slow | closed, output registers within about 100 um | reads met at every SRAM, least read slack +0.859 ns (`u_snapshot3`) and least input hold slack +0.052 ns (`u_hyp_table`); output registers within 76.2 um at 16 of 18 SRAMs, but each copy's `u_code0` reaches one 272.4 um away (Open) | k10, `sram_reads.tcl` |
+| SRAM reads at slow | closed, output registers within about 100 um | reads met at every SRAM, least read slack +0.859 ns (`u_snapshot3`) and least input hold slack +0.052 ns (`u_hyp_table`); output registers within 76.2 um at 14 of 18 SRAMs (each copy's `u_code1` and `u_store`, and the top's six), but each copy's `u_code0` reaches one 272.4 um away (Open) | k10, `sram_reads.tcl` |
 | partition port budgets in all four placements | one set that holds | met in both modes at slow and fast in all four placements; least margins `scan_in` of `u_corr_ne` in shift mode +0.089 ns (fast), the minimums of `res_out_*` of `u_corr_nw` +0.093 ns (fast) and +0.154 ns (slow) and of `hyp_*` of `u_corr_ne` +0.096 ns (fast) | k10 |
 | core cycles per pass, sustained | at most 2,048 | 2,048 | bench run workload |
 | lanes per partition | 12 to 18, nearest 18,000 cells | 12 | first synthesis |
