@@ -31,7 +31,9 @@ set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set first_strap [expr {$centre_x - $strap_pitch / 2.0 - ($strap_width + $strap_spacing) / 2.0 - [$core xMin] / double($dbu)}]
 set strap_offset [expr {$first_strap - floor($first_strap / $strap_pitch) * $strap_pitch}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -spacing 4.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
+# Each TopMetal2 pair keeps 5.0 um between its VDD and VSS straps: the kit's recommended rule TM2.bR
+# asks that much space beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um.
+add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -spacing 5.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
