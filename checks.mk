@@ -43,7 +43,7 @@ endef
 # out of the channels; it builds the top's placement if that is missing or out of date
 .PHONY: own-checks flat-timing clock-report hold-share floorplan-final xreset sram-pins scan-shift
 own-checks: flat-timing clock-report hold-share floorplan-final xreset sram-pins reset-sram-timing scan-shift top-floorplan-check \
-    port-budgets
+    port-budgets tm2-wide-space
 
 flat-timing: flat-timing-slow flat-timing-fast
 clock-report: clock-report-slow clock-report-fast
@@ -86,6 +86,16 @@ reset-sram-timing-slow reset-sram-timing-fast: reset-sram-timing-%:
 
 sram-pins:
 	$(call check,sram_pins,python3 checks/sram_pins/sram_pins.py --design design.json --monitors $(SRAM_PINS_MONITORS) --out $(CHECKS_OUT)/sram_pins)
+
+# the kit's rule TM2.bR on the top's GDS, whose TopMetal2 straps are the design's only wide lines on
+# that layer; the partitions route no TopMetal2
+PYTHON_EXE ?= python3
+TOP_GDS ?= build/asi_top/final.gds
+
+.PHONY: tm2-wide-space
+tm2-wide-space:
+	$(call check,tm2_wide_space,$(PYTHON_EXE) checks/tm2_wide_space/tm2_wide_space.py --gds $(TOP_GDS) --top asi_top \
+	    --require-metal --report $(REPORTS)/tm2_wide_space_top.txt)
 
 .PHONY: scan-shift-corr scan-shift-top
 scan-shift-corr:
@@ -149,7 +159,7 @@ flat_case = CORNER=$(2) TOP_NETLIST=$(CASES)/$(1)/asi_top.v TOP_SPEF=$(CASES)/$(
 .PHONY: own-checks-bad flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad sram-pins-bad \
     scan-shift-bad top-floorplan-check-bad clock-report-release-bad reset-sram-timing-release-bad
 own-checks-bad: flat-timing-bad clock-report-bad hold-share-bad floorplan-final-bad xreset-bad sram-pins-bad scan-shift-bad \
-    top-floorplan-check-bad port-budgets-bad handoff-bad
+    top-floorplan-check-bad port-budgets-bad handoff-bad tm2-wide-space-bad
 
 flat-timing-bad:
 	$(call expect_pass,flat_base_slow,env $(call flat_case,flat_base,slow,flat) $(STA) checks/flat_timing.tcl)
@@ -211,6 +221,23 @@ sram-pins-bad:
 	    --monitors $(SRAM_PINS_MONITORS) --runs reset_sram --out $(CASES_OUT)/sram_pins_bad,u_hyp_table.*u_pins: SRAM pin changed at)
 	$(call expect_fail,sram_pins_corr_reset_between_edges,python3 checks/sram_pins/sram_pins.py --design $(CASES)/sram_pins_bad_corr/design.json \
 	    --monitors $(SRAM_PINS_MONITORS) --runs reset_sram --out $(CASES_OUT)/sram_pins_bad_corr,u_code[01].*u_pins: SRAM pin changed at)
+
+# rectangle lists become GDS files; each bad case breaks TM2.bR once, and the base keeps it
+TM2_CASE_GDS := $(addprefix $(CASES_OUT)/,tm2_base.gds tm2_pair.gds tm2_narrow_run.gds)
+$(CASES_OUT)/tm2_base.gds: TM2_SHAPES = $(CASES)/tm2_wide_space_base/straps.txt
+$(CASES_OUT)/tm2_pair.gds: TM2_SHAPES = $(CASES)/tm2_wide_space_bad/straps.txt
+$(CASES_OUT)/tm2_narrow_run.gds: TM2_SHAPES = $(CASES)/tm2_wide_space_bad/narrow_run.txt
+
+$(TM2_CASE_GDS): FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) checks/tm2_wide_space/shapes_to_gds.py --shapes $(TM2_SHAPES) --cell tm2_straps --gds $@ > /dev/null
+
+tm2_case = $(PYTHON_EXE) checks/tm2_wide_space/tm2_wide_space.py --gds $(CASES_OUT)/$(1).gds --top tm2_straps --require-metal
+
+tm2-wide-space-bad: $(TM2_CASE_GDS)
+	$(call expect_pass,tm2_wide_space_base,$(call tm2_case,tm2_base))
+	$(call expect_fail,tm2_wide_space_pair,$(call tm2_case,tm2_pair),rule/TM2.bR: 1 marker in tm2_straps at .100.00, 10.00.)
+	$(call expect_fail,tm2_wide_space_narrow_run,$(call tm2_case,tm2_narrow_run),rule/TM2.bR: 1 marker in tm2_straps at)
 
 scan-shift-bad:
 	$(call expect_pass,scan_shift_base,python3 checks/scan_shift/scan_shift.py --level corr --netlist $(CASES)/scan_shift_base.v --out $(CASES_OUT)/scan_shift_base)

@@ -51,6 +51,10 @@ Running
      - ``checks/scan_shift/scan_shift.py`` (Icarus)
      - the final database of each level, or the placed one while routing does not exist
      - ``build/checks/scan_shift_*/report.txt``
+   * - ``tm2-wide-space``
+     - ``checks/tm2_wide_space/tm2_wide_space.py`` (KLayout's Python module, under ``$PYTHON_EXE``)
+     - ``build/asi_top/final.gds``, the kit's DRC rule values
+     - ``build/reports/tm2_wide_space_top.txt``
 
 The flat sessions read what a whole ``signoff`` run of each level leaves in ``build/signoff/LEVEL/``: ``layout/final.v`` and ``parasitics/CORNER.spef``, which the command extracts at each corner with the kit's rules. With ``FLAT_FROM=views`` they read the flow's own views instead, ``build/LEVEL/views/LEVEL.v`` and ``LEVEL_slow.spef`` or ``LEVEL_fast.spef``, whose extraction scales the capacitance by 1.12 and 0.88 as sign-off does. The two Python scripts that read databases restart themselves under ``openroad -python``, which provides the ``odb`` module.
 
@@ -211,6 +215,11 @@ The script writes the level's netlist from its database (``write_verilog`` witho
 
 Every clock runs at 40 ns, ``scan_en`` and ``test_mode`` are 1, the resets are held inactive and other inputs are 0. A random pattern 128 bits longer than the longest chain is shifted into every chain at once. A chain of L flops passes when its ``scan_out`` stays unknown for the first L - 1 clocks and then shows the pattern, delayed by exactly L clocks (inverted for an odd number of inversions), to the end. The check fails on a broken trace, on any other output, and when some scan flop lies on no chain. For a broken chain the report also gives the delay at which the pattern came out, if it did.
 
+TopMetal2 space beside wide lines
+---------------------------------
+
+The kit's recommended rule TM2.bR asks for 5.0 um between TopMetal2 lines where at least one of them is wider than 5.0 um and their parallel run is longer than 50 um. The top's VDD and VSS straps on TopMetal2 are 8 um wide and cross the whole die in pairs, so the space inside each pair must keep the rule. The kit's deck, which the ``signoff`` command runs, codes the rule as a separation check between TopMetal2 and the part of it that is wider than 5.0 um, with shielding on. A wide line then lies in both inputs and its coincident edges shield the pair, so in KLayout 0.30.8 the rule finds nothing: run by hand on the bad case below with the recommended rules on, the deck logs ``Executing rule TM2.bR`` and writes no marker. ``checks/tm2_wide_space/tm2_wide_space.py`` runs the same separation with shielding off, on the values that the kit's rule file gives (``TM2_bR``, ``TM2_bR_w`` and ``TM2_bR_cr``), leaving out inductor areas as the deck does. It counts each pair of facing edges once, and fails on any marker, on a top cell that it cannot find and, with ``--require-metal`` as the top is checked, on a cell without TopMetal2. The partitions draw no TopMetal2, so only the top's GDS is checked.
+
 Bad cases
 ---------
 
@@ -267,8 +276,16 @@ Bad cases
      - ``scan_shift_bad/shift_disabled.v``
      - one flop of chain 0 has its scan enable tied low
      - ``chain 0 (4 flops)``
+   * - TopMetal2 space beside wide lines
+     - ``tm2_wide_space_bad/straps.txt``
+     - a pair of 8 um straps 4.0 um apart over 200 um
+     - ``rule/TM2.bR: 1 marker`` at (100.00, 10.00)
+   * - TopMetal2 space beside wide lines
+     - ``tm2_wide_space_bad/narrow_run.txt``
+     - a 2.2 um line 3.0 um beside an 8 um strap over 60 um
+     - ``rule/TM2.bR: 1 marker``
 
-The flat cases share ``flat_base/``, a top of three registers and four copies of a partition of three registers with hand-written parasitics. The SRAM case takes the partition from there and has a top base of its own, ``clock_sram_base/``, which clocks the top's registers and the four taps through two ``sg13g2_dlygate4sd3_1`` and a buffer, and puts ``B_CLK`` of an ``RM_IHPSG13_2P_256x32_c2_bm_bist`` on the same net. Its ``A_CLK`` runs straight from a second clock port, ``sample_clk`` in the case's own SDC, and arrives about 1.6 ns ahead of the registers at slow in both cases, so the base passes only if the check leaves that pin out of the ``core_clk`` skew. The DEF cases are turned into databases by ``checks/def_to_odb.tcl``.
+The flat cases share ``flat_base/``, a top of three registers and four copies of a partition of three registers with hand-written parasitics. The SRAM case takes the partition from there and has a top base of its own, ``clock_sram_base/``, which clocks the top's registers and the four taps through two ``sg13g2_dlygate4sd3_1`` and a buffer, and puts ``B_CLK`` of an ``RM_IHPSG13_2P_256x32_c2_bm_bist`` on the same net. Its ``A_CLK`` runs straight from a second clock port, ``sample_clk`` in the case's own SDC, and arrives about 1.6 ns ahead of the registers at slow in both cases, so the base passes only if the check leaves that pin out of the ``core_clk`` skew. The DEF cases are turned into databases by ``checks/def_to_odb.tcl``. The TopMetal2 cases are lists of rectangles, which ``checks/tm2_wide_space/shapes_to_gds.py`` writes as GDS files; their base, ``tm2_wide_space_base/straps.txt``, holds the pair 5.0 um apart, the 2.2 um line beside the strap over 40 um only, and two 4 um lines 3.0 um apart, and must pass. ``make ci`` runs these cases too.
 
 ``make clock-report-release-bad SIGNOFF_OUT=...`` runs the clock arrivals on a sign-off run of release 1.0 and expects the skew failure at slow and fast with an SRAM ``B_CLK`` as the earliest sink. It is not part of ``own-checks-bad``, since the layout is not kept in the repository.
 

@@ -153,7 +153,7 @@ Both levels have one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The par
    * - ``asi_top``
      - TopMetal2
      - horizontal straps over the whole die, to its west and east edges
-     - 8.0, 4.0, 60.0
+     - 8.0, 5.0, 60.0
    * - ``asi_top``
      - Metal5
      - straps over the upright tables

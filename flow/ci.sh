@@ -60,6 +60,7 @@ flow_lane() {
     step flow "$flow_threads" corr-place corr-early
     step flow "$flow_threads" corr-floorplan-check corr-place
     step flow "$flow_threads" top-floorplan-check-bad
+    step flow "$flow_threads" tm2-wide-space-bad
     step flow "$flow_threads" top-synth
     step flow "$flow_threads" top-early top-synth
 }
