@@ -223,10 +223,13 @@ sram-pins-bad:
 	    --monitors $(SRAM_PINS_MONITORS) --runs reset_sram --out $(CASES_OUT)/sram_pins_bad_corr,u_code[01].*u_pins: SRAM pin changed at)
 
 # rectangle lists become GDS files; each bad case breaks TM2.bR once, and the base keeps it
-TM2_CASE_GDS := $(addprefix $(CASES_OUT)/,tm2_base.gds tm2_pair.gds tm2_narrow_run.gds)
+TM2_CASE_GDS := $(addprefix $(CASES_OUT)/,tm2_base.gds tm2_pair.gds tm2_narrow_run.gds tm2_top_grid_4um.gds \
+    tm2_top_grid_5um.gds)
 $(CASES_OUT)/tm2_base.gds: TM2_SHAPES = $(CASES)/tm2_wide_space_base/straps.txt
 $(CASES_OUT)/tm2_pair.gds: TM2_SHAPES = $(CASES)/tm2_wide_space_bad/straps.txt
 $(CASES_OUT)/tm2_narrow_run.gds: TM2_SHAPES = $(CASES)/tm2_wide_space_bad/narrow_run.txt
+$(CASES_OUT)/tm2_top_grid_5um.gds: TM2_SHAPES = $(CASES)/tm2_wide_space_base/top_grid_5um.txt
+$(CASES_OUT)/tm2_top_grid_4um.gds: TM2_SHAPES = $(CASES)/tm2_wide_space_bad/top_grid_4um.txt
 
 $(TM2_CASE_GDS): FORCE
 	@mkdir -p $(@D)
@@ -238,6 +241,8 @@ tm2-wide-space-bad: $(TM2_CASE_GDS)
 	$(call expect_pass,tm2_wide_space_base,$(call tm2_case,tm2_base))
 	$(call expect_fail,tm2_wide_space_pair,$(call tm2_case,tm2_pair),rule/TM2.bR: 1 marker in tm2_straps at .100.00, 10.00.)
 	$(call expect_fail,tm2_wide_space_narrow_run,$(call tm2_case,tm2_narrow_run),rule/TM2.bR: 1 marker in tm2_straps at)
+	$(call expect_pass,tm2_wide_space_top_grid_5um,$(call tm2_case,tm2_top_grid_5um))
+	$(call expect_fail,tm2_wide_space_top_grid_4um,$(call tm2_case,tm2_top_grid_4um),rule/TM2.bR: 57 markers in tm2_straps at .1364.88, 29.78., .1364.88, 89.78., .1364.88, 149.78. and 54 more)
 
 scan-shift-bad:
 	$(call expect_pass,scan_shift_base,python3 checks/scan_shift/scan_shift.py --level corr --netlist $(CASES)/scan_shift_base.v --out $(CASES_OUT)/scan_shift_base)

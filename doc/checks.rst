@@ -284,8 +284,12 @@ Bad cases
      - ``tm2_wide_space_bad/narrow_run.txt``
      - a 2.2 um line 3.0 um beside an 8 um strap over 60 um
      - ``rule/TM2.bR: 1 marker``
+   * - TopMetal2 space beside wide lines
+     - ``tm2_wide_space_bad/top_grid_4um.txt``
+     - the top's 114 TopMetal2 straps with 4.0 um inside each pair, as the grid stage drew them before commit dfdad40
+     - ``rule/TM2.bR: 57 markers`` at (1364.88, 29.78), (1364.88, 89.78), (1364.88, 149.78) and 54 more
 
-The flat cases share ``flat_base/``, a top of three registers and four copies of a partition of three registers with hand-written parasitics. The SRAM case takes the partition from there and has a top base of its own, ``clock_sram_base/``, which clocks the top's registers and the four taps through two ``sg13g2_dlygate4sd3_1`` and a buffer, and puts ``B_CLK`` of an ``RM_IHPSG13_2P_256x32_c2_bm_bist`` on the same net. Its ``A_CLK`` runs straight from a second clock port, ``sample_clk`` in the case's own SDC, and arrives about 1.6 ns ahead of the registers at slow in both cases, so the base passes only if the check leaves that pin out of the ``core_clk`` skew. The DEF cases are turned into databases by ``checks/def_to_odb.tcl``. The TopMetal2 cases are lists of rectangles, which ``checks/tm2_wide_space/shapes_to_gds.py`` writes as GDS files; their base, ``tm2_wide_space_base/straps.txt``, holds the pair 5.0 um apart, the 2.2 um line beside the strap over 40 um only, and two 4 um lines 3.0 um apart, and must pass. ``make ci`` runs these cases too.
+The flat cases share ``flat_base/``, a top of three registers and four copies of a partition of three registers with hand-written parasitics. The SRAM case takes the partition from there and has a top base of its own, ``clock_sram_base/``, which clocks the top's registers and the four taps through two ``sg13g2_dlygate4sd3_1`` and a buffer, and puts ``B_CLK`` of an ``RM_IHPSG13_2P_256x32_c2_bm_bist`` on the same net. Its ``A_CLK`` runs straight from a second clock port, ``sample_clk`` in the case's own SDC, and arrives about 1.6 ns ahead of the registers at slow in both cases, so the base passes only if the check leaves that pin out of the ``core_clk`` skew. The DEF cases are turned into databases by ``checks/def_to_odb.tcl``. The TopMetal2 cases are lists of rectangles, which ``checks/tm2_wide_space/shapes_to_gds.py`` writes as GDS files; their base, ``tm2_wide_space_base/straps.txt``, holds the pair 5.0 um apart, the 2.2 um line beside the strap over 40 um only, and two 4 um lines 3.0 um apart, and must pass. The two grid cases are the top's straps written out of the power grid stage's database by ``checks/tm2_wide_space/straps_from_odb.py``, on run k11's floorplan: ``top_grid_4um.txt`` from the stage run by hand with the earlier 4.0 um spacing, and ``tm2_wide_space_base/top_grid_5um.txt``, its base, from k11's own stage with 5.0 um, which must pass. ``make ci`` runs these cases too.
 
 ``make clock-report-release-bad SIGNOFF_OUT=...`` runs the clock arrivals on a sign-off run of release 1.0 and expects the skew failure at slow and fast with an SRAM ``B_CLK`` as the earliest sink. It is not part of ``own-checks-bad``, since the layout is not kept in the repository.
 

@@ -344,7 +344,7 @@ Top power grid
 
 The VDD and VSS straps of each TopMetal2 pair are 5.0 um apart, the space that the kit's recommended rule TM2.bR asks beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um; the own check ``tm2-wide-space`` holds the top's GDS to it (``doc/checks.rst``).
 
-The partitions are joined by a macro grid that holds only ``add_pdn_connect`` from their TopMetal1 pins to TopMetal2. The turned snapshot SRAMs are reached from TopMetal1 with stacked vias, as in the partition. The supply pins of the die are 10 um pieces at both ends of every TopMetal2 strap on the west and east edges, 112 for each net, so that the grid is fed at the strap ends only.
+The partitions are joined by a macro grid that holds only ``add_pdn_connect`` from their TopMetal1 pins to TopMetal2. The turned snapshot SRAMs are reached from TopMetal1 with stacked vias, as in the partition. The supply pins of the die are 10 um pieces at both ends of every TopMetal2 strap on the west and east edges, 114 for each net (two on each of its 57 straps), so that the grid is fed at the strap ends only.
 
 Checks
 ------
