@@ -305,7 +305,7 @@ The reference was the mean of each register's early and late arrival until commi
 Results
 -------
 
-The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signoff`` of the clean run k10 of release 1.4.1 (``runs/clean_run.rst``), with flat timing, clock arrivals, the core reset check and port budgets on the sign-off command's netlists and parasitics of both levels. Every check passed.
+The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signoff`` of the clean run k11 of release 1.4.2 (``runs/clean_run.rst``), with flat timing, clock arrivals, the core reset check and port budgets on the sign-off command's netlists and parasitics of both levels. Every check passed. ``tm2-wide-space`` is not in k11's commit and ran on its build afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -313,9 +313,9 @@ The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signo
    * - Check
      - Outcome
    * - flat timing, slow
-     - pass: whole design setup +0.100 ns and hold +0.195 ns, every hop and every top-to-partition path met
+     - pass: whole design setup +0.091 ns and hold +0.195 ns, every hop and every top-to-partition path met
    * - flat timing, fast
-     - pass: worst setup +2.334 ns, worst hold +0.052 ns
+     - pass: worst setup +2.333 ns, worst hold +0.052 ns
    * - clock arrivals, slow
      - pass: skew 0.451 ns over 37,999 register and 18 SRAM clock pins, taps within 15 ps, insertion 4.19 ns
    * - clock arrivals, fast
@@ -323,7 +323,7 @@ The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signo
    * - tap report with branch layers (slow and fast)
      - pass: every branch on its planned layer, with pin access of 6.4 to 7.5 um on Metal5 on the feed and stubs, and 12.6 um on Metal4, 13.0 um on Metal3 and 7.5 um on Metal2 on the trunk
    * - hold share
-     - pass: partition 6.40%, top 6.74%
+     - pass: partition 6.40%, top 6.73%
    * - utilization at the floorplan and channels
      - pass: partition 55.9%, channels 39.84 um
    * - top floorplan check
@@ -339,11 +339,13 @@ The checks ran with ``make -k own-checks`` inside the uninterrupted ``make signo
    * - core reset to the SRAMs' ``A_MEN``, fast
      - pass: least slack +5.308 ns setup and +0.386 ns hold
    * - port budgets, functional mode
-     - pass at slow and fast in all four placements: least margins ``res_out_*`` minimum of ``u_corr_nw``, +0.093 ns (fast) and +0.154 ns (slow), and ``hyp_*`` minimum of ``u_corr_ne``, +0.096 ns (fast)
+     - pass at slow and fast in all four placements: least margins ``res_out_*`` minimum of ``u_corr_nw``, +0.090 ns (fast) and +0.146 ns (slow), and ``hyp_*`` minimum of ``u_corr_ne``, +0.097 ns (fast)
    * - port budgets, shift mode
      - pass at slow and fast in all four placements: least margin ``scan_in`` minimum of ``u_corr_ne``, +0.089 ns (fast)
+   * - TopMetal2 space beside wide lines (TM2.bR), top GDS
+     - pass: no marker on 114 TopMetal2 polygons, each with a part wider than 5.0 um
 
-Trial t10 (``runs/backend.rst``) gave the same reports byte for byte, since k10 repeats its layout. In the clean run k9 of release 1.4 every check passed, with skew 0.517 ns and 0.231 ns, the core reset check's least slack +2.469 ns setup and +0.951 ns hold at slow, and the least port-budget margin +0.080 ns.
+In the clean run k10 of release 1.4.1 every check passed with the same figures but for whole design setup +0.100 ns (slow) and +2.334 ns (fast), hold share 6.74% at the top and port-budget margins of +0.093, +0.154 and +0.096 ns; ``tm2-wide-space`` did not exist, and on release 1.4.1's grid, with 4.0 um inside each pair, drawn again by that grid stage on k11's floorplan, it fails with 57 markers (its case ``top_grid_4um.txt``). Trial t10 (``runs/backend.rst``) gave k10's reports byte for byte. In the clean run k9 of release 1.4 every check passed, with skew 0.517 ns and 0.231 ns, the core reset check's least slack +2.469 ns setup and +0.951 ns hold at slow, and the least port-budget margin +0.080 ns.
 
 In the clean run k8 of release 1.3 every check passed, with skew 0.459 ns and 0.199 ns and the least port-budget margin +0.057 ns; the core reset check did not exist yet, and a probe of the reset's paths through the registers' clear on the same netlists (trial t9's, which k7's and k8's equal) read each copy's ``u_code1`` 2.330 ns past the next edge's setup time at slow (``runs/final_checks.rst``). The core reset check fails on k8's sign-off netlists at the first ``A_MEN`` that the reset leaves free (``make reset-sram-timing-release-bad``).
 

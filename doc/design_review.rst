@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each finding below is a concrete case in which the plan, as it then stood, failed. Rows R1 to R14 come from the review of the plan against the statement of work. Rows S1 to S5 come from the second review, which held the specification of ports, registers and resets against the plan. Row C1 is a fault of release 1.0 found after its sign-off, row C2 a fault that its fix brought with it in release 1.1, and rows C3 to C5 faults of release 1.2. The plan and the specification have been corrected for every accepted finding.
+Each finding below is a concrete case in which the plan, as it then stood, failed. Rows R1 to R14 come from the review of the plan against the statement of work. Rows S1 to S5 come from the second review, which held the specification of ports, registers and resets against the plan. Row C1 is a fault of release 1.0 found after its sign-off, row C2 a fault that its fix brought with it in release 1.1, rows C3 to C5 faults of release 1.2, and row C6 a fault of release 1.4.1 and the releases before it, found in a DRC run outside the sign-off command. The plan and the specification have been corrected for every accepted finding.
 
 Each row names the bench run or flow run that covers it, and a row is closed when that run passes.
 
@@ -128,9 +128,14 @@ Each row names the bench run or flow run that covers it, and a row is closed whe
      - ``core_rst_n`` falls 0.2 ns before the ``core_clk`` edge at which a ring write reaches ``u_code0``. The reset synchronizer cleared the core registers at the assertion, so ``A_WEN`` fell and ``A_ADDR`` switched inside the SRAM's setup window. The same held for the hypothesis and prediction tables and for reads in flight, although a core reset keeps all their contents.
      - serious
      - Fixed in release 1.3. The core registers of the top and of each partition take the reset's assertion through a two-stage synchronizer of their own level, so they enter the reset just after a ``core_clk`` edge, and both levels release together. Only ``peak_tvalid`` still falls at the assertion. The design's assertions hold while the reset pin is inactive, because the registers may start from any state until the reset has acted. Fixed on the layout in release 1.4: the reset tree, the registers' clear and the logic behind them still reached the partitions' SRAM pins up to 2.33 ns past the next edge's setup time at slow, so each single-port SRAM's ``A_MEN`` is now its request ANDed with the reset in one gate, which falls in the asserting cycle through an ordinarily timed path; the SRAMs' timing views check the other pins only while ``A_MEN`` is 1.
-     - closed: bench run ``reset_sram`` and the SRAM pin check at RTL (``doc/checks.rst``), which fail on the earlier reset, and the core reset check ``reset-sram-timing`` on the sign-off netlists of the clean run k10 (least slack +2.710 ns setup and +1.134 ns hold at slow, +0.386 ns hold at fast), which fails on release 1.3's layout
+     - closed: bench run ``reset_sram`` and the SRAM pin check at RTL (``doc/checks.rst``), which fail on the earlier reset, and the core reset check ``reset-sram-timing`` on the sign-off netlists of the clean run k11 (least slack +2.710 ns setup and +1.134 ns hold at slow, +0.386 ns hold at fast), which fails on release 1.3's layout
    * - C5
      - The statement of work puts the partition's grid on Metal5 and TopMetal1. The partition's core grid was Metal1 rails joined straight to TopMetal1, with Metal5 straps only over ``u_code0``.
      - minor
      - Fixed in release 1.3. Metal5 straps lie over rail pairs every 16 rows and join the rails and TopMetal1 through the rails' stacks, drawn after pdngen (``doc/floorplan.rst``).
      - closed: the partition's sign-off run in clean run k7 (grid, IR drop, DRC, LVS and routing passed with the straps)
+   * - C6
+     - The top's VDD and VSS straps on TopMetal2 are 8 um wide and stood 4.0 um apart in each pair, across the whole die. The kit's recommended rule TM2.bR asks for 5.0 um beside a line wider than 5.0 um over a parallel run of more than 50 um, so each of the 57 pairs broke it. The sign-off command's DRC did not report it, since the kit's deck codes the rule so that it finds no pair.
+     - serious
+     - Fixed in release 1.4.2. The pairs stand 5.0 um apart (``flow/top/pdn.tcl``), and the own check ``tm2-wide-space`` judges the rule on the top's GDS with shielding off (``doc/checks.rst``).
+     - closed: ``tm2-wide-space`` on the top's GDS of the clean run k11 (no marker); it gives the 57 markers on the straps drawn 4.0 um apart

@@ -3,7 +3,7 @@ Runs
 
 Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV derates, 210 ps setup uncertainty and scan flops in, unless a row says otherwise. Area is the placed design area, SRAMs included. Runs p1 to p8 and the placement runs t1 and t3 stop at detailed placement, with ideal clocks and placement parasitics, so they have no hold, overflow or DRC figures.
 
-The back-end rows (b1 to b7, and the top runs h1 to h3) give WNS, TNS and hold after repair at the latest stage that reported them. That is the clock tree for b1 and h1, the global route for b2 and b3, and the extracted views for b4 to b7, h2 and h3 (h2 and h3 with the partition's views, which leave out the paths inside the partitions). The top's area counts the partitions as placed area. Hold is the worst over both corners, and the corner is named where the reports give it. Overflow is that of global route, and DRC counts the router violations at the end of detailed routing. Rows k1 to k7, k9, t6, t7, t9, t10 and h6 give the figures of their sign-off runs, b8 those of the flow's extraction of its final database, and h4 those of global route. The records of k1 to k5 are in ``runs/clean_run.rst``, of b8, h4, h5 and h6 in ``runs/backend.rst``.
+The back-end rows (b1 to b7, and the top runs h1 to h3) give WNS, TNS and hold after repair at the latest stage that reported them. That is the clock tree for b1 and h1, the global route for b2 and b3, and the extracted views for b4 to b7, h2 and h3 (h2 and h3 with the partition's views, which leave out the paths inside the partitions). The top's area counts the partitions as placed area. Hold is the worst over both corners, and the corner is named where the reports give it. Overflow is that of global route, and DRC counts the router violations at the end of detailed routing. Rows k1 to k7, k9 to k11, t6, t7, t9, t10 and h6 give the figures of their sign-off runs, b8 those of the flow's extraction of its final database, and h4 those of global route. The records of k1 to k5 are in ``runs/clean_run.rst``, of b8, h4, h5 and h6 in ``runs/backend.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -363,6 +363,26 @@ The back-end rows (b1 to b7, and the top runs h1 to h3) give WNS, TNS and hold a
      - the same run
      - GDS, views, whole sign-off run (PASS), release-bar run (PASS)
      - +0.100
+     - 0.00
+     - +0.052 (fast)
+     - none
+     - 0
+     - not recorded
+   * - k11
+     - ``asi_corr``
+     - ``make signoff`` from a fresh clone of dfdad40 (top TopMetal2 pairs 5.0 um apart), eight threads, uninterrupted, on an empty build
+     - GDS, views, whole sign-off run (PASS), release-bar run (PASS)
+     - +0.257
+     - 0.00
+     - +0.054 (fast)
+     - none
+     - 0
+     - not recorded
+   * - k11
+     - ``asi_top``
+     - the same run; TM2.bR clean by ``make tm2-wide-space`` after it
+     - GDS, views, whole sign-off run (PASS), release-bar run (PASS)
+     - +0.091
      - 0.00
      - +0.052 (fast)
      - none

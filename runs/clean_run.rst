@@ -1,6 +1,27 @@
 Clean runs
 ==========
 
+Clean run k11
+-------------
+
+Run k11 is ``make signoff`` from a fresh clone of commit dfdad40 at eight threads, started at 13:06 on the machine's clock and run to its end without a stop or a change in its build (16:15). Release 1.4.2 is this run's layout. The machine was a new one, whose build folder started empty, so both levels were built from synthesis on.
+
+Commit dfdad40 changes one line of the top's grid stage: the VDD and VSS straps of each TopMetal2 pair stand 5.0 um apart instead of 4.0 um, since a DRC run of commit 4cdaaba from a clean checkout had found 57 markers of the kit's recommended rule TM2.bR on the pairs. The partition's flow is unchanged, and its sign-off figures equal k10's record in every digit that it holds; the top's placement, tree and routing follow from the moved straps and differ from k10's (setup +0.091 ns against +0.100 ns, cell area 426,487 um2 against 426,504 um2). The grid stage fed each net at 114 strap ends, as before.
+
+The sign-off command inside the run::
+
+    SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS asi_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its record check held the top's figures to k10's record and passed (setup +0.091 ns against +0.0995 ns, within 2% of the period); the excepted endpoints are 1,898 and the timed ones 17,198, as in k10. ``signoff run signoff/asi_top.toml --record`` on k11's build, in its own output folder (16:32 to 16:56), then wrote the top's figures to the record (``SIGNOFF PASS asi_top: 30 passed``, the record check not applicable while it writes); they equal the figures of the run inside k11. The partition's rows stand, since its figures equal k10's (commit e71a1d0).
+
+Every own check of dfdad40 passed inside the run (``runs/final_checks.rst``), and ``make signoff`` ended with exit status 0. The own check ``tm2-wide-space`` was written while k11 ran; ``make tm2-wide-space`` from commit 378b9c5 (the flow stages of dfdad40, so the build's stamps held) passed on k11's top GDS at 16:16 (``runs/tm2_wide_space.txt``). The sign-off command's DRC of the top logged ``Executing rule TM2.bR`` in its run of the kit's deck and reported no marker, as it had on the 4.0 um pairs.
+
+``signoff run --release`` of both levels on k11's build from a clone of 378b9c5, whose record still held k10's figures for the top, each with its own output folder, then gave (16:16 to 16:27 and 16:32)::
+
+    SIGNOFF PASS asi_corr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS asi_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 Clean run k10
 -------------
 
