@@ -64,8 +64,8 @@ Open:
 - The partition's mean register arrival that the top balances to is measured on the partition alone, with an ideal edge at its clock pin; in flat timing of k4 the copies' registers came 0.04 ns later than that mean plus the tap, so the top is balanced about 0.04 ns early against the copies, and the flow's budget figures for inputs read about 0.04 ns better than the flat check's (`doc/clock.rst`). The flat check judges the result.
 - The locked cell limits (36,000 per partition, 28,000 at the top) are twice the plan's estimates of 18,000 and 14,000; the design meets them, and the difference stays listed.
 - The top's power (224 mW) and IR drop count the partitions only as their views state them (estimates).
-- `u_code0` of each partition drives output registers up to 272.4 um from its data pins in k10 (257 um in release 1.2's k5), against the plan's rule of about 100 um, with +1.005 ns left on its read at slow; the other SRAMs' farthest registers are within 76.2 um (`runs/final_checks.rst`, SRAM reads of k10).
-- A stricter reading of the kit's antenna deck (no credit for a diode that only a higher metal joins), run by hand on trial t10's assembled top GDS (13 minutes, every rule finished), whose objects k10's GDS repeats (`strmcmp`), flags three gates, each with two gate shapes, over the cumulative ratio of 200: 206.5 near x = 275 um, y = 1,814 um in `u_corr_nw`, 206.8 near (2,324, 1,961) um in `u_corr_ne` and 209.7 near (116, 480) um in `u_corr_sw`. All are under the 220 that may stand; the sign-off command's antenna check passes them, and they are not repaired. On release 1.4's GDS (k9) the same reading flagged five gates at 200.2 to 208.5, and on release 1.2's (k5), stopped in its last rule, one gate at 232.3 inside `u_snapshot0.u_macro` and six at 200.5 to 206.8 (`runs/final_checks.rst`).
+- `u_code0` of each partition drives output registers up to 272.4 um from its data pins in k11, as in k10 (257 um in release 1.2's k5), against the plan's rule of about 100 um, with +1.005 ns left on its read at slow; the other SRAMs' farthest registers are within 76.2 um (`runs/final_checks.rst`, SRAM reads of k11).
+- A stricter reading of the kit's antenna deck (no credit for a diode that only a higher metal joins), run by hand on trial t10's assembled top GDS (13 minutes, every rule finished), whose objects k10's GDS repeats (`strmcmp`), flags three gates, each with two gate shapes, over the cumulative ratio of 200: 206.5 near x = 275 um, y = 1,814 um in `u_corr_nw`, 206.8 near (2,324, 1,961) um in `u_corr_ne` and 209.7 near (116, 480) um in `u_corr_sw`. All are under the 220 that may stand; the sign-off command's antenna check passes them, and they are not repaired. On release 1.4's GDS (k9) the same reading flagged five gates at 200.2 to 208.5, and on release 1.2's (k5), stopped in its last rule, one gate at 232.3 inside `u_snapshot0.u_macro` and six at 200.5 to 206.8 (`runs/final_checks.rst`). This reading was not run on k11's top GDS, whose routing differs from k10's.
 - TM2.bR is judged by the own check `tm2-wide-space` alone, because the kit's deck, which the sign-off command runs, cannot find a pair under that rule (Changed after a failure, above). The sign-off command passes the item, so it stands in no pending row. Other rules of the kit's deck that are coded as two-input separations between a layer and a part of itself may have the same fault; none of them was examined.
 - Weaknesses: the bench run `run_stop` places its clear by a measured list latency of 81 cycles, so a change of the sorter's or peak stream's latency would move it within its wide window; the bench cannot see when a core reset reaches the registers, so the mutant that makes a partition's registers take `rst_n` at its assertion survives the sign-off command's mutant run (the SRAM pin check fails on that case, `tests/cases/sram_pins_bad_corr`); the SRAM pin check runs at RTL with zero delays, and the layout's side rests on the `A_MEN` gate and on the kit's views, whose conditions the reset check reads but whose behaviour with `A_MEN` at 0 no simulation here shows; the bench run `sweep_ring` relies on fixed internal cycle counts of the sweep; the mutant runs have not yet drawn the sweep's `hyp_flight[1]`, whose directed run fails on a patched copy; the bench run `ring_fill` runs a core clock outside the specification.
 
